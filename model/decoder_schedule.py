@@ -25,11 +25,14 @@ def operation_length(sigma, penalty, pes):
     # node of 2^sigma leaves, produced from its parent's level
     words = 1 << (sigma - 2) if sigma >= 2 else 0
     if sigma >= 3:
+        # stored source: a read every cycle (4) or every second cycle (2), a cycle to the elements
         if penalty:
             return words + 2 if pes == 4 else 2 * words + 2
         if sigma == 3:
             return 3 if pes == 4 else 5
+        # at 4, two reads and one cycle writing both banks for each pair of words
         return 3 * (words // 2) + 1 if pes == 4 else 2 * words + 2
+    # flop source: the elements read the level directly, the penalty adds a cycle
     elements = 2 if (pes == 2 and sigma == 2) else 1
     return elements + (1 if penalty else 0)
 
@@ -37,11 +40,11 @@ def operation_length(sigma, penalty, pes):
 def combine_length(sigma):
     # left partial sums of 2^sigma bits, one stored word of 32 bits a path at a time
     if sigma == 5:
-        return 2
+        return 1
     total = 0
     for word in range(1 << (sigma - 5)):
         reads = 1 + sum(1 for v in range(5, sigma - 1) if not (word >> (v - 4)) & 1)
-        total += reads + 2
+        total += reads + 1
     return total
 
 

@@ -92,8 +92,8 @@ def check():
             mask = information_mask(k, al)
             positions = tuple(i for i in range(N) if mask[i])
             assert positions == nr_coding.information_positions(k, al), (k, al)
-            # the decoder always descends into the left half, so it must hold information
-            assert any(mask[:N // 2]), (k, al)
+            # the decoder always descends into both halves, so each must hold information
+            assert any(mask[:N // 2]) and any(mask[N // 2:]), (k, al)
 
     import random
     generator = random.Random(1)

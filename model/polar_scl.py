@@ -28,7 +28,7 @@ def negative_sum(alpha):
 
 
 class Decoder:
-    def __init__(self, mask, k, ps_rnti, payload_size, ue_position, dormancy_width, trace=None):
+    def __init__(self, mask, k, ue_position, dormancy_width, trace=None):
         self.mask = mask
         self.trace = trace
         self.metric = np.zeros(1, dtype=np.int64)
@@ -66,6 +66,7 @@ class Decoder:
         bit = candidate & 1
         leaf_alpha = alpha[parent]
         penalty = np.where(bit == 0, np.maximum(-leaf_alpha, 0), np.maximum(leaf_alpha, 0))
+        # every leaf adds at most 127 once, so the 16-bit metric never reaches its saturation
         metric = self.metric[parent] + penalty
         if 2 * paths > LIST_SIZE:
             order = sorted(candidate, key=lambda c: (metric[c], c))
@@ -93,7 +94,7 @@ def aggregation_level(al):
 def decode(channel_llrs, K, al, ps_rnti, payload_size, ue_position, dormancy_width, trace=None):
     al = aggregation_level(al)
     mask = tables.information_mask(K, al)
-    decoder = Decoder(mask, K, ps_rnti, payload_size, ue_position, dormancy_width, trace)
+    decoder = Decoder(mask, K, ue_position, dormancy_width, trace)
     decoder.node(np.asarray(channel_llrs, dtype=np.int64).reshape(1, N), 0)
     target = tables.crc_target(K, ps_rnti)
     best = None
