@@ -1,0 +1,1636 @@
+// Unit testbench for the APB registers, occasion control and field extraction.
+`timescale 1ps / 1ps
+
+module tb_control;
+  import wus_pkg::*;
+
+  // CLOCKS
+  logic core_clk;
+  logic apb_clk;
+  bit   core_clock_on;
+  bit   apb_clock_on;
+  int   core_phase;
+  int   apb_phase;
+
+  initial begin
+    core_clk = 1'b0;
+    apb_clk = 1'b0;
+    core_clock_on = 1'b1;
+    apb_clock_on = 1'b1;
+    core_phase = 1 + int'($urandom_range(1100));
+    apb_phase = 1 + int'($urandom_range(4990));
+  end
+
+  initial begin
+    #(core_phase);
+    forever begin
+      if (core_clock_on) begin
+        core_clk = 1'b1;
+      end
+      #556;
+      core_clk = 1'b0;
+      #555;
+    end
+  end
+
+  initial begin
+    #(apb_phase);
+    forever begin
+      if (apb_clock_on) begin
+        apb_clk = 1'b1;
+      end
+      #2500;
+      apb_clk = 1'b0;
+      #2500;
+    end
+  end
+
+  // RESETS
+  logic core_rst_raw;
+  logic apb_rst_raw;
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  wus_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_raw),
+    .scan_mode (1'b0),
+    .rst_n     (core_rst_n)
+  );
+
+  wus_reset_sync u_apb_reset (
+    .clk       (apb_clk),
+    .rst_n_in  (apb_rst_raw),
+    .scan_mode (1'b0),
+    .rst_n     (apb_rst_n)
+  );
+
+  // DEVICES UNDER TEST
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+
+  config_t     apb_config;
+  config_t     cfg;
+  logic        arm_req;
+  logic        arm_ack;
+  logic        occasion_running;
+  logic        result_req;
+  logic        result_ack;
+  result_t     result;
+  logic        apb_clear_req;
+  logic        apb_clear_ack;
+  logic        core_clear_req;
+  logic        core_clear_ack;
+
+  logic        lane_flush;
+  logic        lane0_flushing;
+  logic        lane1_flushing;
+  logic [1:0]  lane_overflow;
+  logic [1:0]  lane_frame_error;
+  logic        receive_start;
+  logic        abort_pulse;
+  logic        lanes_out_of_step;
+  logic        short_symbol;
+  logic        overrun;
+  logic        occasion_start;
+  logic [15:0] frequency_out;
+  logic        demod_done;
+  logic [1:0]  demod_done_symbol;
+  logic        rate_start;
+  logic [1:0]  rate_al;
+  logic [3:0]  rate_start_cce;
+  logic        rate_bank;
+  logic        rate_done;
+  logic        decoder_start;
+  logic        decoder_bank;
+  logic [1:0]  decoder_al;
+  logic        decoder_done;
+  logic        decoder_pass;
+  logic [5:0]  decoder_field;
+  logic [15:0] decoder_cycles;
+  logic        result_load;
+  logic        result_pass;
+  logic [5:0]  result_field;
+  logic        result_error;
+  logic        l1_valid;
+  logic        l1_ready;
+  logic        l1_detected;
+  logic        l1_wake;
+  logic [4:0]  l1_dormancy;
+  logic        l1_error;
+
+  apb_regs u_apb (
+    .apb_clk          (apb_clk),
+    .apb_rst_n        (apb_rst_n),
+    .apb_psel         (psel),
+    .apb_penable      (penable),
+    .apb_pwrite       (pwrite),
+    .apb_paddr        (paddr),
+    .apb_pwdata       (pwdata),
+    .apb_prdata       (prdata),
+    .apb_pready       (pready),
+    .apb_pslverr      (pslverr),
+    .apb_config       (apb_config),
+    .arm_req          (arm_req),
+    .arm_ack          (arm_ack),
+    .occasion_running (occasion_running),
+    .result_req       (result_req),
+    .result           (result),
+    .result_ack       (result_ack),
+    .apb_clear_req    (apb_clear_req),
+    .apb_clear_ack    (apb_clear_ack),
+    .core_clear_req   (core_clear_req),
+    .core_clear_ack   (core_clear_ack)
+  );
+
+  occasion_control u_occ (
+    .clk               (core_clk),
+    .rst_n             (core_rst_n),
+    .apb_config        (apb_config),
+    .arm_req           (arm_req),
+    .arm_ack           (arm_ack),
+    .occasion_running  (occasion_running),
+    .result_req        (result_req),
+    .result_ack        (result_ack),
+    .result            (result),
+    .apb_clear_req     (apb_clear_req),
+    .apb_clear_ack     (apb_clear_ack),
+    .core_clear_req    (core_clear_req),
+    .core_clear_ack    (core_clear_ack),
+    .cfg               (cfg),
+    .lane_flush        (lane_flush),
+    .lane0_flushing    (lane0_flushing),
+    .lane1_flushing    (lane1_flushing),
+    .lane0_overflow    (lane_overflow[0]),
+    .lane1_overflow    (lane_overflow[1]),
+    .lane0_frame_error (lane_frame_error[0]),
+    .lane1_frame_error (lane_frame_error[1]),
+    .receive_start     (receive_start),
+    .abort             (abort_pulse),
+    .lanes_out_of_step (lanes_out_of_step),
+    .short_symbol      (short_symbol),
+    .overrun           (overrun),
+    .occasion_start    (occasion_start),
+    .frequency_out     (frequency_out),
+    .demod_done        (demod_done),
+    .demod_done_symbol (demod_done_symbol),
+    .rate_start        (rate_start),
+    .rate_al           (rate_al),
+    .rate_start_cce    (rate_start_cce),
+    .rate_bank         (rate_bank),
+    .rate_done         (rate_done),
+    .decoder_start     (decoder_start),
+    .decoder_bank      (decoder_bank),
+    .decoder_al        (decoder_al),
+    .decoder_done      (decoder_done),
+    .decoder_pass      (decoder_pass),
+    .decoder_field     (decoder_field),
+    .decoder_cycles    (decoder_cycles),
+    .result_load       (result_load),
+    .result_pass       (result_pass),
+    .result_field      (result_field),
+    .result_error      (result_error),
+    .l1_valid          (l1_valid),
+    .l1_detected       (l1_detected),
+    .l1_wake           (l1_wake),
+    .l1_dormancy       (l1_dormancy),
+    .l1_error          (l1_error)
+  );
+
+  field_extract u_field (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .cfg          (cfg),
+    .result_load  (result_load),
+    .result_pass  (result_pass),
+    .result_field (result_field),
+    .result_error (result_error),
+    .l1_valid     (l1_valid),
+    .l1_ready     (l1_ready),
+    .l1_detected  (l1_detected),
+    .l1_wake      (l1_wake),
+    .l1_dormancy  (l1_dormancy),
+    .l1_error     (l1_error)
+  );
+
+  // FAILURE COUNT
+  int failures;
+  string test_name;
+
+  bit checking;
+
+  // Stand-in protocol checks start after the first reset, since the start state is random
+  function automatic void check(input string message);
+    if (checking) begin
+      fail(message);
+    end
+  endfunction
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("FAIL %s t=%0t: %s", test_name, $time, message);
+  endfunction
+
+  // LANE STAND-IN
+  // A flush raises flushing after a few cycles for a few more, and clears the sticky flags
+  int lane_flush_delay[2];
+  int lane_flush_length[2];
+  int lane_flush_count[2];
+  int flush_pulses;
+
+  initial begin
+    lane_flush_delay[0] = 2;
+    lane_flush_delay[1] = 3;
+    lane_flush_length[0] = 6;
+    lane_flush_length[1] = 9;
+    lane_flush_count[0] = 0;
+    lane_flush_count[1] = 0;
+    lane_overflow = '0;
+    lane_frame_error = '0;
+    flush_pulses = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (lane_flush) begin
+      flush_pulses <= flush_pulses + 1;
+    end
+    for (int n = 0; n < 2; n++) begin
+      if (!core_rst_n) begin
+        lane_flush_count[n] <= 0;
+      end else if (lane_flush) begin
+        lane_flush_count[n] <= lane_flush_delay[n] + lane_flush_length[n];
+      end else if (lane_flush_count[n] > 0) begin
+        lane_flush_count[n] <= lane_flush_count[n] - 1;
+      end
+      if (lane_flush_count[n] == lane_flush_length[n]) begin
+        lane_overflow[n] <= 1'b0;
+        lane_frame_error[n] <= 1'b0;
+      end
+    end
+  end
+
+  assign lane0_flushing = (lane_flush_count[0] > 0) && (lane_flush_count[0] <= lane_flush_length[0]);
+  assign lane1_flushing = (lane_flush_count[1] > 0) && (lane_flush_count[1] <= lane_flush_length[1]);
+
+  // RECEIVE AND DEMODULATION STAND-IN
+  int symbol_gap;
+  int receive_count;
+  int receive_symbol;
+  bit receiving;
+  int receive_starts;
+  int abort_pulses;
+  int occasion_starts;
+
+  initial begin
+    symbol_gap = 40;
+    receiving = 1'b0;
+    receive_count = 0;
+    receive_symbol = 0;
+    receive_starts = 0;
+    abort_pulses = 0;
+    occasion_starts = 0;
+    demod_done = 1'b0;
+    demod_done_symbol = '0;
+    frequency_out = 16'h1234;
+    lanes_out_of_step = 1'b0;
+    short_symbol = 1'b0;
+    overrun = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    demod_done <= 1'b0;
+    if (receive_start) begin
+      receive_starts <= receive_starts + 1;
+    end
+    if (abort_pulse) begin
+      abort_pulses <= abort_pulses + 1;
+    end
+    if (occasion_start) begin
+      occasion_starts <= occasion_starts + 1;
+    end
+    if (!core_rst_n || abort_pulse) begin
+      receiving <= 1'b0;
+    end else if (receive_start) begin
+      receiving <= 1'b1;
+      receive_count <= symbol_gap;
+      receive_symbol <= 0;
+    end else if (receiving) begin
+      if (receive_count > 0) begin
+        receive_count <= receive_count - 1;
+      end else begin
+        demod_done <= 1'b1;
+        demod_done_symbol <= 2'(receive_symbol);
+        receive_symbol <= receive_symbol + 1;
+        receive_count <= symbol_gap;
+        if (receive_symbol == 2) begin
+          receiving <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // RATE RECOVERY STAND-IN
+  bit         decoder_running;
+  logic       decoder_target_bank;
+  bit         rate_running;
+  int         rate_count;
+  logic       rate_target_bank;
+  logic [1:0] rate_target_al;
+  logic [3:0] rate_target_cce;
+  bit         bank_valid[2];
+  logic [1:0] bank_al[2];
+  logic [3:0] bank_cce[2];
+  int         rate_base;
+  string      rate_order;
+
+  initial begin
+    rate_running = 1'b0;
+    rate_count = 0;
+    rate_done = 1'b0;
+    bank_valid[0] = 1'b0;
+    bank_valid[1] = 1'b0;
+    rate_base = 30;
+    rate_order = "";
+  end
+
+  // Bank contents survive a reset on purpose: the channel macro is not cleared either
+  always @(posedge core_clk) begin
+    rate_done <= 1'b0;
+    if (!core_rst_n) begin
+      rate_running <= 1'b0;
+    end else if (rate_start) begin
+      if (rate_running) begin
+        check("rate recovery started while busy");
+      end
+      if (decoder_running && (decoder_target_bank == rate_bank)) begin
+        check("rate recovery writes the bank being decoded");
+      end
+      rate_running <= 1'b1;
+      rate_count <= rate_base + 5 * int'(rate_al);
+      rate_target_bank <= rate_bank;
+      rate_target_al <= rate_al;
+      rate_target_cce <= rate_start_cce;
+      bank_valid[rate_bank] <= 1'b0;
+      rate_order = {rate_order, $sformatf("%0d/%0d@%0d ", rate_al, rate_start_cce, rate_bank)};
+    end else if (rate_running) begin
+      if (rate_count > 0) begin
+        rate_count <= rate_count - 1;
+      end else begin
+        rate_running <= 1'b0;
+        rate_done <= 1'b1;
+        bank_valid[rate_target_bank] <= 1'b1;
+        bank_al[rate_target_bank] <= rate_target_al;
+        bank_cce[rate_target_bank] <= rate_target_cce;
+      end
+    end
+  end
+
+  // DECODER STAND-IN
+  // It passes at the candidate whose AL and start CCE match the target, after a length that
+  // depends on the candidate
+  int          decoder_count;
+  int          decoder_base;
+  bit          pass_enabled;
+  logic [1:0]  pass_al;
+  logic [3:0]  pass_cce;
+  logic [5:0]  pass_field;
+  string       decode_order;
+  int          decode_starts;
+
+  initial begin
+    decoder_running = 1'b0;
+    decoder_count = 0;
+    decoder_done = 1'b0;
+    decoder_pass = 1'b0;
+    decoder_field = '0;
+    decoder_cycles = '0;
+    decoder_base = 200;
+    pass_enabled = 1'b0;
+    pass_al = '0;
+    pass_cce = '0;
+    pass_field = '0;
+    decode_order = "";
+    decode_starts = 0;
+  end
+
+  always @(posedge core_clk) begin
+    decoder_done <= 1'b0;
+    if (!core_rst_n) begin
+      decoder_running <= 1'b0;
+    end else if (decoder_start) begin
+      if (decoder_running) begin
+        check("decoder started while busy");
+      end
+      if (!bank_valid[decoder_bank] || (bank_al[decoder_bank] != decoder_al)) begin
+        check("decoder started on a bank without its candidate");
+      end
+      if (rate_running && (rate_target_bank == decoder_bank)) begin
+        check("decoder started on the bank being written");
+      end
+      decoder_running <= 1'b1;
+      decoder_target_bank <= decoder_bank;
+      decoder_count <= decoder_base + 7 * int'(bank_cce[decoder_bank]) + 50 * int'(decoder_al);
+      decoder_cycles <= 16'(decoder_base + 7 * int'(bank_cce[decoder_bank]) + 50 * int'(decoder_al) + 1);
+      decode_starts <= decode_starts + 1;
+      decode_order = {decode_order, $sformatf("%0d/%0d@%0d ", decoder_al, bank_cce[decoder_bank], decoder_bank)};
+    end else if (decoder_running) begin
+      if (decoder_count > 0) begin
+        decoder_count <= decoder_count - 1;
+      end else begin
+        decoder_running <= 1'b0;
+        decoder_done <= 1'b1;
+        decoder_pass <= pass_enabled && (bank_al[decoder_target_bank] == pass_al) && (bank_cce[decoder_target_bank] == pass_cce);
+        decoder_field <= pass_field;
+      end
+    end
+  end
+
+  // L1 SINK
+  int          l1_takes;
+  logic        last_detected;
+  logic        last_wake;
+  logic [4:0]  last_dormancy;
+  logic        last_error;
+  logic        held_valid;
+  logic [7:0]  held_data;
+
+  initial begin
+    l1_ready = 1'b1;
+    l1_takes = 0;
+    held_valid = 1'b0;
+    held_data = '0;
+  end
+
+  always @(posedge core_clk) begin
+    if (l1_valid && l1_ready) begin
+      l1_takes <= l1_takes + 1;
+      last_detected <= l1_detected;
+      last_wake <= l1_wake;
+      last_dormancy <= l1_dormancy;
+      last_error <= l1_error;
+    end
+    if (core_rst_n && held_valid && !l1_valid) begin
+      check("l1_valid fell before l1_ready");
+    end
+    if (core_rst_n && held_valid && l1_valid && (held_data != {l1_detected, l1_wake, l1_dormancy, l1_error})) begin
+      check("L1 data changed while valid");
+    end
+    held_valid <= l1_valid && !l1_ready && core_rst_n;
+    held_data <= {l1_detected, l1_wake, l1_dormancy, l1_error};
+  end
+
+  // APB RESULT LOAD COUNT
+  int apb_loads;
+
+  initial begin
+    apb_loads = 0;
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && u_apb.result_load) begin
+      apb_loads <= apb_loads + 1;
+    end
+  end
+
+  // APB MASTER
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] ERRORS = 12'h00C;
+  localparam logic [11:0] CORESET = 12'h010;
+  localparam logic [11:0] POSITION = 12'h014;
+  localparam logic [11:0] DMRS_ID = 12'h018;
+  localparam logic [11:0] SCRAMBLING = 12'h01C;
+  localparam logic [11:0] PS_RNTI = 12'h020;
+  localparam logic [11:0] DCI = 12'h024;
+  localparam logic [11:0] TIMING = 12'h028;
+  localparam logic [11:0] FREQUENCY = 12'h02C;
+  localparam logic [11:0] FREQUENCY_OUT = 12'h030;
+  localparam logic [11:0] DEMOD = 12'h034;
+  localparam logic [11:0] FIR_COEF = 12'h038;
+  localparam logic [11:0] CAND = 12'h040;
+  localparam logic [11:0] RESULT = 12'h060;
+  localparam logic [11:0] CANDIDATE_CYCLES = 12'h064;
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  end
+
+  // The master runs as its own process, so each call site stays small after inlining
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] reply_data;
+  logic        reply_error;
+  bit          request_check;
+  logic [31:0] request_expected;
+  logic        request_expect_error;
+  event        request_go;
+  event        reply_done;
+
+  // Transfers start where the previous one ended (just after an edge), so calls run back to back
+  always begin
+    int waits;
+    @(request_go);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = request_write;
+    paddr = request_address;
+    pwdata = request_data;
+    @(posedge apb_clk);
+    #100;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 2000) begin
+        fail("APB transfer never completed");
+        break;
+      end
+    end
+    reply_data = prdata;
+    reply_error = pslverr;
+    if (request_check && request_write && (pslverr !== request_expect_error)) begin
+      fail($sformatf("write %03h = %08h: pslverr %0b, expected %0b", request_address, request_data, pslverr, request_expect_error));
+    end
+    if (request_check && !request_write && ((prdata !== request_expected) || (pslverr !== request_expect_error))) begin
+      fail($sformatf("read %03h = %08h pslverr %0b, expected %08h pslverr %0b", request_address, prdata, pslverr,
+                     request_expected, request_expect_error));
+    end
+    @(posedge apb_clk);
+    #100;
+    psel = 1'b0;
+    penable = 1'b0;
+    ->reply_done;
+  end
+
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_check = 1'b0;
+    ->request_go;
+    @(reply_done);
+    read_data = reply_data;
+    error = reply_error;
+  endtask
+
+  task automatic apb_idle(input int cycles);
+    repeat (cycles) begin
+      @(posedge apb_clk);
+    end
+    #100;
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic expect_error);
+    request_write = 1'b1;
+    request_address = address;
+    request_data = data;
+    request_check = 1'b1;
+    request_expect_error = expect_error;
+    ->request_go;
+    @(reply_done);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic expect_error);
+    request_write = 1'b0;
+    request_address = address;
+    request_data = 32'h0;
+    request_check = 1'b1;
+    request_expected = expected;
+    request_expect_error = expect_error;
+    ->request_go;
+    @(reply_done);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+  endtask
+
+  // Waits until STATUS shows idle, failing after the given number of reads
+  int   idle_limit;
+  event idle_go;
+  event idle_done;
+
+  always begin
+    logic [31:0] status;
+    int reads;
+    @(idle_go);
+    reads = 0;
+    forever begin
+      apb_read(STATUS, status);
+      if (!status[0]) begin
+        break;
+      end
+      reads++;
+      if (reads > idle_limit) begin
+        fail("busy never fell");
+        break;
+      end
+    end
+    ->idle_done;
+  end
+
+  task automatic wait_idle(input int limit);
+    idle_limit = limit;
+    ->idle_go;
+    @(idle_done);
+  endtask
+
+  // RESET CONTROL
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    #50;
+    core_rst_raw = 1'b0;
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+    #50;
+    core_rst_raw = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int cycles);
+    apb_rst_raw = 1'b0;
+    repeat (cycles) begin
+      @(posedge apb_clk);
+    end
+    #100;
+    apb_rst_raw = 1'b1;
+  endtask
+
+  task automatic core_cycles(input int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+    #50;
+  endtask
+
+  // CONFIGURATION HELPERS
+  typedef struct {
+    bit         enable;
+    logic [1:0] al;
+    logic [3:0] cce;
+  } candidate_t;
+
+  candidate_t table_entry[8];
+
+  function automatic logic [31:0] candidate_word(input int c);
+    return {24'b0, table_entry[c].cce, 1'b0, table_entry[c].al, table_entry[c].enable};
+  endfunction
+
+  task automatic load_table();
+    for (int c = 0; c < 8; c++) begin
+      write_expect(CAND + 12'(4 * c), candidate_word(c), 1'b0);
+    end
+  endtask
+
+  task automatic clear_table();
+    for (int c = 0; c < 8; c++) begin
+      table_entry[c].enable = 1'b0;
+      table_entry[c].al = '0;
+      table_entry[c].cce = '0;
+    end
+  endtask
+
+  task automatic set_entry(input int c, input int al, input int cce);
+    table_entry[c].enable = 1'b1;
+    table_entry[c].al = 2'(al);
+    table_entry[c].cce = 4'(cce);
+  endtask
+
+  task automatic basic_config(input logic default_wake, input int dormancy_width);
+    write_expect(CORESET, 32'h0000_0010, 1'b0);
+    write_expect(DCI, {7'b0, default_wake, 5'b0, 3'(dormancy_width), 8'd20, 8'd60}, 1'b0);
+  endtask
+
+  // One occasion from ARM to the L1 handshake, with the expected outcome checked
+  bit         occasion_detected;
+  int         occasion_candidate;
+  logic [5:0] occasion_field;
+  logic       occasion_default_wake;
+  int         occasion_width;
+  int         occasion_decodes;
+  event       occasion_go;
+  event       occasion_done;
+
+  always begin
+    int takes_before;
+    int loads_before;
+    int decodes_before;
+    logic [4:0] dormancy;
+    logic [31:0] value;
+    @(occasion_go);
+    takes_before = l1_takes;
+    loads_before = apb_loads;
+    decodes_before = decode_starts;
+    pass_field = occasion_field;
+    if (occasion_detected) begin
+      pass_enabled = 1'b1;
+      pass_al = table_entry[occasion_candidate].al;
+      pass_cce = table_entry[occasion_candidate].cce;
+    end else begin
+      pass_enabled = 1'b0;
+    end
+    rate_order = "";
+    decode_order = "";
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait_idle(2000);
+    if (l1_takes != takes_before + 1) begin
+      fail($sformatf("%0d L1 results, expected 1", l1_takes - takes_before));
+    end
+    if (apb_loads != loads_before + 1) begin
+      fail($sformatf("%0d APB result loads, expected 1", apb_loads - loads_before));
+    end
+    if (decode_starts - decodes_before != occasion_decodes) begin
+      fail($sformatf("%0d candidates decoded, expected %0d (%s)", decode_starts - decodes_before, occasion_decodes, decode_order));
+    end
+    for (int i = 0; i < 5; i++) begin
+      dormancy[i] = occasion_detected && (i < occasion_width) && occasion_field[1 + i];
+    end
+    if ((last_detected !== occasion_detected) || (last_error !== 1'b0) || (last_dormancy !== dormancy)
+        || (last_wake !== (occasion_detected ? occasion_field[0] : occasion_default_wake))) begin
+      fail($sformatf("L1 detected %0b wake %0b dormancy %05b error %0b", last_detected, last_wake, last_dormancy, last_error));
+    end
+    value = {20'b0, 1'b0, occasion_detected ? 3'(occasion_candidate) : 3'd0, dormancy,
+             occasion_detected ? occasion_field[0] : occasion_default_wake, occasion_detected, 1'b1};
+    read_expect(RESULT, value, 1'b0);
+    value[0] = 1'b0;
+    read_expect(RESULT, value, 1'b0);
+    ->occasion_done;
+  end
+
+  task automatic run_occasion(input bit expect_detected, input int expect_candidate, input logic [5:0] field,
+                              input logic default_wake, input int dormancy_width, input int expect_decodes);
+    occasion_detected = expect_detected;
+    occasion_candidate = expect_candidate;
+    occasion_field = field;
+    occasion_default_wake = default_wake;
+    occasion_width = dormancy_width;
+    occasion_decodes = expect_decodes;
+    ->occasion_go;
+    @(occasion_done);
+  endtask
+
+  // TESTS
+  task automatic test_reset_values();
+    test_name = "reset_values";
+    read_expect(ID, 32'h5755_5301, 1'b0);
+    read_expect(CTRL, 32'h0, 1'b0);
+    read_expect(STATUS, 32'h0, 1'b0);
+    read_expect(ERRORS, 32'h0, 1'b0);
+    for (int a = 'h010; a <= 'h05C; a += 4) begin
+      read_expect(12'(a), 32'h0, a == 'h03C);
+    end
+    read_expect(RESULT, 32'h0, 1'b0);
+    read_expect(CANDIDATE_CYCLES, 32'h0, 1'b0);
+    if (apb_config.fir_coef !== {12'd0, 12'd0, 12'd1024, 12'd0, 12'd0}) begin
+      fail("FIR coefficients not reset to the unity tap");
+    end
+  endtask
+
+  task automatic test_read_back();
+    test_name = "read_back";
+    write_expect(CORESET, 32'h0112_1B20, 1'b0);
+    read_expect(CORESET, 32'h0112_1B20, 1'b0);
+    write_expect(CORESET, 32'hFEED_E0A2, 1'b1);
+    write_expect(CORESET, 32'hFEEC_EB02, 1'b0);
+    read_expect(CORESET, 32'h00EC_0B02, 1'b0);
+    write_expect(POSITION, 32'hFB0A_5111, 1'b0);
+    read_expect(POSITION, 32'h0B0A_5111, 1'b0);
+    write_expect(DMRS_ID, 32'hFFFF_BEEF, 1'b0);
+    read_expect(DMRS_ID, 32'h0000_BEEF, 1'b0);
+    write_expect(SCRAMBLING, 32'hCAFE_F00D, 1'b0);
+    read_expect(SCRAMBLING, 32'hCAFE_F00D, 1'b0);
+    write_expect(PS_RNTI, 32'h1234_ABCD, 1'b0);
+    read_expect(PS_RNTI, 32'h0000_ABCD, 1'b0);
+    write_expect(DCI, 32'hFF05_3C8C, 1'b0);
+    read_expect(DCI, 32'h0105_3C8C, 1'b0);
+    write_expect(TIMING, 32'h8765_F00F, 1'b0);
+    read_expect(TIMING, 32'h0000_F00F, 1'b0);
+    write_expect(FREQUENCY, 32'hFFFF_8001, 1'b0);
+    read_expect(FREQUENCY, 32'h0007_8001, 1'b0);
+    write_expect(DEMOD, 32'hFFFF_FFF5, 1'b0);
+    read_expect(DEMOD, 32'h0000_0015, 1'b0);
+    write_expect(CAND + 12'h1C, 32'hFFFF_FF0F, 1'b0);
+    read_expect(CAND + 12'h1C, 32'h0000_0007, 1'b0);
+    write_expect(CAND + 12'h1C, 32'h0, 1'b0);
+    if ((apb_config.n_rb != 6'd2) || (apb_config.shift_index != 9'd236) || (apb_config.crb_start != 9'h111)
+        || (apb_config.slot != 8'hA5) || (apb_config.first_symbol != 4'd11) || (apb_config.dmrs_id != 16'hBEEF)
+        || (apb_config.scrambling_rnti != 16'hCAFE) || (apb_config.ps_rnti != 16'hABCD) || (apb_config.payload_size != 8'd140)
+        || (apb_config.ue_position != 8'd60) || (apb_config.dormancy_width != 3'd5) || !apb_config.default_wake
+        || (apb_config.timing_ramp != 16'hF00F) || (apb_config.frequency != 16'h8001) || (apb_config.loop_shift != 3'd7)
+        || (apb_config.llr_shift != 5'd21) || (apb_config.interleaver_r != 2'd2) || !apb_config.interleaved
+        || !apb_config.bundle6 || apb_config.per_bundle) begin
+      fail("configuration fields do not match the written registers");
+    end
+
+    // Unmapped, read-only and write-only addresses
+    read_expect(12'h03C, 32'h0, 1'b1);
+    read_expect(12'h068, 32'h0, 1'b1);
+    read_expect(12'hFFC, 32'h0, 1'b1);
+    write_expect(12'h068, 32'h1, 1'b1);
+    write_expect(12'h03C, 32'h1, 1'b1);
+    write_expect(ID, 32'h0, 1'b1);
+    write_expect(STATUS, 32'h3, 1'b1);
+    write_expect(RESULT, 32'h1, 1'b1);
+    write_expect(FREQUENCY_OUT, 32'h1, 1'b1);
+    write_expect(CANDIDATE_CYCLES, 32'h1, 1'b1);
+    read_expect(ID, 32'h5755_5301, 1'b0);
+    read_expect(12'h003, 32'h5755_5301, 1'b0);
+    write_expect(CTRL, 32'h0, 1'b0);
+    read_expect(STATUS, 32'h0, 1'b0);
+  endtask
+
+  task automatic test_range_checks();
+    test_name = "range_checks";
+    write_expect(CORESET, 32'h0000_0004, 1'b0);
+    write_expect(CORESET, 32'h0000_0000, 1'b1);
+    write_expect(CORESET, 32'h0000_0003, 1'b1);
+    write_expect(CORESET, 32'h0000_0022, 1'b1);
+    write_expect(CORESET, 32'h0000_003E, 1'b1);
+    write_expect(CORESET, 32'h0000_0C04, 1'b1);
+    write_expect(CORESET, 32'h0113_0004, 1'b1);
+    read_expect(CORESET, 32'h0000_0004, 1'b0);
+    write_expect(CORESET, 32'h0112_0820, 1'b0);
+    read_expect(CORESET, 32'h0112_0820, 1'b0);
+    write_expect(POSITION, 32'h0B00_0112, 1'b0);
+    write_expect(POSITION, 32'h0C00_0000, 1'b1);
+    write_expect(POSITION, 32'h0000_0113, 1'b1);
+    read_expect(POSITION, 32'h0B00_0112, 1'b0);
+    write_expect(DCI, 32'h0000_000C, 1'b0);
+    write_expect(DCI, 32'h0000_000B, 1'b1);
+    write_expect(DCI, 32'h0000_008D, 1'b1);
+    write_expect(DCI, 32'h0000_008C, 1'b0);
+    write_expect(DCI, 32'h0005_868C, 1'b0);
+    write_expect(DCI, 32'h0005_878C, 1'b1);
+    write_expect(DCI, 32'h0006_008C, 1'b1);
+    write_expect(DCI, 32'h0000_0C0C, 1'b1);
+    write_expect(DCI, 32'h0000_0B0C, 1'b0);
+    read_expect(DCI, 32'h0000_0B0C, 1'b0);
+    write_expect(CAND, 32'h0000_0001, 1'b1);
+    write_expect(CAND, 32'h0000_0043, 1'b0);
+    write_expect(CAND, 32'h0000_0023, 1'b1);
+    write_expect(CAND, 32'h0000_0085, 1'b0);
+    write_expect(CAND, 32'h0000_0045, 1'b1);
+    write_expect(CAND, 32'h0000_0007, 1'b0);
+    write_expect(CAND, 32'h0000_0087, 1'b1);
+    read_expect(CAND, 32'h0000_0007, 1'b0);
+    write_expect(CAND, 32'h0000_00F6, 1'b0);
+    read_expect(CAND, 32'h0000_00F6, 1'b0);
+    write_expect(CAND, 32'h0, 1'b0);
+  endtask
+
+  task automatic test_fir();
+    test_name = "fir_coefficients";
+    write_expect(FIR_COEF, 32'h0000_0011, 1'b0);
+    read_expect(FIR_COEF, 32'h0000_0011, 1'b0);
+    if (apb_config.fir_coef !== {12'h011, 12'd0, 12'd0, 12'd1024, 12'd0}) begin
+      fail("first FIR write did not shift the taps down");
+    end
+    write_expect(FIR_COEF, 32'hFFFF_F022, 1'b0);
+    write_expect(FIR_COEF, 32'h0000_0333, 1'b0);
+    write_expect(FIR_COEF, 32'h0000_0F44, 1'b0);
+    write_expect(FIR_COEF, 32'h0000_0855, 1'b0);
+    read_expect(FIR_COEF, 32'h0000_0855, 1'b0);
+    if (apb_config.fir_coef !== {12'h855, 12'hF44, 12'h333, 12'h022, 12'h011}) begin
+      fail($sformatf("FIR taps %h after five writes", apb_config.fir_coef));
+    end
+  endtask
+
+  task automatic test_occasions();
+    int starts_before;
+    int flushes_before;
+    test_name = "occasions";
+    starts_before = occasion_starts;
+    flushes_before = flush_pulses;
+    clear_table();
+    set_entry(0, 1, 0);
+    set_entry(2, 2, 8);
+    set_entry(3, 1, 4);
+    set_entry(5, 3, 0);
+    set_entry(7, 1, 12);
+    load_table();
+    basic_config(1'b1, 3);
+    frequency_out = 16'hABCD;
+
+    // Pass at the third enabled candidate
+    run_occasion(1'b1, 3, 6'b101011, 1'b1, 3, 3);
+    if (rate_order != "1/0@0 2/8@1 1/4@0 3/0@1 ") begin
+      fail($sformatf("rate recovery order %s", rate_order));
+    end
+    if (decode_order != "1/0@0 2/8@1 1/4@0 ") begin
+      fail($sformatf("decode order %s", decode_order));
+    end
+    read_expect(CANDIDATE_CYCLES, 32'(decoder_base + 7 * 8 + 100 + 1), 1'b0);
+    read_expect(FREQUENCY_OUT, 32'hABCD, 1'b0);
+    if (cfg !== apb_config) begin
+      fail("core copy differs from the APB configuration");
+    end
+
+    // No candidate passes
+    frequency_out = 16'h0777;
+    run_occasion(1'b0, 0, 6'b111111, 1'b1, 3, 5);
+    if (decode_order != "1/0@0 2/8@1 1/4@0 3/0@1 1/12@0 ") begin
+      fail($sformatf("decode order %s", decode_order));
+    end
+    read_expect(CANDIDATE_CYCLES, 32'(decoder_base + 7 * 8 + 100 + 1), 1'b0);
+    read_expect(FREQUENCY_OUT, 32'h0777, 1'b0);
+
+    // First candidate passes, every dormancy width
+    for (int width = 0; width <= 5; width++) begin
+      basic_config(1'b0, width);
+      run_occasion(1'b1, 0, 6'b110110, 1'b0, width, 1);
+    end
+
+    // Last candidate passes, with a slow rate recovery
+    rate_base = 500;
+    run_occasion(1'b1, 7, 6'b011101, 1'b0, 5, 5);
+    rate_base = 30;
+
+    // Empty table
+    clear_table();
+    load_table();
+    basic_config(1'b1, 2);
+    run_occasion(1'b0, 0, 6'b0, 1'b1, 2, 0);
+    basic_config(1'b0, 2);
+    run_occasion(1'b0, 0, 6'b0, 1'b0, 2, 0);
+    read_expect(CANDIDATE_CYCLES, 32'h0, 1'b0);
+
+    // One enabled entry in the middle
+    set_entry(4, 2, 8);
+    load_table();
+    run_occasion(1'b1, 4, 6'b000001, 1'b0, 2, 1);
+    if ((occasion_starts - starts_before != 12) || (flush_pulses - flushes_before != 12)) begin
+      fail("occasion_start and flush counts differ");
+    end
+  endtask
+
+  // Error result with its flags; the flag is raised after the given symbol has been seen
+  task automatic error_occasion(input int kind, input int after_symbol, input bit expect_abort, input logic [6:0] expect_flags);
+    int takes_before;
+    int aborts_before;
+    logic [31:0] value;
+    takes_before = l1_takes;
+    aborts_before = abort_pulses;
+    pass_enabled = 1'b0;
+    write_expect(CTRL, 32'h1, 1'b0);
+    while (!receiving) begin
+      @(posedge core_clk);
+    end
+    while (!(demod_done && (demod_done_symbol == 2'(after_symbol)))) begin
+      @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    #50;
+    case (kind)
+      0: lane_overflow[0] = 1'b1;
+      1: lane_overflow[1] = 1'b1;
+      2: lane_frame_error[0] = 1'b1;
+      3: lane_frame_error[1] = 1'b1;
+      4: short_symbol = 1'b1;
+      5: lanes_out_of_step = 1'b1;
+      6: overrun = 1'b1;
+      default: begin
+      end
+    endcase
+    @(posedge core_clk);
+    #50;
+    short_symbol = 1'b0;
+    lanes_out_of_step = 1'b0;
+    overrun = 1'b0;
+    wait_idle(2000);
+    if (l1_takes != takes_before + 1) begin
+      fail("no L1 result after an error");
+    end
+    if (last_error !== expect_abort) begin
+      fail($sformatf("l1_error %0b, expected %0b", last_error, expect_abort));
+    end
+    if ((abort_pulses - aborts_before) != (expect_abort ? 1 : 0)) begin
+      fail("abort pulse count");
+    end
+    if (expect_abort && ((last_detected !== 1'b0) || (last_wake !== apb_config.default_wake) || (last_dormancy !== 5'b0))) begin
+      fail("aborted result fields");
+    end
+    read_expect(ERRORS, {25'b0, expect_flags}, 1'b0);
+    apb_read(RESULT, value);
+    if (value[11] !== expect_abort || value[0] !== 1'b1) begin
+      fail($sformatf("RESULT %08h after an error", value));
+    end
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] previous;
+    test_name = "errors";
+    clear_table();
+    set_entry(0, 1, 0);
+    set_entry(1, 1, 4);
+    load_table();
+    basic_config(1'b1, 2);
+    frequency_out = 16'h5555;
+    run_occasion(1'b0, 0, 6'b0, 1'b1, 2, 2);
+    frequency_out = 16'h6666;
+
+    // Stale flags from before the arm are cleared by the flush
+    lane_overflow = 2'b11;
+    lane_frame_error = 2'b11;
+    run_occasion(1'b0, 0, 6'b0, 1'b1, 2, 2);
+    read_expect(ERRORS, 32'h0, 1'b0);
+
+    // Each flag alone aborts and sets its ERRORS bit
+    for (int kind = 0; kind < 7; kind++) begin
+      error_occasion(kind, (kind < 4) ? kind % 3 : kind % 2, 1'b1, 7'(1 << kind));
+      write_expect(ERRORS, 32'h0, 1'b0);
+      read_expect(ERRORS, 32'(1 << kind), 1'b0);
+      write_expect(ERRORS, 32'(~(1 << kind)), 1'b0);
+      read_expect(ERRORS, 32'(1 << kind), 1'b0);
+      write_expect(ERRORS, 32'(1 << kind), 1'b0);
+      read_expect(ERRORS, 32'h0, 1'b0);
+    end
+    read_expect(FREQUENCY_OUT, 32'h6666, 1'b0);
+
+    // Flags accumulate until cleared, and a clear leaves the others
+    error_occasion(0, 0, 1'b1, 7'b0000001);
+    error_occasion(6, 1, 1'b1, 7'b1000001);
+    error_occasion(3, 2, 1'b1, 7'b1001001);
+    write_expect(ERRORS, 32'h41, 1'b0);
+    read_expect(ERRORS, 32'h08, 1'b0);
+    write_expect(ERRORS, 32'h7F, 1'b0);
+
+    // A lane error during decoding aborts too, a buffer pulse there is not watched
+    apb_read(FREQUENCY_OUT, previous);
+    error_occasion(2, 2, 1'b1, 7'b0000100);
+    write_expect(ERRORS, 32'h7F, 1'b0);
+    read_expect(FREQUENCY_OUT, previous, 1'b0);
+    error_occasion(5, 2, 1'b0, 7'b0000000);
+    apb_read(FREQUENCY_OUT, previous);
+    if (previous != 32'h6666) begin
+      fail("FREQUENCY_OUT not taken from a good result");
+    end
+  endtask
+
+  task automatic wait_state_is(input logic [2:0] value, input int limit);
+    int cycles;
+    cycles = 0;
+    while (u_occ.state !== value) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > limit) begin
+        fail($sformatf("controller never reached state %0d", value));
+        break;
+      end
+    end
+  endtask
+
+  // (a) ARM and then at once a configuration write or a second ARM
+  task automatic test_write_after_arm();
+    logic [31:0] data;
+    logic error;
+    test_name = "write_after_arm";
+    clear_table();
+    set_entry(0, 1, 0);
+    load_table();
+    basic_config(1'b0, 0);
+    pass_enabled = 1'b0;
+    write_expect(CTRL, 32'h1, 1'b0);
+    write_expect(CORESET, 32'h0000_0008, 1'b1);
+    write_expect(FIR_COEF, 32'h0000_0001, 1'b1);
+    write_expect(CAND, 32'h0000_0000, 1'b1);
+    write_expect(CTRL, 32'h1, 1'b1);
+    read_expect(STATUS, 32'h1, 1'b0);
+    write_expect(ERRORS, 32'h7F, 1'b0);
+    wait_idle(2000);
+    read_expect(CORESET, 32'h0000_0010, 1'b0);
+    read_expect(CAND, 32'h0000_0003, 1'b0);
+    if (apb_config.fir_coef[4] !== 12'h855) begin
+      fail("FIR write while busy was applied");
+    end
+    apb_read(RESULT, data);
+
+    // A write refused at the last busy cycle and accepted at the first idle one
+    write_expect(CTRL, 32'h1, 1'b0);
+    forever begin
+      apb_transfer(1'b1, CORESET, 32'h0000_0006, data, error);
+      if (!error) begin
+        break;
+      end
+    end
+    read_expect(CORESET, 32'h0000_0006, 1'b0);
+    if (u_occ.occasion_running) begin
+      fail("write accepted while the core still runs");
+    end
+    write_expect(CORESET, 32'h0000_0010, 1'b0);
+    apb_read(RESULT, data);
+  endtask
+
+  // (b) L1 holds off the result
+  task automatic test_l1_stall();
+    logic [31:0] data;
+    int takes_before;
+    test_name = "l1_stall";
+    pass_enabled = 1'b0;
+    l1_ready = 1'b0;
+    takes_before = l1_takes;
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait (l1_valid);
+    apb_idle(30);
+    read_expect(STATUS, 32'h3, 1'b0);
+    write_expect(CTRL, 32'h1, 1'b1);
+    write_expect(DCI, 32'h0000_0B0C, 1'b1);
+    apb_read(RESULT, data);
+    if (data[0] !== 1'b1) begin
+      fail("RESULT not loaded while L1 stalls");
+    end
+    read_expect(STATUS, 32'h1, 1'b0);
+    if (!u_occ.occasion_running || !l1_valid) begin
+      fail("running or l1_valid fell while L1 stalls");
+    end
+    core_cycles(1000);
+    if (l1_takes != takes_before) begin
+      fail("L1 took a result it did not accept");
+    end
+    l1_ready = 1'b1;
+    wait_idle(20);
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait_idle(2000);
+    if (l1_takes != takes_before + 2) begin
+      fail("L1 results after the stall");
+    end
+    apb_read(RESULT, data);
+  endtask
+
+  // (c) A core reset alone, after one and after two occasions, and in the middle of one
+  typedef struct {
+    logic [31:0] status_after;
+    logic [31:0] result_after;
+    int          l1_results;
+    int          apb_results;
+    int          idle_reads;
+  } reset_outcome_t;
+
+  task automatic core_reset_alone(output reset_outcome_t outcome);
+    int takes_before;
+    int loads_before;
+    logic [31:0] status;
+    takes_before = l1_takes;
+    loads_before = apb_loads;
+    core_reset(16);
+    outcome.idle_reads = 0;
+    forever begin
+      apb_read(STATUS, status);
+      if (!status[0] || outcome.idle_reads > 100) begin
+        break;
+      end
+      outcome.idle_reads++;
+    end
+    apb_idle(20);
+    apb_read(STATUS, outcome.status_after);
+    apb_read(RESULT, outcome.result_after);
+    outcome.l1_results = l1_takes - takes_before;
+    outcome.apb_results = apb_loads - loads_before;
+  endtask
+
+  task automatic test_core_reset();
+    reset_outcome_t after_one;
+    reset_outcome_t after_two;
+    reset_outcome_t middle;
+    logic [31:0] data;
+    logic error;
+    int takes_before;
+    int refusals;
+    test_name = "core_reset";
+    refusals = 0;
+    clear_table();
+    set_entry(0, 1, 0);
+    set_entry(1, 2, 8);
+    load_table();
+    basic_config(1'b1, 1);
+    core_reset(16);
+    wait_idle(100);
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+    core_reset_alone(after_one);
+    run_occasion(1'b0, 0, 6'b000011, 1'b1, 1, 2);
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+    core_reset_alone(after_two);
+    if (after_one != after_two) begin
+      fail($sformatf("core reset after one occasion: status %h result %h l1 %0d apb %0d; after two: status %h result %h l1 %0d apb %0d",
+                     after_one.status_after, after_one.result_after, after_one.l1_results, after_one.apb_results,
+                     after_two.status_after, after_two.result_after, after_two.l1_results, after_two.apb_results));
+    end
+    if ((after_one.status_after != 32'h0) || (after_one.l1_results != 0) || (after_one.apb_results != 0)) begin
+      fail("core reset alone left busy or produced a result");
+    end
+    run_occasion(1'b1, 0, 6'b000001, 1'b1, 1, 1);
+
+    // In the candidate loop, and with the result held by L1
+    pass_enabled = 1'b0;
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait_state_is(3'd3, 100000);
+    core_reset_alone(middle);
+    if ((middle.status_after != 32'h0) || (middle.l1_results != 0) || (middle.apb_results != 0)) begin
+      fail("core reset in the candidate loop left busy or produced a result");
+    end
+    l1_ready = 1'b0;
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait (l1_valid);
+    core_cycles(20);
+    core_reset_alone(middle);
+    l1_ready = 1'b1;
+    if ((middle.status_after != 32'h2) || (middle.l1_results != 0) || (middle.apb_results != 0)) begin
+      fail($sformatf("core reset with L1 stalled: status %h, l1 %0d, apb %0d", middle.status_after, middle.l1_results, middle.apb_results));
+    end
+    if (l1_valid) begin
+      fail("l1_valid survived a core reset");
+    end
+    run_occasion(1'b0, 0, 6'b000001, 1'b1, 1, 2);
+
+    // ARM from the first cycle after the reset ends: refused while busy, then a full occasion
+    takes_before = l1_takes;
+    fork
+      core_reset(16);
+      begin
+        wait (!core_rst_raw);
+        wait (core_rst_raw);
+        forever begin
+          apb_transfer(1'b1, CTRL, 32'h1, data, error);
+          if (!error) begin
+            break;
+          end
+          refusals++;
+        end
+      end
+    join
+    wait_idle(2000);
+    if ((l1_takes != takes_before + 1) || (refusals == 0)) begin
+      fail($sformatf("ARM after a core reset: %0d refusals, %0d L1 results", refusals, l1_takes - takes_before));
+    end
+    apb_read(RESULT, data);
+  endtask
+
+  // (d) APB reset while the core sleeps with its result request unanswered
+  task automatic test_apb_reset_sleep();
+    int loads_before;
+    test_name = "apb_reset_sleep";
+    pass_enabled = 1'b0;
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait (result_req);
+    @(posedge core_clk);
+    #50;
+    core_clock_on = 1'b0;
+    apb_idle(10);
+    if (!result_ack || !result_req) begin
+      fail("handshake not in the expected state before the APB reset");
+    end
+    apb_reset(16);
+    loads_before = apb_loads;
+    read_expect(RESULT, 32'h0, 1'b0);
+    read_expect(STATUS, 32'h1, 1'b0);
+    write_expect(DMRS_ID, 32'h0000_0101, 1'b1);
+    write_expect(CTRL, 32'h1, 1'b1);
+    apb_idle(50);
+    read_expect(RESULT, 32'h0, 1'b0);
+    core_clock_on = 1'b1;
+    wait_idle(100);
+    apb_idle(20);
+    read_expect(RESULT, 32'h0, 1'b0);
+    if (apb_loads != loads_before) begin
+      fail("APB loaded the old result after its reset");
+    end
+
+    // Same with the reset raised at each APB cycle around the request
+    for (int offset = 0; offset < 8; offset++) begin
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      write_expect(CTRL, 32'h1, 1'b0);
+      wait (result_req);
+      repeat (offset) begin
+        @(posedge apb_clk);
+      end
+      #100;
+      core_clock_on = 1'b0;
+      apb_reset(16);
+      apb_idle(20);
+      read_expect(RESULT, 32'h0, 1'b0);
+      core_clock_on = 1'b1;
+      wait_idle(100);
+      apb_idle(20);
+      read_expect(RESULT, 32'h0, 1'b0);
+      read_expect(STATUS, 32'h0, 1'b0);
+    end
+
+    // The core sleeps one or two cycles before raising its request, and wakes after the APB reset
+    for (int step = 0; step < 16; step++) begin
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      loads_before = apb_loads;
+      write_expect(CTRL, 32'h1, 1'b0);
+      if (step % 2 == 0) begin
+        wait (u_occ.state == 3'd4);
+      end else begin
+        wait (u_occ.result_pending && !result_req);
+      end
+      core_clock_on = 1'b0;
+      apb_idle(2);
+      apb_reset(16);
+      apb_idle(20);
+      #(step * 350);
+      core_clock_on = 1'b1;
+      wait_idle(100);
+      apb_idle(20);
+      read_expect(RESULT, 32'h0, 1'b0);
+      if (apb_loads != loads_before) begin
+        fail($sformatf("APB loaded a request raised after its reset for an older occasion (step %0d)", step));
+      end
+    end
+    test_reconfigure();
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+  endtask
+
+  task automatic test_reconfigure();
+    clear_table();
+    set_entry(0, 1, 0);
+    set_entry(1, 2, 8);
+    load_table();
+    basic_config(1'b1, 1);
+  endtask
+
+  // Resets at each offset after an ARM and after a result request, then a clean occasion
+  task automatic test_reset_offsets();
+    logic [31:0] data;
+    int takes_before;
+    test_name = "reset_offsets";
+    for (int offset = 0; offset < 24; offset++) begin
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      takes_before = l1_takes;
+      write_expect(CTRL, 32'h1, 1'b0);
+      core_cycles(offset);
+      core_reset(16);
+      wait_idle(100);
+      if (l1_takes != takes_before) begin
+        fail($sformatf("core reset %0d cycles after ARM gave an L1 result", offset));
+      end
+      run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      takes_before = l1_takes;
+      write_expect(CTRL, 32'h1, 1'b0);
+      apb_idle(offset);
+      apb_reset(16);
+      wait_idle(2000);
+      test_reconfigure();
+      if ((l1_takes - takes_before > 1) || ((l1_takes - takes_before == 1) && !last_error)) begin
+        fail($sformatf("APB reset %0d cycles after ARM: %0d L1 results, error %0b", offset, l1_takes - takes_before, last_error));
+      end
+      read_expect(RESULT, 32'h0, 1'b0);
+      run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      write_expect(CTRL, 32'h1, 1'b0);
+      wait (result_req);
+      core_cycles(offset);
+      core_reset(16);
+      wait_idle(100);
+      apb_read(RESULT, data);
+      run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+    end
+    for (int offset = 0; offset < 30; offset++) begin
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      takes_before = l1_takes;
+      write_expect(CTRL, 32'h1, 1'b0);
+      wait (result_req || (u_occ.state == 3'd4));
+      core_cycles(offset % 6);
+      @(posedge apb_clk);
+      #100;
+      if (offset >= 6) begin
+        fork
+          apb_reset(16);
+          core_reset(16);
+        join
+      end else begin
+        apb_reset(16);
+      end
+      wait_idle(100);
+      test_reconfigure();
+      read_expect(RESULT, 32'h0, 1'b0);
+      run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+    end
+  endtask
+
+  // RESULT polled back to back while results arrive: every result is read once with valid set
+  task automatic test_result_poll();
+    logic [31:0] data;
+    int reads;
+    test_name = "result_poll";
+    test_reconfigure();
+    for (int shift = 0; shift < 12; shift++) begin
+      decoder_base = 200 + shift;
+      pass_enabled = 1'b0;
+      write_expect(CTRL, 32'h1, 1'b0);
+      reads = 0;
+      forever begin
+        apb_read(RESULT, data);
+        if (data[0]) begin
+          break;
+        end
+        reads++;
+        if (reads > 3000) begin
+          fail($sformatf("result never seen valid (decoder length %0d)", decoder_base));
+          break;
+        end
+      end
+      wait_idle(100);
+      read_expect(RESULT, 32'h0000_0004, 1'b0);
+    end
+    decoder_base = 200;
+  endtask
+
+  // A partner that has not been reset yet: its handshake flops are forced to their worst values
+  // while its clock is stopped, and it is reset as its clock starts
+  task automatic test_power_up_order();
+    int takes_before;
+    int loads_before;
+    test_name = "power_up_order";
+    for (int step = 0; step < 10; step++) begin
+      takes_before = l1_takes;
+      loads_before = apb_loads;
+      apb_clock_on = 1'b0;
+      apb_idle(0);
+      #5000;
+      force u_apb.arm_req = 1'b1;
+      force u_apb.core_clear_ack = 1'b1;
+      #1000;
+      core_reset(16);
+      core_cycles(50 + step);
+      release u_apb.arm_req;
+      release u_apb.core_clear_ack;
+      #(step * 400);
+      apb_clock_on = 1'b1;
+      apb_reset(16);
+      wait_idle(200);
+      core_cycles(3000);
+      if ((l1_takes != takes_before) || (apb_loads != loads_before)) begin
+        fail($sformatf("APB side in its power-up state started an occasion (step %0d)", step));
+      end
+
+      core_clock_on = 1'b0;
+      #5000;
+      force u_occ.result_req = 1'b1;
+      force u_occ.apb_clear_ack = 1'b1;
+      #1000;
+      apb_reset(16);
+      release u_occ.result_req;
+      release u_occ.apb_clear_ack;
+      apb_idle(40);
+      #(step * 300);
+      core_clock_on = 1'b1;
+      core_rst_raw = 1'b0;
+      core_cycles(16);
+      core_rst_raw = 1'b1;
+      wait_idle(200);
+      read_expect(RESULT, 32'h0, 1'b0);
+      if (apb_loads != loads_before) begin
+        fail($sformatf("APB took a request from a core in its power-up state (step %0d)", step));
+      end
+    end
+    test_reconfigure();
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+  endtask
+
+  // (e) Both resets at their minimum length from a random start state, together or one at a time
+  task automatic test_random_start(input int order);
+    test_name = $sformatf("random_start_%0d", order);
+    case (order)
+      0: begin
+        fork
+          apb_reset(16);
+          core_reset(16);
+        join
+      end
+      1: begin
+        core_clock_on = 1'b0;
+        apb_reset(16);
+        apb_idle(40);
+        core_clock_on = 1'b1;
+        core_reset(16);
+      end
+      default: begin
+        apb_clock_on = 1'b0;
+        core_reset(16);
+        core_cycles(100);
+        apb_clock_on = 1'b1;
+        apb_reset(16);
+      end
+    endcase
+
+    // An access in the first cycle after the APB reset ends
+    read_expect(ID, 32'h5755_5301, 1'b0);
+    if (l1_valid) begin
+      fail("l1_valid after reset");
+    end
+    wait_idle(100);
+    checking = 1'b1;
+    read_expect(RESULT, 32'h0, 1'b0);
+    read_expect(ERRORS, 32'h0, 1'b0);
+    read_expect(CANDIDATE_CYCLES, 32'h0, 1'b0);
+    test_reconfigure();
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+  endtask
+
+  // Reset monitor: from the third cycle of a raw reset the outputs must be quiet
+  int core_reset_cycles;
+  int apb_reset_cycles;
+
+  initial begin
+    core_reset_cycles = 0;
+    apb_reset_cycles = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_reset_cycles <= core_rst_raw ? 0 : core_reset_cycles + 1;
+    if (core_reset_cycles >= 3 && l1_valid) begin
+      check("l1_valid high during core reset");
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    apb_reset_cycles <= apb_rst_raw ? 0 : apb_reset_cycles + 1;
+    if (apb_reset_cycles >= 3 && pready) begin
+      check("pready high during APB reset");
+    end
+  end
+
+  // MAIN
+  initial begin
+    string selected;
+    failures = 0;
+    checking = 1'b0;
+    test_name = "setup";
+    core_rst_raw = 1'b1;
+    apb_rst_raw = 1'b1;
+    if (!$value$plusargs("test=%s", selected)) begin
+      selected = "all";
+    end
+    #20000;
+    @(posedge apb_clk);
+    #100;
+    if (selected == "random0") begin
+      test_random_start(0);
+    end else if (selected == "random1") begin
+      test_random_start(1);
+    end else if (selected == "random2") begin
+      test_random_start(2);
+    end else begin
+      fork
+        apb_reset(16);
+        core_reset(16);
+      join
+      checking = 1'b1;
+      test_reset_values();
+      test_read_back();
+      test_range_checks();
+      test_fir();
+      test_occasions();
+      test_errors();
+      test_write_after_arm();
+      test_l1_stall();
+      test_core_reset();
+      test_apb_reset_sleep();
+      test_reset_offsets();
+      test_result_poll();
+      test_power_up_order();
+    end
+    if (failures == 0) begin
+      $display("PASS %s", selected);
+      $finish;
+    end else begin
+      $fatal(1, "FAILED %s: %0d failures", selected, failures);
+    end
+  end
+
+  initial begin
+    #2000000000;
+    $fatal(1, "FAILED: time-out in %s", test_name);
+  end
+
+endmodule
