@@ -1,0 +1,38 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+LAYOUT = BUILD_DIR=$(BUILD) TOP=$(TOP) $(LAYPNR) -exit -no_init -no_splash -threads 4
+
+# SYNTHESIS
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	$(GATESYN) tools/synth.tcl $(BUILD)/synth $(TOP) constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E "\[(FLOW-040|FLOW-042|SDC-002)\]" $(BUILD)/synth/synth.log || true
+
+# LAYOUT STAGES
+# Each stage's script is flow/STAGE.tcl and reads the previous stage's database
+$(BUILD)/%/$(TOP).odb: $(BUILD)/%/inputs.sha
+	$(LAYOUT) -log $(BUILD)/$*/$*.log flow/$*.tcl > /dev/null 2>&1 \
+	  || { grep -E "ERROR|Error|error" $(BUILD)/$*/$*.log | tail -20; exit 1; }
+
+# Placement reads the constraints and stops at anything that they name and the design lacks. Let pass: the SRAM views
+# read into both corners, the fast RVT library's missing XOR arcs, check_setup's count of endpoints, which the stage
+# itself sorts into unstitched scan inputs, path delays and real gaps, and the end checks' note that they time the
+# first of the two corners.
+PLACE_ALLOW = STA-1140,STA-1122,STA-9764,STA-1556
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	STAGE=place $(LAYOUT) --no-guess --allow $(PLACE_ALLOW) -log $(BUILD)/place/place.log tools/checked_stage.tcl > /dev/null 2>&1 \
+	  || { grep -E "ERROR|Error|error|^Check|run ends" $(BUILD)/place/place.log | tail -20; exit 1; }
+
+# FLOORPLAN AND SCAN CHECK
+$(BUILD)/check/floorplan.txt: $(BUILD)/check/inputs.sha
+	$(LAYOUT) -log $(BUILD)/check/check.log flow/check_floorplan.tcl > /dev/null 2>&1 \
+	  || { cat $(BUILD)/check/check.log | grep -v "^\[INFO" | tail -40; exit 1; }
+	@grep -v "^\[INFO" $(BUILD)/check/check.log | grep -E "^(pass|fail|FLOORPLAN)" | tee $@
+
+# EQUIVALENCE
+$(BUILD)/equivalence/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call hash_inputs,$< $(BUILD)/synth/$(TOP).v tools/eqcheck.sh)
+$(BUILD)/equivalence/pass: $(BUILD)/equivalence/inputs.sha
+	EQCHECK=$(EQCHECK) tools/eqcheck.sh $(BUILD) $(TOP)
+	@touch $@
