@@ -1,0 +1,73 @@
+include = "signoff/wus.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/wus_top.v"
+def = "build/final/wus_top.def"
+gds = "build/final/wus_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM MODELS
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after synthesis, and scan_out is tied low in the RTL"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "outside resets, each taken only by its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_fifo.read_gray", "u_lane0.u_fifo.write_gray", "u_lane1.u_fifo.read_gray", "u_lane1.u_fifo.write_gray"]
+reason = "Gray pointers of the lane FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_fifo.flush_request", "u_lane0.u_fifo.flush_ack", "u_lane0.u_fifo.core_flush", "u_lane0.u_fifo.overflow_lane", "u_lane0.frame_error_lane", "u_lane1.u_fifo.flush_request", "u_lane1.u_fifo.flush_ack", "u_lane1.u_fifo.core_flush", "u_lane1.u_fifo.overflow_lane", "u_lane1.frame_error_lane"]
+reason = "four-phase flush handshake between each lane and the core, and the lanes' sticky error flags"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.arm_req", "u_apb_regs.result_ack", "u_apb_regs.apb_clear_req", "u_apb_regs.core_clear_ack", "u_occasion_control.arm_ack", "u_occasion_control.result_req", "u_occasion_control.core_clear_req", "u_occasion_control.apb_clear_ack", "u_occasion_control.occasion_running"]
+reason = "arm and result handshakes between the APB and core domains, their clear requests after a reset, and the running level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.u_fifo.entries", "u_lane1.u_fifo.entries"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as filled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.settings"]
+reason = "the configuration is copied when the synchronized arm request arrives, and APB holds it until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_field_extract.l1_wake", "u_field_extract.l1_dormancy", "u_field_extract.l1_detected", "u_field_extract.l1_error", "u_occasion_control.result_candidate", "u_occasion_control.result_frequency", "u_occasion_control.result_errors", "u_occasion_control.longest_cycles"]
+reason = "the result is held by the core while the synchronized result request is high, and APB takes it then"
+
