@@ -98,7 +98,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=registers",
+      "+test=al_plain",
+      "+test=al_interleaved",
+      "+test=positions",
+      "+test=worst_case",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_lanes",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=reset_fifo",
+      "+test=lane_errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wus_model.py",

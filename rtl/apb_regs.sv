@@ -86,6 +86,7 @@ module apb_regs
   // CLEAR HANDSHAKES
   logic apb_clear_pending;
   logic core_clear_pending;
+  logic occasion_active;
   logic busy;
 
   // Our own reset raises apb_clear_req; it falls when the core has cleared its side, and core
@@ -111,7 +112,10 @@ module apb_regs
 
   assign core_clear_pending = core_clear_req_sync | core_clear_ack;
 
-  assign busy = arm_req | arm_ack_sync | running_sync | core_clear_pending;
+  // Configuration writes are refused only while an occasion holds the configuration; an arm also waits for
+  // both reset handshakes, so that software can configure during sleep right after an APB reset
+  assign occasion_active = arm_req | arm_ack_sync | running_sync;
+  assign busy = occasion_active | core_clear_pending | apb_clear_pending;
 
   // BUS PHASES
   logic respond;
@@ -190,7 +194,7 @@ module apb_regs
   logic access_error;
 
   assign arm_write = (word_address == ADDR_CTRL) && apb_pwdata[0];
-  assign write_error = read_only_address || (config_address && busy) || (arm_write && busy) || value_bad;
+  assign write_error = read_only_address || (config_address && occasion_active) || (arm_write && busy) || value_bad;
   assign access_error = !mapped || (apb_pwrite && write_error);
 
   // WRITE STROBES
