@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reviewers who had no part in it. Each
+finding below comes with the case that fails, and the plan was changed. A second review of the plan added rows
+S1 to S6, and writing the specification added rows P1 to P6. The last column names the test or run that covers
+the row; where that test does not exist yet, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A crossing constraint written with ``-datapath_only``, which the timer rejects. The rest of the SDC is
+       dropped, so crossings are timed between the nearest edges of 2712 and 1111 ps clocks and the later port
+       delays are lost.
+     - serious
+     - crossings and raw resets use ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``;
+       Gray pointers are bounded by 1111 ps
+     - both SDCs read without error, early sign-off in CI
+   * - R2
+     - Synchronous resets do not reach flops behind a closed clock gate, so ``l1_valid`` could keep a random
+       power-up value through reset.
+     - serious
+     - a synchronously reset register's inferred gate is open during its reset; the reset length counts the
+       gate latch
+     - four-state run with no control output unknown after reset (not written yet); random-start runs of
+       sign-off's gate simulation
+   * - R3
+     - A toggle handshake from core to APB gives an outcome that depends on history after a reset of one domain.
+     - serious
+     - ``running`` as a synchronized level, the result by request and acknowledge, clear requests held until the
+       other side acknowledges
+     - bench run with a core reset after one and after two occasions
+   * - R4
+     - A FIFO side that resets needs its partner's clock. With the core clock stopped in sleep, a lane reset
+       leaves the pointers apart and the FIFO shows 23 entries.
+     - serious
+     - the lane raises a flush request held until the core acknowledges it; the lane drops REs meanwhile (see S1)
+     - bench run with a lane reset while the core clock is stopped
+   * - R5
+     - ``DECODER_PES`` = 8 cannot be fed by 256-bit words, and the latency table summed to 17,520.
+     - serious
+     - ``DECODER_PES`` is 2 or 4; budget 2,000 cycles a candidate
+     - decoder schedule count in the model; bench worst case printing both figures
+   * - R6
+     - Rate recovery read candidates in CCE order, but TS 38.211 7.3.2.5 maps frequency first within each
+       symbol, so every CRC fails.
+     - serious
+     - read order per TS 38.211 7.3.2.5, the candidate's RBs sorted by a 32-bit mask
+     - bench occasions at AL 4, 8 and 16, interleaved and not
+   * - R7
+     - Nested clock gates under a hand-built trunk break the 80 ps skew.
+     - serious
+     - one gating level, inferred by synthesis from register enables
+     - clock tree run (not run yet)
+   * - R8
+     - The decoder budget left out each stored-level operation's read-to-write latency.
+     - minor
+     - counted op by op in the schedule model
+     - schedule model against the measured ``CANDIDATE_CYCLES``
+   * - R9
+     - SRAM inputs need 50 ps of hold at the fast corner, thousands of hold buffers in narrow channels without
+       taps.
+     - minor
+     - channels of at least 14 um or blocked; SRAM clocks early within the skew budget (see S5)
+     - hold-buffer count at the first routed run (not run yet)
+   * - R10
+     - The partial-sum macro's pins faced away from the PE array.
+     - minor
+     - partial-sum macro mirrored, its channel against bank A
+     - congestion map at CI's placement
+   * - S1
+     - Both FIFO sides reset together from random pointers (write 9, read 5) load each other's old pointer and
+       swap, so the core sees 28 entries of random data.
+     - serious
+     - the write pointer resets to 0; the read pointer loads the settled write pointer during a core reset and at
+       each flush
+     - lane unit test with both resets from random pointers; gate simulation from random starts
+   * - S2
+     - Nothing marks symbol 0, so a core reset in symbol 0 shifts the symbol count of every later occasion.
+     - serious
+     - each occasion is armed over APB; the arm flushes both lanes and zeroes the symbol count, and a reset or
+       misplaced frame aborts the occasion
+     - bench run with a core reset mid-occasion followed by a clean occasion
+   * - S3
+     - Smoothing across REG bundles with different precoders (h, then -2h) gives -0.2h at a bundle edge.
+     - serious
+     - precoder granularity setting; per bundle, each bundle is a separate FIR segment with its edge pilots
+       repeated
+     - model case with a different phase per bundle and ``per_bundle = 1``
+   * - S4
+     - An APB reset during sleep cannot clear the core's pending result request, so the old result is loaded as
+       new after the reset.
+     - serious
+     - the APB reset raises a clear request held until the running core has cleared its side; results are
+       ignored meanwhile
+     - bench run with an APB reset while the core clock is stopped and a result pending
+   * - S5
+     - SRAM clock pins 100 ps ahead of the registers break the 80 ps core skew target, which has no exception for
+       macros.
+     - serious
+     - registers and SRAM clock pins share the 80 ps budget, SRAMs at most 40 ps early; room for delay cells at
+       SRAM inputs
+     - the project's clock script over registers and SRAM pins (not written yet)
+   * - S6
+     - A lane chain with rising- and falling-edge flops shifts one bit short where a rising-edge flop feeds a
+       falling-edge one, and the falling-edge flops cannot go first.
+     - serious
+     - falling-edge flops grouped at the end of the lane chain behind a lockup latch transparent while the lane
+       clock is low
+     - scan shift simulation through every chain (not written yet)
+   * - P1
+     - A payload under 33 bits with 24 CRC bits gives N = 256 by TS 38.212 5.3.1, which the decoder does not
+       support.
+     - minor
+     - ``payload_size`` must be 12 to 140 (DCI 2_6 is padded to 12 bits), refused otherwise
+     - bench register checks
+   * - P2
+     - The sub-block permutation moves blocks of 16 LLRs and repetitions must be summed, so writing each channel
+       word once needs about 360 CCE-buffer reads at AL 16, not 192.
+     - minor
+     - first rate recovery budgeted at 400 cycles; latency total 17,120
+     - bench worst case
+   * - P3
+     - A missing frame marker cannot be told from a gap between symbols, so the next symbol is taken in its
+       place.
+     - minor
+     - none in hardware; the candidates fail their CRC and the next arm realigns
+     - none yet
+   * - P4
+     - The requirement's 32 RBs is not a multiple of the standard's 6-RB CORESET granularity.
+     - minor
+     - ``n_rb`` is any even value from 2 to 32; the interleaver's divisibility is the configuration's
+       responsibility
+     - none needed
+   * - P5
+     - Two rotators per antenna would sit idle half the time, one in the estimator for pilots and one in the
+       demodulator for data.
+     - minor
+     - derotation in the estimator's read path, shared by pilots and data
+     - estimator unit test
+   * - P6
+     - A front end that sends between symbols keeps the lane pushing REs, so a long symbol is not detectable.
+     - minor
+     - REs past the count are ignored, and the plan says so
+     - none

@@ -1,0 +1,313 @@
+=========================================
+Herblay-WUS wake-up signal detector: ports
+=========================================
+
+The block ``wus_top`` has four clock domains: the core, two lanes and APB. This document gives what is seen at
+its ports and in its registers. The processing behind them is specified in the plan (doc/plan.rst).
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz, stopped in sleep
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, at least 16 core cycles with the clock running
+   * - ``laneN_clk``
+     - in
+     - 1
+     -
+     - forwarded lane clock, 368.64 MHz, N = 0, 1
+   * - ``laneN_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - lane reset, active low, at least 16 lane cycles with the lane clock running
+   * - ``laneN_data``
+     - in
+     - 2
+     - ``laneN_clk``, both edges
+     - RE bits, ``data[1]`` the more significant of each pair
+   * - ``laneN_frame``
+     - in
+     - 1
+     - ``laneN_clk``, both edges
+     - high on the 12 edges of each symbol's first RE
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 200 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low, at least 16 APB cycles with the clock running
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - AMBA 3 APB
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - transfer done, low during APB reset
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - transfer refused, valid with ``apb_pready``
+   * - ``l1_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a result is offered, held with its data until ``l1_ready``
+   * - ``l1_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - L1 takes the result
+   * - ``l1_detected``
+     - out
+     - 1
+     - ``core_clk``
+     - a candidate passed its CRC
+   * - ``l1_wake``
+     - out
+     - 1
+     - ``core_clk``
+     - wake-up indication
+   * - ``l1_dormancy``
+     - out
+     - 5
+     - ``core_clk``
+     - SCell dormancy bits, bit i the i-th of the handset's block
+   * - ``l1_error``
+     - out
+     - 1
+     - ``core_clk``
+     - the occasion was aborted by a lane or buffer error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - chain's clock
+     - chain inputs: chains 0 to 4 core, 5 APB, 6 lane 0, 7 lane 1
+   * - ``scan_out``
+     - out
+     - 8
+     - chain's clock
+     - chain outputs
+
+Lane interface
+==============
+
+Each bit is valid at the pins for 450 ps either side of every edge of its lane clock. A pair of bits is centred
+on each edge, and an RE is twelve pairs beginning on a rising edge, most significant pair first::
+
+   edge:   r0        f0        r1       ...  f2         r3   ...   f5
+   data:   I[11:10]  I[9:8]    I[7:6]   ...  I[1:0]     Q[11:10] .. Q[1:0]
+   frame:  1 on all twelve edges of a symbol's first RE, else 0
+
+REs follow each other without gaps within a symbol. The first RE of symbol 0 comes after the arm's flush. The
+front end may send anything between symbols with the frame low, and the block ignores it. The two lanes carry the
+same subcarriers of the two antennas and may be skewed to each other by any amount up to the FIFO's depth
+(16 REs).
+
+APB
+===
+
+Transfers follow AMBA 3 APB. The block answers every transfer in its first access cycle, with ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` driven from flops, except during an APB reset, when ``apb_pready`` stays low
+and the transfer waits. A write takes effect when its access cycle completes. An unmapped address reads 0 and
+gets ``apb_pslverr``.
+
+An occasion is active from the cycle after an ``arm`` write completes until L1 has taken the result and the
+result has reached ``RESULT``. While it is active, a write to any configuration register (0x010 to 0x05C) gets
+``apb_pslverr`` and changes nothing. ``STATUS.busy`` is 1 while an occasion is active and also while a reset
+handshake with the core is pending: after an APB reset until the running core has acknowledged it, and after a
+core reset until the APB side has acknowledged it. An ``arm`` while busy gets ``apb_pslverr``. Configuration
+writes are accepted during a pending reset handshake, so software can configure the block during sleep after an
+APB reset. A write with a field out of range gets ``apb_pslverr`` and changes nothing. A write to a read-only
+register gets ``apb_pslverr``.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5755_5301
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - [0] ``arm``: write 1 to start an occasion
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] ``busy``, [1] ``result_valid``
+   * - 0x00C
+     - ``ERRORS``
+     - RW1C
+     - [0] lane 0 overflow, [1] lane 1 overflow, [2] lane 0 frame error, [3] lane 1 frame error,
+       [4] short symbol, [5] lanes out of step, [6] buffer overrun
+   * - 0x010
+     - ``CORESET``
+     - RW
+     - [5:0] ``n_rb``, [8] ``interleaved``, [9] ``bundle6``, [11:10] ``interleaver_r`` (0: 2, 1: 3, 2: 6),
+       [12] ``per_bundle``, [24:16] ``shift_index``
+   * - 0x014
+     - ``POSITION``
+     - RW
+     - [8:0] ``crb_start``, [19:12] ``slot``, [27:24] ``first_symbol``
+   * - 0x018
+     - ``DMRS_ID``
+     - RW
+     - [15:0] ``dmrs_id``
+   * - 0x01C
+     - ``SCRAMBLING``
+     - RW
+     - [15:0] ``scrambling_id``, [31:16] ``scrambling_rnti``
+   * - 0x020
+     - ``PS_RNTI``
+     - RW
+     - [15:0] PS-RNTI
+   * - 0x024
+     - ``DCI``
+     - RW
+     - [7:0] ``payload_size``, [15:8] ``ue_position``, [18:16] ``dormancy_width``, [24] ``default_wake``
+   * - 0x028
+     - ``TIMING``
+     - RW
+     - [15:0] ``timing_ramp``, signed turns per subcarrier
+   * - 0x02C
+     - ``FREQUENCY``
+     - RW
+     - [15:0] ``frequency``, signed turns per symbol, [18:16] ``loop_shift``
+   * - 0x030
+     - ``FREQUENCY_OUT``
+     - RO
+     - [15:0] the frequency loop's estimate after the last occasion
+   * - 0x034
+     - ``DEMOD``
+     - RW
+     - [4:0] ``llr_shift``
+   * - 0x038
+     - ``FIR_COEF``
+     - RW
+     - a write moves ``fir_coef[t+1]`` to ``fir_coef[t]`` for t = 0 to 3 and puts [11:0] in ``fir_coef[4]``;
+       a read returns ``fir_coef[4]``
+   * - 0x040 + 4c
+     - ``CAND0`` to ``CAND7``
+     - RW
+     - [0] enable, [2:1] AL (1: 4, 2: 8, 3: 16), [7:4] start CCE
+   * - 0x060
+     - ``RESULT``
+     - RO
+     - [0] valid, [1] detected, [2] wake, [7:3] dormancy, [10:8] candidate (0 when nothing passed), [11] error;
+       a read clears valid
+   * - 0x064
+     - ``CANDIDATE_CYCLES``
+     - RO
+     - [15:0] core cycles of the longest candidate decoded in the last occasion
+
+Unused bits read 0 and are ignored on writes. All registers reset to 0 except ``ID`` and the FIR coefficients,
+which reset to 0, 0, 1024, 0, 0 (a pass-through filter).
+
+.. list-table:: Range checks on writes
+   :header-rows: 1
+
+   * - register
+     - refused when
+   * - ``CORESET``
+     - ``n_rb`` odd, below 2 or above 32, ``interleaver_r`` = 3, or ``shift_index`` above 274
+   * - ``POSITION``
+     - ``crb_start`` above 274 or ``first_symbol`` above 11
+   * - ``DCI``
+     - ``payload_size`` outside 12 to 140, ``dormancy_width`` above 5, or
+       ``ue_position + dormancy_width >= payload_size``
+   * - ``CANDc``
+     - enabled, and AL = 0 or start CCE not a multiple of the AL (a disabled entry is not checked)
+
+L1 result
+=========
+
+At the end of an occasion the block raises ``l1_valid`` with ``l1_detected``, ``l1_wake``, ``l1_dormancy`` and
+``l1_error``, and holds them until a cycle with ``l1_ready`` high. ``l1_valid`` falls in the next cycle. Only one
+result is outstanding: the occasion stays busy while L1 holds ``l1_ready`` low, and the next arm is refused.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a configuration write in the cycle after ``arm`` completes
+     - refused with ``apb_pslverr``; the occasion uses the values from before the arm
+   * - ``arm`` while busy
+     - refused with ``apb_pslverr``
+   * - ``l1_ready`` low when the result is ready
+     - the result waits on the L1 port, ``STATUS.busy`` stays 1, a new arm is refused
+   * - ``RESULT`` read in the same cycle as a new result arrives from the core
+     - the read returns the old value and clears its valid bit; the new result is then loaded with valid set
+   * - an ``ERRORS`` write-one-to-clear in the cycle an error arrives
+     - the arriving error is kept
+   * - core reset during an occasion
+     - the occasion ends with no L1 result; busy stays 1 until the reset handshake completes, and an arm is
+       refused until then
+   * - lane reset during an occasion
+     - the reset lane stops delivering, so its partner's FIFO overflows or the lanes come out of step; the
+       occasion aborts with an error result and ``ERRORS`` shows that cause
+   * - lane reset, core clock stopped
+     - the lane drops REs until the core runs again and completes the flush
+   * - APB reset during an occasion
+     - the registers reset and the occasion aborts: L1 gets an error result (``l1_error`` = 1), ``RESULT`` is not
+       loaded and no ``ERRORS`` bit is set; the APB side never takes a result that the core offered before or
+       during the reset

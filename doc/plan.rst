@@ -1,0 +1,619 @@
+==========================================
+Herblay-WUS wake-up signal detector: plan
+==========================================
+
+The detector finds the wake-up signal (DCI format 2_6) that the network sends to a handset in DRX. On each
+monitoring occasion it takes the CORESET resource elements of two antennas from the digital front end,
+estimates the channel from the PDCCH DMRS, demodulates, and decodes up to eight PDCCH candidates with a polar
+list decoder. The wake-up bit and the SCell dormancy bits of the handset's own block go to the L1 controller.
+It is one flat block in ASAP7 with a 900 MHz core clock, about 50,000 cells and eight SRAM macros.
+
+This document is the specification. The ports and registers are specified in the interface document
+(doc/interface.rst). Numbers that verification needs are given here once.
+
+Conventions
+===========
+
+- A phase is an unsigned 16-bit fraction of a turn (65536 is a full turn), called turns below.
+- Every LLR is two's complement and a positive LLR means bit 0.
+- ``round_shift(x, s)`` is ``(x + 2^(s-1)) >>> s`` for ``s > 0`` and ``x`` for ``s = 0`` (round half up).
+- ``satN(x)`` clamps to the symmetric range ``[-(2^(N-1)-1), 2^(N-1)-1]`` unless a range is given.
+- Standards are 3GPP TS 38.211 (physical channels) and TS 38.212 (multiplexing and channel coding), cited by
+  section.
+
+Monitoring occasion
+===================
+
+Software configures an occasion over APB while the block is idle, then writes ``CTRL.arm``. The core copies
+the configuration, flushes both lane FIFOs and waits for the first resource element of the CORESET's symbol 0.
+The three CORESET symbols arrive from both lanes, are buffered one symbol at a time, and are estimated and
+demodulated while the next symbol arrives. When the third symbol has been demodulated, the candidates of the
+candidate table are decoded in table order. The occasion ends at the first candidate whose CRC passes, or after
+the last one. The result is then held on the L1 port until L1 takes it, and a copy is left in the ``RESULT``
+register.
+
+.. list-table:: Units in data-flow order
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - memories
+   * - lane receivers (2)
+     - ``lane_rx``, ``lane_fifo``
+     - DDR capture at the pins, RE assembly and alignment, dual-clock FIFO
+     - flip-flop FIFO, 16 x 25 bits
+   * - RE buffer
+     - ``re_buffer``
+     - pairs the antennas' REs, double-buffers one symbol
+     - 3 x 256x64
+   * - pilot estimator
+     - ``pilot_estimator``
+     - derotation, DMRS descrambling, LS estimates, smoothing FIR, frequency loop
+     - none
+   * - demodulator
+     - ``demodulator``
+     - two-antenna MRC, 6-bit LLRs, CCE buffer writes
+     - CCE buffer 256x64
+   * - rate recovery
+     - ``rate_recovery``
+     - candidate bit order, PDCCH descrambling, repetition combining and puncturing, sub-block deinterleaving
+     - channel LLRs 128x64
+   * - polar decoder
+     - ``polar_decoder``
+     - SC list decoding, L = 8, N = 512, CRC-24 with the PS-RNTI mask
+     - internal LLRs 2 x 64x256, partial sums 64x256
+   * - field extraction
+     - ``field_extract``
+     - the handset's wake-up and dormancy bits, L1 handshake
+     - none
+   * - control
+     - ``occasion_control``, ``apb_regs``
+     - configuration, arm handshake, sequencing, status and result
+     - none
+
+Lane receivers
+==============
+
+Each lane carries the REs of one antenna on two data bits and a frame bit, DDR on a forwarded 368.64 MHz clock
+(1356 ps UI). A pair of bits is centred on each clock edge, rising edges first. An RE is 12 consecutive pairs
+starting at a rising edge, most significant pair first: ``I[11:10]`` to ``I[1:0]``, then ``Q[11:10]`` to
+``Q[1:0]``. The frame bit is high on all 12 edges of the first RE of each CORESET symbol and low otherwise. A lane
+therefore delivers an RE every six lane cycles (16.3 ns, 14.6 core cycles), and a 32-RB symbol in 6.25 us.
+
+Six capture flops sit at the pins, three on each edge. Each feeds one flop of the deserializer, which takes a
+nibble every lane cycle. A symbol start is a cycle whose two frame samples are both 1 while the previous
+falling-edge sample was 0. The lane then pushes an RE every six cycles with ``first`` set on the symbol's first
+RE. Before the first symbol start after a reset or flush, nothing is pushed. Between symbols the lane keeps
+pushing whatever the front end sends, and the core discards it.
+
+The lane sets a sticky frame error (cleared by a flush) when the frame rises on a falling edge, falls before the
+first RE ends, or stays high past it. A symbol start that comes while an RE is part-way drops the partial RE and
+realigns without an error, because the gap between symbols may have any length. A truncated RE inside a symbol
+still shows, as a short symbol in the RE buffer. A full FIFO drops the RE and sets a sticky overflow flag.
+
+The FIFO holds 16 entries of ``{first, I, Q}`` in flip-flops, written in the lane domain and read through a
+multiplexer into an output register in the core domain, with 5-bit Gray pointers through two-flop synchronizers.
+The core pops at up to one RE a cycle, so in normal operation the FIFO holds one or two entries.
+
+A flush is a four-phase handshake. The lane raises its flush request on a lane reset (and when it sees the
+core's flush request) and clears its write pointer on the next edge. The core reloads its read pointer from the
+synchronized write pointer in every cycle of a core reset, in every cycle of the handshake, and for two cycles
+after its acknowledge falls, and fetches nothing meanwhile. The last reload therefore uses a write pointer that
+was sampled after the lane stopped writing, even when the core clock was stopped in the middle of the handshake.
+The lane drops REs while its request or the acknowledge is high and then waits for a symbol start, so it pushes
+nothing for at least six lane cycles after the handshake, by which time the reloaded read pointer has crossed.
+
+RE buffer
+=========
+
+The RE buffer pops both FIFOs together and pairs RE k of lane 0 with RE k of lane 1 into one 64-bit word
+(``{16'b0, lane 1 RE, lane 0 RE}``). Three 256x64 macros form 768 words, two halves of 384 words, one symbol of
+up to 32 RBs each. Symbol s is written to half ``s % 2`` at word ``384 (s % 2) + k``, k being the subcarrier
+index across the CORESET. The estimator reads one half while the next symbol fills the other. A half is released
+by the estimator when it is done with it.
+
+Outside an occasion, and between the end of a symbol and the next first-RE pair, paired REs are discarded. REs
+past a symbol's ``12 n_rb`` are ignored, so a long symbol is not detected (its extra REs are lost with the gap).
+
+Pilot estimator
+===============
+
+The estimator works on one symbol s (0 to 2) of the occasion at a time. Subcarrier k runs over ``0 .. 12 n_rb - 1``,
+RB ``i = k / 12`` and position ``q = k % 12``. The DMRS occupies q = 1, 5 and 9 (pilot index k' = 0, 1, 2). The
+other nine positions carry data, numbered d = 0 to 8 in increasing q.
+
+Derotation
+----------
+
+Every RE of both antennas, pilots and data alike, is rotated back by the phase
+``phi(s, k) = phi_s + k timing_ramp`` (turns, modulo 2^16). ``phi_0 = 0`` and ``phi_(s+1) = phi_s + D_s`` (see the
+frequency loop). The rotator takes ``p = phi[15:8]`` and a table ``cos_t = round(1024 cos(2 pi p / 256))``,
+``sin_t = round(1024 sin(2 pi p / 256))``, stored as a 64-entry quarter wave. With the result clamped to
+[-2048, 2047]::
+
+   I' = sat12(round_shift(I cos_t + Q sin_t, 10))
+   Q' = sat12(round_shift(Q cos_t - I sin_t, 10))
+
+We derotate in the estimator's read path, so one rotator per antenna serves pilots and data, and the
+demodulator receives derotated data.
+
+DMRS and LS estimates
+---------------------
+
+The DMRS sequence follows TS 38.211 7.4.1.3 with
+``c_init = (2^17 (14 slot + l + 1)(2 dmrs_id + 1) + 2 dmrs_id) mod 2^31`` and ``l = first_symbol + s``, and the Gold
+sequence of TS 38.211 5.2.1. The reference point is common RB 0, so pilot k' of CORESET RB i uses
+``m = 3 (crb_start + i) + k'``, with ``a = 1 - 2 c(2m)`` and ``b = 1 - 2 c(2m + 1)``. The LS estimate drops the
+common factor of 1/sqrt(2) and keeps 13 bits::
+
+   LS_I = a I' + b Q'
+   LS_Q = a Q' - b I'
+
+Smoothing FIR
+-------------
+
+The smoothing filter takes the fixed-point structure of the general-purpose FIR of "Design / implementation of
+computer units in digital filter" (section 5.1) and of the filter architecture of "Digital filter on FPGA using
+VHDL" (sections 2.4 and 2.5): coefficients loaded serially, products kept at full width, and a saturating
+output. It has five taps of 12 bits with unity at 1024, loaded through one APB register that shifts the
+coefficients along.
+
+Each antenna's pilot sequence ``p(0 .. 3 n_rb - 1)`` is filtered in segments. With the precoder granularity
+allContiguousRBs the whole CORESET is one segment. With sameAsREG-bundle (``per_bundle = 1``) each REG bundle is a
+segment, because TS 38.211 7.3.2.2 lets the UE assume one precoder only within a bundle. Bundle b spans RBs
+``[b B/3, (b+1) B/3)`` for a bundle size B of 6 or 3, so a segment has 6 or 3 pilots. Inside a segment, with
+``p_ext`` repeating the segment's first and last pilot beyond its edges::
+
+   h(i) = sat13(round_shift(sum_(t=0..4) fir_coef[t] p_ext(i + t - 2), 10))     clamped to [-4096, 4095]
+
+on I and Q separately. The 13 x 12-bit products keep 25 bits and their sum 28 bits, so only the output saturates.
+
+Each data position takes the estimate of a pilot of its own RB: q = 0, 2, 3 use k' = 0, q = 4, 6, 7 use k' = 1 and
+q = 8, 10, 11 use k' = 2. Positions 3 and 7 lie midway and take the lower pilot.
+
+Frequency loop
+--------------
+
+The loop starts from the stored estimate ``frequency`` (turns per symbol) and runs over the occasion's three
+symbols. For each antenna, ``S_s`` is the full-width sum of the symbol's unsmoothed LS estimates. From the second
+symbol on, ``C = sum over antennas of conj(S_(s-1)) S_s`` and the error ``e_s`` is its angle by the CORDIC below.
+With ``D_(-1) = frequency`` and ``D_s = D_(s-1) + (s >= 1 ? e_s >>> loop_shift : 0)``, the next symbol's phase is
+``phi_(s+1) = phi_s + D_s``. ``D_2`` is reported in ``FREQUENCY_OUT`` for the next synchronization.
+
+The CORDIC first shifts both parts of C right by the smallest common amount that brings them into 16-bit signed
+range. If x < 0 it negates both and starts from z = 32768, else from z = 0. Twelve vectoring steps on 20-bit x and
+y follow: for y >= 0, ``x, y, z = x + (y >>> i), y - (x >>> i), z + A_i``, else the opposite signs, with
+``A_i = round(65536 atan(2^-i) / (2 pi))``. The error is z modulo 2^16 read as a signed number. It runs once a
+symbol and takes twelve cycles.
+
+Output
+------
+
+For each data RE the estimator passes the derotated samples of both antennas (12-bit I and Q) and the two
+interpolated estimates (13-bit I and Q) to the demodulator, in increasing k, with its symbol, RB and data index,
+and marks the symbol's last data RE.
+
+Demodulator
+===========
+
+The demodulator combines the antennas by maximum ratio at full width::
+
+   Re z = h0I y0I + h0Q y0Q + h1I y1I + h1Q y1Q
+   Im z = h0I y0Q - h0Q y0I + h1I y1Q - h1Q y1I
+
+and gives ``llr_I = sat6(round_shift(Re z, llr_shift))`` for bit b(2i) and ``llr_Q`` likewise for b(2i+1)
+(TS 38.211 5.1.3), both in [-31, 31]. ``llr_shift`` is set by software from the expected signal level.
+
+The CCE buffer keeps the LLRs by REG in the time-first numbering of TS 38.211 7.3.2.2, ``r = 3 i + s``. The 18 LLRs
+of a REG, ``t = 2d`` (I) and ``t = 2d + 1`` (Q), fill two words: LLR t sits in word ``2r + t / 9`` at bits
+``[6 (t % 9) +: 6]``. 96 REGs (16 CCEs) use 192 of the 256 words.
+
+Rate recovery
+=============
+
+Rate recovery takes one candidate (aggregation level L of 4, 8 or 16 and a start CCE that is a multiple of L) and
+writes its 512 channel LLRs into one bank of the channel macro, while the decoder works on the other bank.
+
+The candidate's RBs follow from the CCE-to-REG mapping of TS 38.211 7.3.2.2. With bundle size B (6, or 3 when
+interleaved and so configured), ``N_bundle = 3 n_rb / B`` and CCE j holds bundles ``x = 6j/B + i`` for
+``i = 0 .. 6/B - 1``. Non-interleaved, bundle x is bundle x. Interleaved, ``x = cR + r``, ``C = N_bundle / R`` and
+``f(x) = (rC + c + shift_index) mod N_bundle``. Bundle b covers RBs ``[b B/3, (b+1) B/3)``. The candidate's 2L RBs
+are kept as a 32-bit mask. Software must choose R and n_rb so that C is an integer, as the standard requires.
+The block does not check it, and the result is then unspecified.
+
+The candidate's bits are read in the order of TS 38.211 7.3.2.5: symbol by symbol, the candidate's RBs in
+increasing order, the REG's 18 LLRs in t order. That gives bit index e = 0 .. E-1 with E = 108 L (432, 864, 1728).
+Each LLR's sign is flipped where the scrambling sequence of TS 38.211 7.3.2.3 is 1, with
+``c_init = (scrambling_rnti 2^16 + scrambling_id) mod 2^31``.
+
+For N = 512 (TS 38.212 5.4.1, no channel interleaver on the downlink), E = 864 and 1728 are repetitions with
+``y = e mod 512`` and E = 432 is punctured with ``y = e + 80``, so y = 0 .. 79 receive nothing. The sub-block
+deinterleaver gives ``j = P(y / 16) 16 + y % 16`` with P from TS 38.212 Table 5.4.1.1-1. ``L(j)`` is the sum of the
+LLRs that land on j (at most four of 31, so 8 bits never overflow) and 0 where none does. Bank b is words
+``64b .. 64b + 63`` and word w holds ``L(8w .. 8w + 7)``, L(j) at bits ``[8 (j % 8) +: 8]``.
+
+Each output word is written once. Because the permutation moves blocks of 16 LLRs, the LLRs of an output word come
+from one short run of candidate bits per repetition, which is gathered from the CCE buffer. The decoder's reads of
+the channel macro have priority, and rate recovery's writes wait.
+
+Polar decoder
+=============
+
+Code construction
+-----------------
+
+N = 512 for every supported case. By TS 38.212 5.3.1 with E of 432 or more, n1 is 9 and ``n2 = ceil(log2 8K)`` is 9
+or more once K >= 33, and the payload is at least 12 bits (K = A + 24 >= 36). The frozen set follows TS 38.212
+5.3.1.2 with no parity-check bits. For E = 432 it first takes the punctured positions ``J(0 .. 79)`` and indices
+``0 .. 167`` (``ceil(3N/4 - E/2) = 168``). The K most reliable remaining indices of the reliability sequence
+(TS 38.212 Table 5.3.1.2-1, restricted to indices below 512) carry information. Encoding is
+``d = u G_N`` without bit reversal.
+
+The information bits carry ``c'`` in increasing index order, ``c'_k = c_(Pi(k))`` being the CRC-interleaved block of
+TS 38.212 5.3.1.1 (I_IL = 1, K_max = 164). ``c = a || p`` has the payload a and the CRC24C parity p, computed over
+24 ones followed by a, with the last 16 parity bits XORed with the PS-RNTI, most significant bit first
+(TS 38.212 7.3.2).
+
+Arithmetic
+----------
+
+Channel and internal LLRs have 8 bits. For a node of length 2m::
+
+   alpha_l(k) = f(alpha(k), alpha(k + m)) = sign(a) sign(b) min(|a|, |b|)
+   alpha_r(k) = g(alpha(k), alpha(k + m), beta_l(k)) = sat8(b + (1 - 2u) a)
+   beta(k) = beta_l(k) xor beta_r(k),  beta(k + m) = beta_r(k)
+
+Path metrics are 16-bit unsigned and saturate. At a leaf, u = 0 costs ``|alpha|`` when alpha < 0 and u = 1 costs
+``|alpha|`` when alpha > 0. A maximal subtree whose leaves are all frozen (a Rate-0 node, a single frozen leaf
+included) is not descended: each live path adds the sum of ``|alpha(k)|`` over the node's negative entries, and
+its partial sums are 0.
+
+At an information leaf each live path p spawns candidates ``c = 2p`` (u = 0) and ``c = 2p + 1`` (u = 1). With at
+most eight candidates all survive. Otherwise the eight with the smallest metrics survive and a tie goes to the
+smaller c. The survivors, in increasing c, become paths 0 and up. This numbering decides later ties, so the
+reference model follows it exactly.
+
+Each path keeps a 24-bit CRC syndrome, updated by each decided information bit with that bit's column, so the
+interleaving needs no reordering. It also keeps the six bits of the handset's field. At the end the path with the
+smallest metric among those whose syndrome matches wins, ties going to the smaller path number. The candidate
+passes if any path matches.
+
+Memory and schedule
+-------------------
+
+The internal LLRs of levels 256 down to 16 a path sit in the two 64x256 macros. A word holds four LLRs of each
+of the eight paths (256 bits), the lower half of a level in bank A and the upper half in bank B at the same
+address, 62 words a bank. One read of both banks gives each path its four f or g operand pairs, which is what four
+processing elements a path consume. Levels 8, 4 and 2 are flip-flops. Paths are copied lazily: a pointer table
+(level by path) names the physical slice that each path reads, through an 8-to-1 crossbar of 32-bit slices after
+each bank (16-bit slices at ``DECODER_PES = 2``).
+
+Partial sums of nodes of 1 to 16 leaves are flip-flops, copied to the new paths at each fork. Those of 32 to 256
+leaves are kept in the partial-sum macro (15 words used), and are rebuilt word by word in a short step before
+each g operation of a node of 64 leaves or more.
+
+The information-bit mask of the candidate is built at each start from a generated ROM of reliability ranks,
+eight indices a cycle, into 512 flip-flops, while the first operation reads the channel bank. The tree walk reads
+it to find Rate-0 subtrees. Before the first information bit only one path is alive, so its Rate-0 penalties are
+not added. That lowers every final metric by the same amount and changes no decision. A metric never exceeds
+127 x 512 = 65,024, so the 16-bit saturation never acts.
+
+The CRC columns of the 164 interleaved positions form a generated ROM. It is scanned one entry a cycle into an
+eight-deep queue ahead of the leaves, and the schedule model shows the queue never runs empty for any K and AL.
+
+An information leaf costs four cycles: its own f or g, then the three-cycle loop of metric, 16-to-8 selection and
+prune, with registers after the metric compares and after the survivor numbering.
+
+``model/decoder_schedule.py`` counts the schedule op by op, fill and latency included, and the RTL's measured
+count equals it in every case of the decoder's unit bench.
+
+.. list-table:: Core cycles a candidate, K = 164
+   :header-rows: 1
+
+   * - ``DECODER_PES``
+     - AL 4
+     - AL 8
+     - AL 16
+   * - 4
+     - 1,775
+     - 1,912
+     - 1,912
+   * - 2
+     - 2,257
+     - 2,446
+     - 2,446
+
+Over every K from 36 to 164 the worst case is the K = 164 figure. Of the 1,912 cycles at ``DECODER_PES = 4``, the
+leaf loop takes 492 and the leaves' own operations 164, the nodes of the stored levels 746, those of the
+flip-flop levels 149, the root 138, the Rate-0 penalties 144, the partial-sum rebuild 62, and the final choice and
+skips 16.
+
+Field extraction and L1
+=======================
+
+The payload ``a_0 .. a_(A-1)`` carries the handset's block at ``ue_position``: the wake-up bit, then
+``dormancy_width`` SCell dormancy bits. On a pass, ``l1_detected = 1``, ``l1_wake`` is the wake-up bit and
+``l1_dormancy[i]`` is dormancy bit i for ``i < dormancy_width`` (0 above). When nothing passes, ``l1_detected = 0``,
+``l1_wake = default_wake`` (the configured behaviour without a detection) and ``l1_dormancy = 0``. An occasion that
+a lane or buffer error aborted gives the same with ``l1_error = 1``.
+
+Latency
+=======
+
+The wake indication must come at most 17,500 core cycles after the last RE enters the block, with
+``DECODER_PES = 4``. The worst case is eight AL 16 candidates with K = 164 of which none passes.
+
+.. list-table:: Latency budget, core cycles
+   :header-rows: 1
+
+   * - step
+     - budget
+     - design
+   * - FIFO, pairing, estimation and demodulation of the last symbol
+     - 700
+     - 545 (estimator unit bench, with lane writes)
+   * - rate recovery of the first candidate (not overlapped)
+     - 400
+     - 226 at AL 16 (rate recovery unit bench)
+   * - eight candidates
+     - 16,000
+     - 15,296 (8 x 1,912, schedule model)
+   * - result, field extraction, L1 output
+     - 20
+     - 20
+   * - total
+     - 17,120
+     - 16,087
+
+Each later candidate's rate recovery overlaps the decoding of the one before. The requirement lets the decoder take
+2,100 cycles a candidate, but eight of those leave only 700 cycles for the rest, so we budget 2,000. The bench
+measures the total on the worst case.
+
+Clocks and crossings
+====================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (func)
+     - period (shift)
+   * - ``core_clk``
+     - modem clock generator, stopped in sleep
+     - 1111 ps
+     - 10 ns
+   * - ``lane0_clk``, ``lane1_clk``
+     - forwarded by the front end, both edges
+     - 2712 ps
+     - 10 ns
+   * - ``apb_clk``
+     - control fabric
+     - 5000 ps
+     - 10 ns
+
+All four are mutually asynchronous and every flop belongs to exactly one domain. The stored timing and frequency
+estimates live in APB registers, because the core clock is stopped during sleep.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - lane write side to core read side
+     - FIFO with Gray pointers through two-flop synchronizers. The words are qualified by the pointers.
+   * - lane flush
+     - four-phase request and acknowledge, started by a lane reset or by the core at arm
+   * - APB configuration to core
+     - arm request and acknowledge. The configuration is held still while the request is up, since
+       writes are refused while busy, and crosses as qualified data.
+   * - core status to APB
+     - ``running`` as a level through a synchronizer
+   * - core result to APB
+     - request and acknowledge with the result held still
+   * - reset clearing
+     - each side's reset raises a clear request held until the other side, running, acknowledges that it
+       has cleared its own handshake flops
+
+Resets
+======
+
+Each domain has its own reset input and synchronizer. Assertion and release are both synchronous to the domain
+clock, so every flop can be a scan flop. A reset must be held for at least 16 cycles of its own domain's clock,
+with that clock running. No port accepts a transfer while the logic behind it is in reset: ``apb_pready`` stays
+low in an APB reset, ``l1_valid`` stays low in a core reset, and a lane in reset drops its REs.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Ends any occasion with no result. The core's FIFO read pointers follow the synchronized write pointers
+       every cycle, so both FIFOs come out empty. The core raises its clear request and holds it after the reset
+       until the APB side acknowledges. The APB side then drops any pending arm and result acknowledge, and
+       ``STATUS.busy`` reads 1 until the handshake ends. The configuration registers keep their values.
+   * - ``laneN_rst_n``
+     - The write pointer goes to 0 and the lane raises its flush request, which it holds after the reset until
+       the core, once running, acknowledges it by loading the read pointer. The lane drops REs meanwhile and then
+       waits for a symbol start. In an occasion the partner lane's REs are no longer paired, so its FIFO
+       overflows or the lanes come out of step, and the occasion aborts with that error.
+   * - ``apb_rst_n``
+     - All registers return to their reset values. The APB side raises its clear request and ignores the core's
+       result request until the core has cleared its side of the handshake, so an old result is never loaded
+       as a new one, even when the core clock was stopped at the time. An occasion in progress aborts, since its
+       arm may have raced the reset, and L1 gets an error result. Configuration writes are accepted at once, and
+       an arm waits until the core has acknowledged the clear.
+
+Resets together behave as the sum of the above. The first cycle after a release is served: an APB transfer
+completes (a configuration write is accepted, an arm is refused until the reset handshake completes), an RE that
+starts after the flush completes is kept, and ``l1_ready`` is ignored until ``l1_valid`` rises.
+
+Errors
+======
+
+.. list-table:: Error handling
+   :header-rows: 1
+
+   * - case
+     - detected by
+     - effect
+   * - FIFO overflow
+     - lane, sticky
+     - aborts a running occasion
+   * - misplaced or missing frame marker
+     - lane frame error, sticky
+     - aborts a running occasion
+   * - short symbol (first-RE pair before the count)
+     - RE buffer
+     - aborts
+   * - lanes out of step (first flags differ)
+     - RE buffer
+     - aborts
+   * - estimator overrun (a half still in use)
+     - RE buffer
+     - aborts
+   * - long symbol
+     - not detected
+     - extra REs are ignored
+   * - candidate at an unsupported AL, or a start CCE not a multiple of its AL
+     - APB write
+     - refused with ``apb_pslverr``
+
+An abort ends the occasion with an error result on L1 and in ``RESULT``, with the cause in ``ERRORS``. A missing
+frame marker within an occasion cannot be told from a gap in the traffic. The symbols are then paired with the
+wrong DMRS and the candidates fail their CRC. The next arm realigns, since it flushes both lanes.
+
+Test mode
+=========
+
+All flops are scan flops (``SDFH`` with a QN output, so the chains invert). Eight chains of one domain each are
+stitched after placement: five in the core, one in APB and one per lane, on ``scan_in[7:0]`` and
+``scan_out[7:0]``. No chain ends on a synchronizer's first stage. ``scan_mode`` holds every reset synchronizer's
+output inactive during shift and capture. Clock gates are inferred by synthesis from register enables, one level,
+with their test enable tied to ``scan_en``.
+
+Each lane chain holds three falling-edge capture flops. A rising-edge flop that feeds a falling-edge flop in a
+chain would hand the same bit to both within one shift cycle, and putting the falling-edge flops first fails
+because ``scan_in`` arrives at the falling edge in shift mode. The falling-edge flops are therefore grouped at
+the end of the lane chain, behind a lockup latch that is transparent while the lane clock is low.
+
+The shift mode runs all four clocks at 100 MHz. The functional outputs are not observed during shift.
+
+Floorplan
+=========
+
+The block fills a 5:1 strip between the front end to the north and the L1 controller to the south. Data enter
+at the west end and move east, so the macros stand in one row along the north edge in data-flow order and the logic
+band runs under them along the south edge.
+
+Outline
+-------
+
+The floorplan script sums the synthesized cell and macro areas and divides by the 52% starting utilization. The
+first synthesis of the complete RTL (``DECODER_PES = 4``) gave 56,918 cells and 15,864 um2, of which 7,838 um2 are
+the eight macros (LEF areas). That gives a core of 30,874 um2, 392.958 x 78.570 um (5.00:1), with 1.08 um to the die
+edge on each side. After scan flops, taps and placement buffers the placed utilization is 55.7%.
+
+.. list-table:: Macros, west to east along the north edge
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - size (um)
+     - orientation
+   * - RE buffer (3)
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - R0
+   * - CCE buffer
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - R0
+   * - channel LLRs
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - R0
+   * - partial sums
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - MY
+   * - LLR bank A
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - MY
+   * - LLR bank B
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - R0
+
+Every macro pin except the supplies is on the macro's west edge on M4, so only R0 and MY are usable. Each pin
+edge faces a channel of 15.12 um that leads down into the logic band, since rows shorter than 14 um get no taps.
+The channels carry soft placement blockages: global placement keeps logic out of them, so that their mouths stay
+open for the SRAM buses, and later repair can still put hold buffers there. The channel macro abuts the
+partial-sum macro's pinless edge. The partial-sum macro and bank A are mirrored so that both decoder banks face the
+45.36 um gap between bank A and bank B, where the processing elements sit, and the partial sums reach it across bank
+A's channel. The row ends at the east edge of the core, which leaves the west end free for the lanes.
+
+The tallest macro is 46.8 um, so the logic band under the row is about 31 um high.
+
+Pins
+----
+
+The lane pins sit on M5 on the north edge, at the west end, 2.016 um apart, in the order ``lane0_data[0]``,
+``lane0_data[1]``, ``lane0_clk``, ``lane0_frame``, ``lane0_rst_n``, then the same for lane 1. Each lane's six
+capture flops are placed within 10 um of their pins. ``core_clk`` and ``core_rst_n`` sit at the centre of the south
+edge, the L1 pins on its east half near field extraction, and the APB and scan pins on its west half.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 and M6 a mesh at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps at 16.2
+and 21.6 um carry the supply pins above the block. Signals route on M1 to M7. The macros' supply pins are M4 rails,
+which M5 straps at a 2.7 um pitch cross and join to the M6 mesh. The vias from M6 to M7 and from M8 to M9 are spread
+to 0.078 and 0.114 um cut pitches, because the default via arrays break the V6 and V8 spacing rules.
+
+The static IR drop limit is 3% on each rail, with 1.5 mW for each SRAM macro.
+
+Clock trees
+-----------
+
+The core tree is a trunk along the strip's long axis from ``core_clk`` at the centre of the south edge, on M5 and
+above with LVT buffers, with balanced taps, for 80 ps of skew and 350 ps of insertion. Clock gates are inferred by
+synthesis, one level, each at its tap. The SRAM clock pins share the 80 ps skew budget with the registers: they
+hang on the register tree at most 40 ps early, and delay cells at the SRAM inputs cover what hold then still needs.
+Each lane clock gets its own short tree: one buffer level to its six capture flops (insertion at most 150 ps,
+spread at most 20 ps), then a separate branch to the deserializer and FIFO. The APB tree is small and local to the
+APB registers at the west half.
+
+The trees are built in the clock stage, which follows placement and is not in the flow yet.
+
+Timing budgets
+--------------
+
+Each lane bit is valid 450 ps either side of each clock edge in a 1,356 ps UI. Against the edge that launched it,
+a bit becomes valid 1356 - 450 = 906 ps after the opposite edge and changes no earlier than 450 ps after the next
+edge, so the lane inputs carry ``-max 906 -min 450`` against the lane clock pin on both edges. With 60 ps of
+uncertainty this leaves the capture flops a setup and hold window that only a short tree at the pins can meet.
+
+The L1 ports take 50% of the core period on inputs and 45% on outputs, APB 50% both ways, both against the mean
+clock arrival at the registers. An APB response that went from input to output would need 5,150 ps of a 5,000 ps
+period, so every APB output comes from a flop. Crossings and raw resets are bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``: Gray pointers by the core period, so that their bits arrive
+within one core cycle of each other, and every other crossing by its destination period.
+
+Setup is checked at the slow corner with 5% OCV (10% on the SRAMs, whose views are typical only) and uncertainties of
+35 ps (core), 60 ps (lanes) and 150 ps (APB). Hold is checked at the slow and fast corners with 8 ps.
+
+Size
+====
+
+The plan's estimate was about 50,000 cells with the decoder at 25,000. The first synthesis of the complete RTL gave
+65,465 cells at ``DECODER_PES = 4`` and 60,593 at ``DECODER_PES = 2`` (synthesis alone, before scan and layout,
+clock gates not inferred). The decoder alone is 35,498 and 30,961 cells. ``DECODER_PES = 2`` is nearer the
+estimate, but its candidate takes 2,446 cycles and the worst case about 20,100, which miss the 2,100 and 17,500
+that the specification sets at 4. We therefore build at ``DECODER_PES = 4`` and correct the planned size to about
+57,000 cells (the flow's synthesis with clock gating, 56,918), with the decoder at about 31,000, the estimator at
+12,000, rate recovery at 5,700, the demodulator at 4,600 and the lanes, buffer and control at 5,000.
+
