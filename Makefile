@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # build/ is usually a link to a scratch disk; without it the outputs go to a real folder
 $(shell mkdir -p $$(readlink -m $(BUILD)))
 
-.PHONY: synth floorplan place equivalence early check ci cts route finish signoff clean FORCE
+.PHONY: synth floorplan place equivalence early check picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci cts route finish signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -15,8 +15,35 @@ place: $(BUILD)/place/$(TOP).def
 check: $(BUILD)/check/floorplan.txt
 equivalence: $(BUILD)/equivalence/pass
 
+# Layout picture of the placed design, for the README
+picture: $(BUILD)/place/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=doc/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/wus.toml --early $<
+
+# Reference model cross-checks and the unit benches, each in its own build folder
+model:
+	python3 -m model.selftest
+
+units: unit-decoder unit-rate unit-estimator unit-lanes unit-control
+
+unit-decoder unit-rate unit-lanes:
+	BUILD=$(BUILD)/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
+
+unit-estimator unit-control:
+	BUILD_DIR=$(BUILD)/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
+
+# The test command: lock, design and bench by sign-off, the model and unit benches, the reset check, the flow
+# through global placement with its equivalence proof, the early sign-off run and the floorplan check.
+# Run as 'make -k test' so that every step runs when one fails.
+test: lock bench model units xcheck place equivalence early check
+
+lock:
+	signoff lock
+
+bench:
+	signoff run signoff/wus.toml --only lock,design,bench
 
 ci:
 	.ci/run

@@ -1,0 +1,23 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def_file $::env(PICTURE_DEF)
+set image $::env(PICTURE_PNG)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def_file
+
+# The supply straps cover the whole strip at this size, so the picture leaves them out
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
+
+save_image -width 1000 $image
+exit
