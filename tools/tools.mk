@@ -36,3 +36,9 @@ $(BUILD)/equivalence/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 $(BUILD)/equivalence/pass: $(BUILD)/equivalence/inputs.sha
 	EQCHECK=$(EQCHECK) tools/eqcheck.sh $(BUILD) $(TOP)
 	@touch $@
+
+# RESET CHECK
+# Four-state simulation from reset: no L1, APB or scan output may be unknown after each domain's reset
+.PHONY: xcheck
+xcheck:
+	tools/xcheck.sh $(BUILD)/xcheck
