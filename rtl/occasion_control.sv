@@ -439,7 +439,6 @@ module occasion_control
   logic        enter_result;
   logic [2:0]  result_candidate;
   errors_t     result_errors;
-  logic [15:0] result_frequency;
 
   assign enter_result = abort_now || ((state == CANDIDATES) && finish);
 
@@ -460,14 +459,6 @@ module occasion_control
         result_candidate <= decoded_pass ? decoder_candidate : 3'd0;
         result_errors <= errors_now;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_frequency <= '0;
-    end else if (state == RESULT) begin
-      result_frequency <= frequency_out;
     end
   end
 
@@ -509,13 +500,20 @@ module occasion_control
     end
   end
 
-  assign result.detected = l1_detected;
-  assign result.wake = l1_wake;
-  assign result.dormancy = l1_dormancy;
-  assign result.candidate = result_candidate;
-  assign result.error = l1_error;
-  assign result.errors = result_errors;
-  assign result.frequency_out = result_frequency;
-  assign result.candidate_cycles = longest_cycles;
+  // The copy for APB has no reset and is loaded only with a new request. The APB side can still see the
+  // previous request for two of its cycles after our reset has dropped it, and must then read that
+  // request's data rather than reset values.
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      result.detected <= l1_detected;
+      result.wake <= l1_wake;
+      result.dormancy <= l1_dormancy;
+      result.candidate <= result_candidate;
+      result.error <= l1_error;
+      result.errors <= result_errors;
+      result.frequency_out <= frequency_out;
+      result.candidate_cycles <= longest_cycles;
+    end
+  end
 
 endmodule

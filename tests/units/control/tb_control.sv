@@ -1402,15 +1402,20 @@ module tb_control;
       read_expect(RESULT, 32'h0, 1'b0);
       run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
     end
-    for (int offset = 0; offset < 12; offset++) begin
+    // A core reset around the result request may or may not let RESULT load, but what loads is the
+    // occasion's own result (nothing detected, default_wake 1)
+    for (int offset = 0; offset < 20; offset++) begin
       test_reconfigure();
       pass_enabled = 1'b0;
       write_expect(CTRL, 32'h1, 1'b0);
-      wait (result_req);
+      wait (u_occ.state == 3'd4);
       core_cycles(offset);
       core_reset(16);
       wait_idle(100);
       apb_read(RESULT, data);
+      if (data[0] && (data != 32'h0000_0005)) begin
+        fail($sformatf("core reset %0d cycles after the result: RESULT %h, expected 00000005 or nothing", offset, data));
+      end
       run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
     end
     for (int offset = 0; offset < 30; offset++) begin
