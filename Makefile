@@ -37,7 +37,7 @@ unit-estimator unit-control:
 # The test command: lock, design and bench by sign-off, the model and unit benches, the reset check, the flow
 # through global placement with its equivalence proof, the early sign-off run and the floorplan check.
 # Run as 'make -k test' so that every step runs when one fails.
-test: lock bench model units xcheck place equivalence early check
+test: lock bench bench-four-state model units xcheck place equivalence early check
 
 lock:
 	signoff lock
