@@ -1,0 +1,41 @@
+====
+Runs
+====
+
+One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
+worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
+figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core WNS
+     - core TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first complete synthesis
+     - uncommitted tree before 9f263f7 (lane units not final)
+     - synthesis
+     - -81 (``DECODER_PES = 2``), +5 (4), synthesis estimate
+     -
+     -
+     -
+     -
+     - 15,378 at 4, with macros
+     - trial-placement.rst
+   * - trial placement
+     - 81aeb0f
+     - global placement, detailed placement
+     - -23.6
+     - -325
+     - -11.1 (SRAM data inputs)
+     - 0.099
+     - not run
+     - 15,870 synthesized, core 30,887
+     - trial-placement.rst

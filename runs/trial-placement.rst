@@ -1,0 +1,79 @@
+===============
+Trial placement
+===============
+
+The first placement of the complete design, at commit 81aeb0f, with the real 900 MHz core clock. It decided the
+decoder's size parameter and showed that the RTL's pipelining is good enough to go on to the clock stage.
+
+Size and DECODER_PES
+====================
+
+Synthesis of the whole RTL at both decoder sizes, before scan and without clock gating, on the working tree just
+before commit 9f263f7 (the lane units were not yet final), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DECODER_PES``
+     - cells
+     - registers
+     - synthesis slack
+     - cycles a candidate (K = 164)
+     - worst wake latency
+   * - 2
+     - 60,593
+     - 9,844
+     - -81 ps (frozen-mask path)
+     - 2,446
+     - about 20,100
+   * - 4
+     - 65,465
+     - 9,850
+     - +5 ps
+     - 1,912
+     - 16,058 (bench)
+
+Both are above the planned 50,000 cells. At 2 the candidate and latency figures miss the 2,100 and 17,500 that the
+specification sets, so we build at 4 and corrected the planned size in the plan. The decoder alone is 35,500 cells
+at 4 (31,000 with clock gating), against 25,000 planned: the survivor selection (5,200), the frozen mask and rank
+ROM (2,700) and the partial-sum and level flip-flops in the decoder's top module (14,700) are the excess.
+
+Placement
+=========
+
+The flow's synthesis (clock gating, registers kept by name) gave 56,859 cells and 15,870 um2 including the macros.
+The floorplan made a 393.1 x 78.6 um core at 52%, which reads 55.7% once scan flops and placement buffers are in.
+The SLVT share is 6.5% of the cells (taps aside). The floorplan check passed every item, and the placed netlist was
+proved equal to the RTL.
+
+::
+
+   max_delay/setup group core_clk
+   u_polar_decoder.level8[181]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1040.01 1063.63  -23.62 (VIOLATED)
+   min_delay/hold group core_clk
+   u_polar_decoder.u_bank_b.u_macro/wd_in[204] (fakeram7_64x256)   58.00   46.90  -11.10 (VIOLATED)
+   worst slack max -23.62
+   tns max -325.03
+
+.. list-table:: Setup slack after global placement, ideal clocks
+   :header-rows: 1
+
+   * - clock
+     - WNS (ps)
+   * - ``core_clk``
+     - -23.6 (TNS -325)
+   * - ``lane0_clk``, ``lane1_clk``
+     - +346
+   * - ``apb_clk``
+     - +1552
+   * - crossing bounds
+     - +734
+
+The worst core paths end in the decoder's flip-flop levels (``level8``, ``level4``), fed from the LLR banks
+through the crossbar and the processing elements. An earlier placement of the same RTL before one control fix had
+its worst path in the estimator's rotator (-30 ps). Both are within 5% of the period (55 ps), so the RTL stays as
+it is and timing repair is left to the clock stage. The hold misses are at the SRAM data inputs, which need 50 ps
+of hold, as the review expected (R9); they are repaired after the tree.
+
+Not run: clock trees, global and detailed routing, parasitic extraction and every sign-off check after
+placement.
