@@ -30,31 +30,31 @@ the row; where that test does not exist yet, it says so.
      - serious
      - a synchronously reset register's inferred gate is open during its reset; the reset length counts the
        gate latch
-     - four-state run with no control output unknown after reset (not written yet); random-start runs of
-       sign-off's gate simulation
+     - the four-state reset check (tests/xcheck), from an unknown start and random starts, also run once on the
+       synthesized netlist with its 1,278 inferred clock gates
    * - R3
      - A toggle handshake from core to APB gives an outcome that depends on history after a reset of one domain.
      - serious
      - ``running`` as a synchronized level, the result by request and acknowledge, clear requests held until the
        other side acknowledges
-     - bench run with a core reset after one and after two occasions
+     - bench run reset_core (a core reset after one and after two occasions); control unit bench
    * - R4
      - A FIFO side that resets needs its partner's clock. With the core clock stopped in sleep, a lane reset
        leaves the pointers apart and the FIFO shows 23 entries.
      - serious
      - the lane raises a flush request held until the core acknowledges it; the lane drops REs meanwhile (see S1)
-     - bench run with a lane reset while the core clock is stopped
+     - bench runs reset_lanes and reset_fifo (lane reset with the core clock stopped); lane unit bench
    * - R5
      - ``DECODER_PES`` = 8 cannot be fed by 256-bit words, and the latency table summed to 17,520.
      - serious
      - ``DECODER_PES`` is 2 or 4; budget 2,000 cycles a candidate
-     - decoder schedule count in the model; bench worst case printing both figures
+     - model/decoder_schedule.py (1,912 at 4, 2,446 at 2); bench run worst_case: 16,058 and 1,912 cycles
    * - R6
      - Rate recovery read candidates in CCE order, but TS 38.211 7.3.2.5 maps frequency first within each
        symbol, so every CRC fails.
      - serious
      - read order per TS 38.211 7.3.2.5, the candidate's RBs sorted by a 32-bit mask
-     - bench occasions at AL 4, 8 and 16, interleaved and not
+     - bench runs al_plain and al_interleaved (AL 4, 8 and 16, bundles 3 and 6, R = 2, 3, 6)
    * - R7
      - Nested clock gates under a hand-built trunk break the 80 ps skew.
      - serious
@@ -64,7 +64,7 @@ the row; where that test does not exist yet, it says so.
      - The decoder budget left out each stored-level operation's read-to-write latency.
      - minor
      - counted op by op in the schedule model
-     - schedule model against the measured ``CANDIDATE_CYCLES``
+     - decoder unit bench: measured cycles equal the schedule model in every case
    * - R9
      - SRAM inputs need 50 ps of hold at the fast corner, thousands of hold buffers in narrow channels without
        taps.
@@ -75,33 +75,35 @@ the row; where that test does not exist yet, it says so.
      - The partial-sum macro's pins faced away from the PE array.
      - minor
      - partial-sum macro mirrored, its channel against bank A
-     - congestion map at CI's placement
+     - floorplan check at CI's placement (pin channel of each macro); congestion map not drawn yet
    * - S1
      - Both FIFO sides reset together from random pointers (write 9, read 5) load each other's old pointer and
        swap, so the core sees 28 entries of random data.
      - serious
      - the write pointer resets to 0; the read pointer loads the settled write pointer during a core reset and at
        each flush
-     - lane unit test with both resets from random pointers; gate simulation from random starts
+     - lane unit bench (both resets from a random start at six offsets); bench run reset_fifo
    * - S2
      - Nothing marks symbol 0, so a core reset in symbol 0 shifts the symbol count of every later occasion.
      - serious
      - each occasion is armed over APB; the arm flushes both lanes and zeroes the symbol count, and a reset or
        misplaced frame aborts the occasion
-     - bench run with a core reset mid-occasion followed by a clean occasion
+     - bench run reset_core (core reset in symbol 1, then the same case runs correctly)
    * - S3
      - Smoothing across REG bundles with different precoders (h, then -2h) gives -0.2h at a bundle edge.
      - serious
      - precoder granularity setting; per bundle, each bundle is a separate FIR segment with its edge pilots
        repeated
-     - model case with a different phase per bundle and ``per_bundle = 1``
+     - cases per_bundle and per_bundle6 (the model shows them lost when smoothing crosses bundles); estimator
+       unit bench; bench runs al_interleaved and workload
    * - S4
      - An APB reset during sleep cannot clear the core's pending result request, so the old result is loaded as
        new after the reset.
      - serious
      - the APB reset raises a clear request held until the running core has cleared its side; results are
        ignored meanwhile
-     - bench run with an APB reset while the core clock is stopped and a result pending
+     - control unit bench case (d) at 8 reset offsets and 16 wake phases; bench run reset_apb with the core
+       clock stopped
    * - S5
      - SRAM clock pins 100 ps ahead of the registers break the 80 ps core skew target, which has no exception for
        macros.
@@ -121,13 +123,13 @@ the row; where that test does not exist yet, it says so.
        support.
      - minor
      - ``payload_size`` must be 12 to 140 (DCI 2_6 is padded to 12 bits), refused otherwise
-     - bench register checks
+     - bench run registers (payload size range)
    * - P2
      - The sub-block permutation moves blocks of 16 LLRs and repetitions must be summed, so writing each channel
        word once needs about 360 CCE-buffer reads at AL 16, not 192.
      - minor
      - first rate recovery budgeted at 400 cycles; latency total 17,120
-     - bench worst case
+     - rate recovery unit bench (AL 16 in 226 cycles, 195 reads); bench run worst_case
    * - P3
      - A missing frame marker cannot be told from a gap between symbols, so the next symbol is taken in its
        place.
