@@ -126,9 +126,10 @@ the row; where that test does not exist yet, it says so.
      - bench run registers (payload size range)
    * - P2
      - The sub-block permutation moves blocks of 16 LLRs and repetitions must be summed, so writing each channel
-       word once needs about 360 CCE-buffer reads at AL 16, not 192.
+       word once from a single read stream would read the CCE buffer about 360 times at AL 16, not 192.
      - minor
-     - first rate recovery budgeted at 400 cycles; latency total 17,120
+     - one read stream and one scrambling generator per repetition, each keeping its last word: 195 reads and
+       226 cycles at AL 16, for 5,700 cells against 3,000 planned; first rate recovery budgeted at 400 cycles
      - rate recovery unit bench (AL 16 in 226 cycles, 195 reads); bench run worst_case
    * - P3
      - A missing frame marker cannot be told from a gap between symbols, so the next symbol is taken in its
