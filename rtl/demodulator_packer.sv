@@ -29,15 +29,21 @@ module demodulator_packer (
 
   assign reg_number = {llr_rb, 1'b0} + {2'b0, llr_rb} + {5'b0, llr_symbol};
 
+  // Slots are written with constant ranges. Yosys writes a variable-base part-select back as a
+  // select with a negative base, which Verilator evaluates wrongly.
   always_ff @(posedge clk) begin
     if (llr_valid) begin
-      if (llr_index < 4'd4) begin
-        assembly[12 * llr_index[1:0] +: 12] <= {llr_q, llr_i};
-      end else if (llr_index == 4'd4) begin
-        assembly[5:0] <= llr_q;
-      end else if (llr_index != 4'd8) begin
-        assembly[6 * (2 * llr_index - 4'd9) +: 12] <= {llr_q, llr_i};
-      end
+      case (llr_index)
+        4'd0: assembly[11:0] <= {llr_q, llr_i};
+        4'd1: assembly[23:12] <= {llr_q, llr_i};
+        4'd2: assembly[35:24] <= {llr_q, llr_i};
+        4'd3: assembly[47:36] <= {llr_q, llr_i};
+        4'd4: assembly[5:0] <= llr_q;
+        4'd5: assembly[17:6] <= {llr_q, llr_i};
+        4'd6: assembly[29:18] <= {llr_q, llr_i};
+        4'd7: assembly[41:30] <= {llr_q, llr_i};
+        default: ;
+      endcase
     end
   end
 
