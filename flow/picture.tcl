@@ -11,13 +11,18 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x256} {
 }
 read_def $def_file
 
-# The supply straps cover the whole strip at this size, so the picture leaves them out
+# The supply straps and their pins cover the whole strip at this size, so the picture leaves them out
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial]} continue
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
   }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
 }
 
-save_image -width 1000 $image
+save_image -width 1600 $image
 exit

@@ -79,6 +79,12 @@ foreach lane {lane0 lane1} {
   }
 }
 
+# ELECTRICAL REPAIR
+# Global placement leaves some long nets on weak drivers (one reached 255 ps of slew into the decoder's pointer
+# table), so slew, capacitance and fanout are repaired before legalization; timing repair waits for the clock tree
+estimate_parasitics -placement
+repair_design
+
 # Legal rows, so that keep-outs and taps can be judged on this database
 detailed_placement
 
