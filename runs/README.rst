@@ -39,3 +39,23 @@ figures only steer the RTL and floorplan. Overflow is the placer's density overf
      - not run
      - 15,870 synthesized, core 30,887
      - trial-placement.rst
+   * - placement after the packer change
+     - 4ea6e7e
+     - global placement, detailed placement
+     - -75.6
+     - -1,055
+     - -8.6
+     - 0.0998
+     - not run
+     - 15,873 synthesized, core 30,892
+     - trial-placement.rst
+   * - placement with electrical repair
+     - 7a73be9
+     - global placement, repair_design, detailed placement
+     - -45.0
+     - -163
+     - -8.6 (SRAM data inputs)
+     - 0.0998
+     - not run
+     - 15,873 synthesized, core 30,892
+     - trial-placement.rst

@@ -75,5 +75,38 @@ its worst path in the estimator's rotator (-30 ps). Both are within 5% of the pe
 it is and timing repair is left to the clock stage. The hold misses are at the SRAM data inputs, which need 50 ps
 of hold, as the review expected (R9); they are repaired after the tree.
 
+Electrical repair after placement
+=================================
+
+The next placement, after a small change to the demodulator's packer, read -75.6 ps. The path was not deeper than
+before: it ran from the decoder's level flags into its pointer table, and two cells of it had been left too weak
+for the wires that placement gave them::
+
+   1   15.0  164.1   71.5  123.2 ^ _068175_/Y (INVx1_ASAP7_75t_SL)
+   1   19.9  254.8  137.0 1053.8 ^ _095016_/Y (AO32x1_ASAP7_75t_L)
+                             -75.6   slack (VIOLATED)
+
+The placement stage had no electrical repair, so we added repair_design between global placement and
+legalization. It found one slew violation, resized 9 cells and added 6 buffers.
+
+.. list-table:: Core clock after placement, same RTL
+   :header-rows: 1
+
+   * - placement
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+   * - without repair_design (4ea6e7e)
+     - -75.6
+     - -1,055
+     - -8.6
+   * - with repair_design (7a73be9)
+     - -45.0
+     - -163
+     - -8.6
+
+The worst path is still the same pointer-table path at -45.0 ps, then the decoder's level flip-flops at about -35
+ps, all within 5% of the period. Utilization is 55.7% and the SLVT share 7.1% of the cells.
+
 Not run: clock trees, global and detailed routing, parasitic extraction and every sign-off check after
 placement.
