@@ -32,6 +32,7 @@ unit-decoder unit-rate unit-lanes:
 	BUILD=$(BUILD)/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
 unit-estimator unit-control:
+	mkdir -p $(BUILD)/units/$(@:unit-%=%)
 	BUILD_DIR=$(BUILD)/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
 # The test command: lock, design and bench by sign-off, the model and unit benches, the reset check, the flow
