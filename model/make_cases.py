@@ -36,6 +36,7 @@ class Case:
     amplitude: float = 600.0
     llr_target: float = TARGET_LLR    # LLR magnitude aimed at without noise
     gain_range: tuple = (0.6, 1.0)
+    received_repetition: int = -1     # only this repetition of the DCI's coded bits kept, -1 for all
 
 
 def candidate(al, cce, enable=1):
@@ -195,6 +196,32 @@ def case_list():
         transmit_al=4, transmit_cce=0, dormancy=0b110, amplitude=2200.0, timing=0.01, snr_db=20.0,
         llr_target=40.0, gain_range=(0.95, 1.0),
         expect_candidate=0))
+
+    # one repetition received, the others erased, so that each scrambling stream decides alone
+    for repetition in range(4):
+        mapping = NON_INTERLEAVED if repetition % 2 else interleaving(6, 0, 5)
+        cases.append(Case(
+            name=f"al16_repetition{repetition}", seed=320 + repetition,
+            description=f"AL 16, only repetition {repetition} of the coded bits received, the others erased",
+            config=dict(n_rb=32, payload_size=12, ue_position=4, dormancy_width=2,
+                        candidates=[candidate(16, 0)], **mapping),
+            transmit_al=16, transmit_cce=0, wake=repetition % 2, dormancy=repetition, snr_db=20.0,
+            received_repetition=repetition, expect_candidate=0))
+    cases.append(Case(
+        name="al8_repetition1", seed=324,
+        description="AL 8, only repetition 1 of the coded bits received, the others erased",
+        config=dict(n_rb=16, payload_size=12, ue_position=4, dormancy_width=2,
+                    candidates=[candidate(8, 0)], **interleaving(3, 0, 2)),
+        transmit_al=8, transmit_cce=0, wake=1, dormancy=2, snr_db=20.0, received_repetition=1, expect_candidate=0))
+
+    # scrambling c_init differing only in bit 19, for occasions run back to back
+    for label, rnti in (("set", 0x5A3C), ("clear", 0x5A34)):
+        cases.append(Case(
+            name=f"scrambling_bit19_{label}", seed=330 + (label == "clear"),
+            description=f"AL 8, scrambling_rnti {rnti:#06x} (c_init bit 19 {label}), detected",
+            config=dict(n_rb=16, payload_size=30, ue_position=12, dormancy_width=3, scrambling_rnti=rnti,
+                        scrambling_id=0x2B61, candidates=[candidate(8, 0)], **NON_INTERLEAVED),
+            transmit_al=8, transmit_cce=0, wake=1, dormancy=0b101, expect_candidate=0))
     return cases
 
 
@@ -221,6 +248,8 @@ def build(case):
     channel = wus_tx.Channel(amplitude=amplitude, gains=gains, snr_db=case.snr_db, bundle_phases=case.bundle_phases,
                              frequency=case.frequency, timing=case.timing, seed=case.seed)
     lanes = wus_tx.transmit(config, transmissions, channel)
+    if case.received_repetition >= 0:
+        erase_repetitions(config, case, lanes)
     occasion = wus_rx.run_occasion(config, lanes)
 
     # the decoder's own model and the reference must take the same decisions on every candidate decoded
@@ -233,8 +262,26 @@ def build(case):
     return config, lanes, occasion
 
 
+# Data REs of the DCI outside the kept repetition are set to 0 on both antennas, so that their LLRs are 0
+def erase_repetitions(config, case, lanes):
+    positions = coreset.candidate_positions(config, case.transmit_al, case.transmit_cce)
+    for index, (symbol, rb, d) in enumerate(positions):
+        if 2 * index // nr_coding.N != case.received_repetition:
+            k = 12 * rb + coreset.DATA_POSITIONS[d]
+            for i, q in lanes:
+                i[symbol, k] = 0
+                q[symbol, k] = 0
+
+
 def verify(case, config, lanes, occasion):
     problems = []
+    if case.received_repetition >= 0:
+        entry = next(c for c in occasion.candidates if c.index == case.expect_candidate)
+        kept = range(nr_coding.N * case.received_repetition, nr_coding.N * (case.received_repetition + 1))
+        if any(value != 0 for e, value in enumerate(entry.recovered.llrs) if e not in kept):
+            problems.append("LLR not 0 outside the kept repetition")
+        if sum(value != 0 for e, value in enumerate(entry.recovered.llrs) if e in kept) < len(kept) // 4:
+            problems.append("kept repetition mostly 0")
     if occasion.candidate != case.expect_candidate:
         problems.append(f"candidate {occasion.candidate}, expected {case.expect_candidate}")
     if occasion.detected:
