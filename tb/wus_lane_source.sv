@@ -13,12 +13,15 @@ module wus_lane_source (
   bit     in_flight;
   bit     running;
   int     phase_ps;
+  int     period_ps = 2712;
+  int     hold_ps;
+  int     gap_ps;
   longint last_data_cycle;
   longint cycles;
 
   // CLOCK AND DATA
-  // Each bit is valid only 450 ps either side of its edge and random in between, so a capture on the
-  // wrong edge or off the edge reads noise.
+  // Each bit is valid only 450 ps either side of its edge at 2712 ps (scaled with the period) and random in
+  // between, so a capture on the wrong edge or off the edge reads noise.
   initial begin
     item_t item;
     lane_clk = 1'b0;
@@ -30,6 +33,8 @@ module wus_lane_source (
       if (!running) begin
         wait (running);
       end
+      hold_ps = 450 * period_ps / 2712;
+      gap_ps = period_ps / 2 - 2 * hold_ps;
       if (queued > 0) begin
         item = pending.pop_front();
         queued--;
@@ -39,25 +44,25 @@ module wus_lane_source (
       end
       lane_frame = item[5];
       lane_data = item[4:3];
-      #450ps;
+      #(hold_ps * 1ps);
       lane_clk = 1'b1;
       cycles++;
-      #450ps;
+      #(hold_ps * 1ps);
       lane_frame = 1'($urandom);
       lane_data = 2'($urandom);
-      #456ps;
+      #(gap_ps * 1ps);
       lane_frame = item[2];
       lane_data = item[1:0];
-      #450ps;
+      #(hold_ps * 1ps);
       lane_clk = 1'b0;
       if (item[6]) begin
         last_data_cycle = core_cycle;
       end
-      #450ps;
+      #(hold_ps * 1ps);
       lane_frame = 1'($urandom);
       lane_data = 2'($urandom);
       in_flight = 1'b0;
-      #456ps;
+      #(gap_ps * 1ps);
     end
   end
 

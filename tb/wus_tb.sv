@@ -1882,7 +1882,32 @@ module wus_tb;
     finish_aborted(wake, required, exact, what);
   endtask
 
+  // ESTIMATOR OVERRUN
+  // Both lanes run at 300 ps, far faster than the 2712 ps specified, to stress the overrun path. With two RBs
+  // and no gap, symbol 2 then arrives about 30 cycles before the estimator releases symbol 0's half (at 600 ps
+  // the estimator still keeps up). The core still pops faster than the lanes push, so no FIFO overflows and
+  // the overrun must be the only cause in ERRORS.
+  localparam int OVERRUN_LANE_PERIOD_PS = 300;
+
+  task automatic overrun_occasion_body();
+    bit wake;
+    wake = 1'($urandom);
+    program_empty(2, wake);
+    lane0_source.period_ps = OVERRUN_LANE_PERIOD_PS;
+    lane1_source.period_ps = OVERRUN_LANE_PERIOD_PS;
+    apb_write(CTRL_ADDRESS, 32'h1, 1'b0, "estimator overrun ARM");
+    queue_idle(arm_lead);
+    for (int s = 0; s < 3; s++) begin
+      queue_random_symbol(2, 2'b11);
+    end
+    queue_idle(symbol_gap);
+    finish_aborted(wake, 7'h40, 1'b1, "estimator overrun with lanes at 300 ps");
+    lane0_source.period_ps = 2712;
+    lane1_source.period_ps = 2712;
+  endtask
+
   task automatic test_lane_errors();
+    overrun_occasion_body();
     lane_error_occasion(0, 7'h04, 1'b0, "frame rising on a falling edge in lane 0");
     lane_error_occasion(1, 7'h08, 1'b0, "frame falling after eleven edges in lane 1");
     lane_error_occasion(2, 7'h04, 1'b0, "frame high for fourteen edges in lane 0");
@@ -2798,11 +2823,15 @@ module wus_tb;
       "registers":      test_registers();
       "al_plain": begin
         ready_mode = READY_RANDOM;
+        // The scrambling cases run set, clear, set back to back, so that a change of c_init bit 19 alone must
+        // reload the scrambling generators, in both directions
         test_cases('{"al4_non_interleaved", "al8_non_interleaved", "al16_non_interleaved", "dormancy0",
-                     "dormancy5"}, 0);
+                     "dormancy5", "al16_repetition1", "al16_repetition3", "scrambling_bit19_set",
+                     "scrambling_bit19_clear", "scrambling_bit19_set"}, 0);
       end
       "al_interleaved": test_cases('{"al4_bundle3", "al4_bundle6", "al8_bundle3", "al8_bundle6", "al16_bundle3",
-                                      "al16_bundle6"}, 3);
+                                      "al16_bundle6", "al16_repetition0", "al16_repetition2", "al8_repetition1"},
+                                   3);
       "positions":      test_cases('{"position0", "position1", "position2", "position3", "position4", "position5",
                                       "position6", "position7", "other_rnti"}, 0);
       "worst_case":     test_worst_case();
