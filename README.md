@@ -40,8 +40,8 @@ through global placement with the equivalence proof, the early sign-off run and 
 
 Open, each listed with its reason in signoff/pending: the clock trees, routing, GDS and hand-off views; scan chain
 stitching and the scan shift simulation; the lane report, the clock skew script and the IR drop check. All twelve
-bench runs pass and coverage passes. The mutant check caught 23 of 30 drawn mutants at commit 4ea6e7e, where 26 are
-needed; the survivors are being answered with better tests.
+bench runs pass, coverage passes, and the mutant check passes at commit 4b7d712 (26 of 30 drawn mutants caught, and
+the control draw passed); its nine survivors are listed in runs/mutants.rst.
 
 ## Use
 
@@ -51,7 +51,7 @@ Verilator, and Python 3 with numpy and py3gpp for the model.
 
 | command | what it does |
 |---|---|
-| `make -k test` | the test command: sign-off's lock, design and bench checks, the model's cross-checks, the unit benches, the four-state reset check, the flow through global placement, its equivalence proof, the early sign-off run and the floorplan check |
+| `make -k test` | the test command: sign-off's lock, design, bench and mutant checks, the model's cross-checks, the unit benches, the four-state reset check, the flow through global placement, its equivalence proof, the early sign-off run and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan flops and global placement into build/ |
 | `make picture` | doc/placed.png from the placed DEF |
 | `python3 -m model.make_cases` | rewrites the test cases in tests/cases/ |
