@@ -81,4 +81,4 @@ These survive at 4b7d712. They are listed as weaknesses of the bench, not remove
      - control
      - not yet analysed
 
-The reasons given for the first four come from reading the RTL's function, not from a proof.
+The reasons given for the first four are likely explanations, not yet checked by a directed run or a proof.
