@@ -512,9 +512,9 @@ Outline
 -------
 
 The floorplan script sums the synthesized cell and macro areas and divides by the 52% starting utilization. The
-first synthesis of the complete RTL (``DECODER_PES = 4``) gave 56,918 cells and 15,864 um2, of which 7,838 um2 are
-the eight macros (LEF areas). That gives a core of 30,874 um2, 392.958 x 78.570 um (5.00:1), with 1.08 um to the die
-edge on each side. After scan flops, taps and placement buffers the placed utilization is 55.7%.
+synthesis of the complete RTL at commit 7a73be9 (``DECODER_PES = 4``) gave 56,944 cells and 15,873 um2 with the
+macros. That gives a core of 30,892 um2, 393.2 x 78.6 um (5.00:1), with 1.08 um to the die edge on each side. After
+scan flops, taps and placement buffers the placed utilization is 55.7%.
 
 .. list-table:: Macros, west to east along the north edge
    :header-rows: 1
@@ -614,6 +614,6 @@ The plan's estimate was about 50,000 cells with the decoder at 25,000. The first
 clock gates not inferred). The decoder alone is 35,498 and 30,961 cells. ``DECODER_PES = 2`` is nearer the
 estimate, but its candidate takes 2,446 cycles and the worst case about 20,100, which miss the 2,100 and 17,500
 that the specification sets at 4. We therefore build at ``DECODER_PES = 4`` and correct the planned size to about
-57,000 cells (the flow's synthesis with clock gating, 56,918), with the decoder at about 31,000, the estimator at
+57,000 cells (the flow's synthesis with clock gating, 56,944 at commit 7a73be9), with the decoder at about 31,000, the estimator at
 12,000, rate recovery at 5,700, the demodulator at 4,600 and the lanes, buffer and control at 5,000.
 
