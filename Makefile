@@ -33,7 +33,7 @@ unit-decoder unit-rate unit-lanes:
 
 unit-estimator unit-control:
 	mkdir -p $(BUILD)/units/$(@:unit-%=%)
-	BUILD_DIR=$(BUILD)/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
+	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
 # The test command: lock, design, bench and mutants by sign-off, the model and unit benches, the reset check, the flow
 # through global placement with its equivalence proof, the early sign-off run and the floorplan check.
