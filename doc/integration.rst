@@ -47,7 +47,7 @@ Constraints
 ===========
 
 - constraints/func.sdc is the functional mode and constraints/shift.sdc the scan shift mode, both in ps and fF.
-  They source the sign-off helper for the mean clock arrival (``at_mean_arrival``), which sets the L1 and APB
+  They source sign-off's SDC procedures for the mean clock arrival (``at_mean_arrival``), which sets the L1 and APB
   budgets against the block's own clock arrival after the tree.
 - The lane inputs are budgeted at the pins: ``-max 906 -min 450`` against the lane clock on both edges. A front end
   that cannot keep each bit valid 450 ps either side of each edge at these pins breaks the capture.

@@ -58,7 +58,7 @@ def main():
         leaves = []
         passed, field, metric = polar_scl.decode(llrs, k, al, receiver_rnti, a, ue_position, dormancy_width,
                                                  trace=leaves)
-        # the contract's reference decoder must agree on the outcome
+        # the second reference decoder (model/scl_reference.py) must agree on the outcome
         reference = scl_reference.decode(llrs, k, al, receiver_rnti, a, ue_position, dormancy_width)
         assert reference[:2] == (passed, field), (name, reference, passed, field)
         sent_field = sum(payload[ue_position + i] << i for i in range(dormancy_width + 1))

@@ -114,7 +114,7 @@ def cases(seed):
                            cce=16 - LEVELS[al]))
         chosen.append(dict(al=al, interleaved=1, bundle6=0, r=0, n_rb=32, shift=274, rnti=0xFFFF, id=0xFFFF,
                            cce=16 - LEVELS[al]))
-    # configurations outside the contract, only to see that the unit ends and writes every word once
+    # configurations outside the specification, only to see that the unit ends and writes every word once
     chosen.append(dict(al=3, interleaved=1, bundle6=0, r=0, n_rb=16, shift=5, rnti=1, id=2, cce=0, unchecked=1))
     chosen.append(dict(al=2, interleaved=0, bundle6=1, r=0, n_rb=16, shift=0, rnti=3, id=4, cce=8, unchecked=1))
     chosen.append(dict(al=1, interleaved=1, bundle6=1, r=1, n_rb=10, shift=274, rnti=5, id=6, cce=0, unchecked=1))
