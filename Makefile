@@ -6,12 +6,18 @@ export FLOW_HOME ?= /opt/orfs/flow
 # build/ is usually a link to a scratch disk; without it the outputs go to a real folder
 $(shell mkdir -p $$(readlink -m $(BUILD)))
 
-.PHONY: synth floorplan place equivalence early check picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci cts route finish signoff clean FORCE
+.PHONY: synth floorplan place stitch cts groute route final layout equivalence early check picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).def
+stitch: $(BUILD)/stitch/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+groute: $(BUILD)/groute/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+final: $(BUILD)/final/$(TOP).def
+layout: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 check: $(BUILD)/check/floorplan.txt
 equivalence: $(BUILD)/equivalence/pass
 
@@ -49,10 +55,14 @@ bench:
 ci:
 	.ci/run
 
-# LATER STAGES
-cts route finish signoff:
-	@echo "make $@: this stage is not in the flow yet" >&2
-	@exit 1
+# SIGN-OFF
+# The whole sign-off run on the final layout in both modes, then the project's own checks; every step runs, and the
+# target fails if any of them does
+signoff: layout
+	@status=0; \
+	signoff run signoff/wus.toml || status=1; \
+	$(MAKE) -k own-checks scan-shift xcheck || status=1; \
+	exit $$status
 
 # INPUT HASHES
 # A stage runs again only when the content of its inputs changes: each stamp is rewritten only when its hash does.
@@ -73,10 +83,21 @@ $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/place.tcl constraints/func.sdc tools/tools.mk tools/checked_stage.tcl)
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+$(BUILD)/stitch/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/stitch.tcl constraints/func.sdc)
+$(BUILD)/cts/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc)
+$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/groute.tcl constraints/func.sdc)
+$(BUILD)/route/inputs.sha: $(BUILD)/groute/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/route.tcl)
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl)
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
 $(BUILD)/check/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/check_floorplan.tcl)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/check $(BUILD)/equivalence
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts groute route final check equivalence)
 
 include tools/tools.mk

@@ -115,8 +115,8 @@ the row; where that test does not exist yet, it says so.
      - A lane chain with rising- and falling-edge flops shifts one bit short where a rising-edge flop feeds a
        falling-edge one, and the falling-edge flops cannot go first.
      - serious
-     - falling-edge flops grouped at the end of the lane chain behind a lockup latch transparent while the lane
-       clock is low
+     - falling-edge flops grouped behind a lockup latch transparent while the lane clock is low, with the
+       rising-edge capture flops after them at the end of the lane chain
      - scan shift simulation through every chain (not written yet)
    * - P1
      - A payload under 33 bits with 24 CRC bits gives N = 256 by TS 38.212 5.3.1, which the decoder does not

@@ -496,8 +496,10 @@ with their test enable tied to ``scan_en``.
 
 Each lane chain holds three falling-edge capture flops. A rising-edge flop that feeds a falling-edge flop in a
 chain would hand the same bit to both within one shift cycle, and putting the falling-edge flops first fails
-because ``scan_in`` arrives at the falling edge in shift mode. The falling-edge flops are therefore grouped at
-the end of the lane chain, behind a lockup latch that is transparent while the lane clock is low.
+because ``scan_in`` arrives at the falling edge in shift mode. For the same reason ``scan_out`` cannot come from a
+falling-edge flop. A lane chain therefore runs through the deserializer and FIFO flops, then a lockup latch
+(``DLLx1``) that is transparent while the lane clock is low, the three falling-edge capture flops, and last the
+three rising-edge capture flops. The latch and the six capture flops hang on the lane's short capture branch.
 
 The shift mode runs all four clocks at 100 MHz. The functional outputs are not observed during shift.
 

@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after synthesis, and scan_out is tied low in the RTL"
 
+[[allow]]
+what = "latch"
+names = ["lane0_lockup", "lane1_lockup"]
+reason = "scan lockup latches, open while the lane clock is low, between each lane chain's rising-edge registers and its falling-edge capture flops"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
