@@ -24,6 +24,12 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	STAGE=place $(LAYOUT) --no-guess --allow $(PLACE_ALLOW) -log $(BUILD)/place/place.log tools/checked_stage.tcl > /dev/null 2>&1 \
 	  || { grep -E "ERROR|Error|error|^Check|run ends" $(BUILD)/place/place.log | tail -20; exit 1; }
 
+# GDS
+# The router's own writer, with the platform's layer table and cell layouts
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb tools/stream.tcl
+	$(LAYOUT) -log $(BUILD)/final/stream.log tools/stream.tcl > /dev/null 2>&1 \
+	  || { grep -E "ERROR|Error|error" $(BUILD)/final/stream.log | tail -20; exit 1; }
+
 # FLOORPLAN AND SCAN CHECK
 $(BUILD)/check/floorplan.txt: $(BUILD)/check/inputs.sha
 	$(LAYOUT) -log $(BUILD)/check/check.log flow/check_floorplan.tcl > /dev/null 2>&1 \
