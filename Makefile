@@ -41,7 +41,7 @@ unit-estimator unit-control:
 	mkdir -p $(BUILD)/units/$(@:unit-%=%)
 	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
-# The test command: lock, design, bench and mutants by sign-off, the model and unit benches, the reset check, the flow
+# The test command: lock, design, bench, coverage and mutants by sign-off, the model and unit benches, the reset check, the flow
 # through global placement with its equivalence proof, the early sign-off run and the floorplan check.
 # Run as 'make -k test' so that every step runs when one fails.
 test: lock bench bench-four-state model units xcheck place equivalence early check
@@ -50,7 +50,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/wus.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/wus.toml --only lock,design,bench,coverage,mutants -j 8
 
 ci:
 	.ci/run

@@ -135,7 +135,7 @@ Ports
      - out
      - 8
      - chain's clock
-     - chain outputs
+     - chain outputs; outside shift each follows its chain's last flop and has no defined value
 
 Lane interface
 ==============

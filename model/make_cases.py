@@ -172,6 +172,14 @@ def case_list():
                     candidates=[candidate(16, 0)], **interleaving(3, 0, 9)),
         transmit_al=16, transmit_cce=0, dormancy=0b01101, snr_db=0.0, expect_candidate=0))
 
+    # A seed at -3 dB on which the DCI survives only if path 2's f keeps operands of magnitude 64 and more exact
+    cases.append(Case(
+        name="low_snr_path2", seed=1005,
+        description="AL 16 at -3 dB, kept in the list through f values on path 2 of magnitude 64 or more",
+        config=dict(n_rb=32, payload_size=140, ue_position=60, dormancy_width=5,
+                    candidates=[candidate(16, 0)], **interleaving(3, 0, 9)),
+        transmit_al=16, transmit_cce=0, dormancy=0b01101, snr_db=-3.0, expect_candidate=0))
+
     # table entries and empty occasions
     cases.append(Case(
         name="disabled_entries", seed=310,
@@ -213,6 +221,21 @@ def case_list():
         config=dict(n_rb=16, payload_size=12, ue_position=4, dormancy_width=2,
                     candidates=[candidate(8, 0)], **interleaving(3, 0, 2)),
         transmit_al=8, transmit_cce=0, wake=1, dormancy=2, snr_db=20.0, received_repetition=1, expect_candidate=0))
+
+    # AL 4 over the range of K, on both sides of each step in the punctured information set's threshold
+    for index, k in enumerate((37, 69, 85, 104, 105, 125, 150, 163)):
+        payload = k - 24
+        width = index % 6
+        bundle = 6 if index % 4 == 1 else 3
+        mapping, text = (NON_INTERLEAVED, "non-interleaved") if index % 2 == 0 else \
+            (interleaving(bundle, 0, index), f"interleaved, bundle {bundle}")
+        cases.append(Case(
+            name=f"al4_k{k}", seed=340 + index,
+            description=f"AL 4 at CCE 0, K = {k}, {text}, detected",
+            config=dict(n_rb=8, payload_size=payload, ue_position=payload - width - 1 - index, dormancy_width=width,
+                        candidates=[candidate(4, 0)], **mapping),
+            transmit_al=4, transmit_cce=0, wake=index % 2 ^ 1, dormancy=0b10110 >> (index % 3),
+            expect_candidate=0))
 
     # scrambling c_init differing only in bit 19, for occasions run back to back
     for label, rnti in (("set", 0x5A3C), ("clear", 0x5A34)):

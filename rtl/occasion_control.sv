@@ -35,6 +35,7 @@ module occasion_control
 
   output logic        occasion_start,
   input  logic [15:0] frequency_out,
+  input  logic        frequency_idle,
   input  logic        demod_done,
   input  logic [1:0]  demod_done_symbol,
 
@@ -255,7 +256,10 @@ module occasion_control
 
   // Leftover rate recovery or decoding of an aborted occasion must finish before the first start.
   // A start in the cycle of an abort is harmless, since the busy flags follow it to its done.
-  assign issue_first = (state == CANDIDATES) && first_pending && !rate_busy && !decoder_busy;
+  // With no candidate enabled the occasion ends at the first start, so that start also waits for the frequency
+  // loop's update after symbol 2, which FREQUENCY_OUT reports.
+  assign issue_first = (state == CANDIDATES) && first_pending && !rate_busy && !decoder_busy
+                       && (next_valid || frequency_idle);
   assign issue_decode = (state == CANDIDATES) && !first_pending && rate_full && !decoder_busy;
   assign issue_rate = (issue_first || issue_decode) && next_valid;
 

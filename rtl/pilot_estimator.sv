@@ -25,7 +25,8 @@ module pilot_estimator (
   output logic [25:0]      re_h0,
   output logic [25:0]      re_h1,
   output logic             re_last,
-  output logic [15:0]      frequency_out
+  output logic [15:0]      frequency_out,
+  output logic             frequency_idle
 );
 
   // The buffer is only read: estimates stay in the filter's store.
@@ -281,6 +282,8 @@ module pilot_estimator (
     .ready          (frequency_ready),
     .frequency_out  (frequency_out)
   );
+
+  assign frequency_idle = frequency_ready;
 
   // DATA OUTPUT
   // The read schedule keeps every data read far enough behind the pilot that completes its

@@ -188,6 +188,7 @@ module wus_top #(
   logic [25:0] re_h1;
   logic        re_last;
   logic [15:0] frequency_out;
+  logic        frequency_idle;
 
   pilot_estimator u_pilot_estimator (
     .clk                (core_clk),
@@ -215,7 +216,8 @@ module wus_top #(
     .re_h0              (re_h0),
     .re_h1              (re_h1),
     .re_last            (re_last),
-    .frequency_out      (frequency_out)
+    .frequency_out      (frequency_out),
+    .frequency_idle     (frequency_idle)
   );
 
   // DEMODULATOR
@@ -349,6 +351,7 @@ module wus_top #(
     .overrun           (overrun),
     .occasion_start    (occasion_start),
     .frequency_out     (frequency_out),
+    .frequency_idle    (frequency_idle),
     .demod_done        (demod_done),
     .demod_done_symbol (demod_done_symbol),
     .rate_start        (rate_start),

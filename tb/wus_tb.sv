@@ -202,7 +202,6 @@ module wus_tb;
   l1_result_t l1_held;
   longint     l1_valid_cycle;
   int         core_reset_age;
-  bit         scan_reported;
 
   initial begin
     l1_ready = 1'b0;
@@ -228,10 +227,6 @@ module wus_tb;
         end
         if (valid === 1'b1 && $isunknown(current)) begin
           fail("L1 result has unknown bits while l1_valid is high");
-        end
-        if (reset_done && scan_out !== 8'h00 && !scan_reported) begin
-          scan_reported = 1'b1;
-          fail($sformatf("scan_out is %02h in functional mode", scan_out));
         end
         if (l1_holding && core_rst_n) begin
           if (valid !== 1'b1) begin
@@ -858,7 +853,6 @@ module wus_tb;
     apb_idle(4);
     reset_done = 1'b1;
     check(l1_valid === 1'b0, $sformatf("l1_valid is %b after reset", l1_valid));
-    check(scan_out === 8'h00, $sformatf("scan_out is %02h after reset", scan_out));
   endtask
 
   // WATCHDOG
@@ -1282,6 +1276,35 @@ module wus_tb;
     end
     if (first_arm_cycle >= 0 && last_take_cycle > first_arm_cycle) begin
       workload_cycles = last_take_cycle - first_arm_cycle;
+    end
+  endtask
+
+  // EMPTY CANDIDATE TABLE
+  // The occasion ends once symbol 2 is demodulated, and FREQUENCY_OUT must still be the estimate after symbol 2.
+  task automatic test_no_candidates();
+    bit     ok;
+    taken_t item;
+    choose_cases('{"al4_non_interleaved", "no_dci"});
+    foreach (case_list[i]) begin
+      load_case(case_list[i], ok);
+      if (!ok) begin
+        continue;
+      end
+      program_case(0);
+      for (int c = 0; c < 8; c++) begin
+        apb_write(cand_address(c), 32'h2, 1'b0, "candidate disabled");
+      end
+      case_result = '{detected: 1'b0, wake: case_dci[24], dormancy: 5'd0, error: 1'b0};
+      apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {case_name, " ARM, no candidate"});
+      queue_case_lanes();
+      wait_result(item, ok, 20000, case_name);
+      if (ok) begin
+        check_l1(item, case_result, case_name);
+        check_result_register(case_result, -1, case_name);
+        apb_expect(FREQUENCY_OUT_ADDRESS, 32'(case_frequency), 32'hFFFF, {case_name, " FREQUENCY_OUT, no candidate"});
+        wait_idle(case_name);
+      end
+      lanes_drained();
     end
   endtask
 
@@ -1906,6 +1929,66 @@ module wus_tb;
     lane1_source.period_ps = 2712;
   endtask
 
+  // LONG GAPS BETWEEN SYMBOLS
+  // REs between symbols are discarded however many there are. 600 REs pass the 512 values of a 9-bit RE count.
+  localparam int LONG_GAP_LANE_CYCLES = 3600;
+
+  task automatic long_gap_occasion(input string name);
+    int gap;
+    gap = symbol_gap;
+    symbol_gap = LONG_GAP_LANE_CYCLES;
+    run_case(name, 0);
+    symbol_gap = gap;
+  endtask
+
+  // NEW OCCASION WHILE THE ESTIMATOR READS
+  // Each try aborts an occasion at symbol 1's first RE and arms the next as soon as busy falls, so that the new
+  // occasion starts while symbol 0 is being estimated. The lane lead grows by one lane cycle a try, which moves
+  // the estimation against the APB clock and with it the read that the start meets, near the symbol's last pilot.
+  localparam int REARM_GAP_LANE_CYCLES = 23;
+  localparam int REARM_TRIES = 4;
+
+  task automatic rearm_sweep(input string name);
+    string  what;
+    bit     ok;
+    taken_t item;
+    load_case(name, ok);
+    if (!ok) begin
+      return;
+    end
+    program_case(0);
+    for (int lead = 0; lead < REARM_TRIES; lead++) begin
+      what = $sformatf("%s, lead %0d, aborted at symbol 1", name, lead);
+      apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {what, " ARM"});
+      queue_idle(arm_lead + lead);
+      queue_case_symbol(0, 2'b11);
+      lane0_source.push_idle(REARM_GAP_LANE_CYCLES);
+      lane0_source.push_re(1'b1, 24'($urandom));
+      wait_result(item, ok, 20000, what);
+      if (!ok) begin
+        return;
+      end
+      check_l1(item, aborted(case_dci[24]), what);
+      wait_status(0, 1'b0, 100, ok);
+      check(ok, $sformatf("%s: STATUS.busy still set", what));
+      apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {what, ", ARM at once"});
+      what = $sformatf("%s, lead %0d, armed at once after the abort", name, lead);
+      lanes_drained();
+      queue_case_lanes();
+      wait_result(item, ok, 40000 + 600 * case_n_rb, what);
+      if (!ok) begin
+        return;
+      end
+      check_l1(item, case_result, what);
+      wait_idle(what);
+      check_result_register(case_result, case_result.detected ? case_candidate : -1, what);
+      apb_expect(FREQUENCY_OUT_ADDRESS, 32'(case_frequency), 32'hFFFF, {what, " FREQUENCY_OUT"});
+      apb_expect(ERRORS_ADDRESS, 32'h1 << OUT_OF_STEP, '1, {what, " ERRORS from the aborted occasion"});
+      apb_write(ERRORS_ADDRESS, 32'h7F, 1'b0, {what, " ERRORS clear"});
+      lanes_drained();
+    end
+  endtask
+
   task automatic test_lane_errors();
     overrun_occasion_body();
     lane_error_occasion(0, 7'h04, 1'b0, "frame rising on a falling edge in lane 0");
@@ -1917,6 +2000,9 @@ module wus_tb;
     run_empty(8, "after the lane errors");
     apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after a clean occasion");
     run_case(chosen_case("al4_non_interleaved"), 0);
+    long_gap_occasion(chosen_case("al4_non_interleaved"));
+    rearm_sweep(chosen_case("al4_non_interleaved"));
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS at the end");
   endtask
 
   // SERVICES
@@ -2827,13 +2913,19 @@ module wus_tb;
         // reload the scrambling generators, in both directions
         test_cases('{"al4_non_interleaved", "al8_non_interleaved", "al16_non_interleaved", "dormancy0",
                      "dormancy5", "al16_repetition1", "al16_repetition3", "scrambling_bit19_set",
-                     "scrambling_bit19_clear", "scrambling_bit19_set"}, 0);
+                     "scrambling_bit19_clear", "scrambling_bit19_set", "disabled_entries", "al4_k37", "al4_k85",
+                     "al4_k105", "al4_k150"}, 0);
       end
       "al_interleaved": test_cases('{"al4_bundle3", "al4_bundle6", "al8_bundle3", "al8_bundle6", "al16_bundle3",
-                                      "al16_bundle6", "al16_repetition0", "al16_repetition2", "al8_repetition1"},
+                                      "al16_bundle6", "al16_repetition0", "al16_repetition2", "al8_repetition1",
+                                      "no_dci", "full_scale", "al4_k69", "al4_k104", "al4_k125", "al4_k163",
+                                      "low_snr_path2"},
                                    3);
-      "positions":      test_cases('{"position0", "position1", "position2", "position3", "position4", "position5",
-                                      "position6", "position7", "other_rnti"}, 0);
+      "positions": begin
+        test_cases('{"position0", "position1", "position2", "position3", "position4", "position5",
+                     "position6", "position7", "other_rnti"}, 0);
+        test_no_candidates();
+      end
       "worst_case":     test_worst_case();
       "workload":       test_workload();
       "reset_core":     test_reset_core();

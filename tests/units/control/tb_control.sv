@@ -100,6 +100,7 @@ module tb_control;
   logic        overrun;
   logic        occasion_start;
   logic [15:0] frequency_out;
+  logic        frequency_idle;
   logic        demod_done;
   logic [1:0]  demod_done_symbol;
   logic        rate_start;
@@ -178,6 +179,7 @@ module tb_control;
     .overrun           (overrun),
     .occasion_start    (occasion_start),
     .frequency_out     (frequency_out),
+    .frequency_idle    (frequency_idle),
     .demod_done        (demod_done),
     .demod_done_symbol (demod_done_symbol),
     .rate_start        (rate_start),
@@ -298,6 +300,7 @@ module tb_control;
     demod_done = 1'b0;
     demod_done_symbol = '0;
     frequency_out = 16'h1234;
+    frequency_idle = 1'b1;
     lanes_out_of_step = 1'b0;
     short_symbol = 1'b0;
     overrun = 1'b0;

@@ -56,6 +56,9 @@ module tb_estimator;
   logic [25:0] re_h1;
   logic        re_last;
   logic [15:0] frequency_out;
+  logic        frequency_idle;
+  logic        idle_seen = 1'b0;
+  logic        occasion_start_seen = 1'b0;
   logic        demod_done;
   logic [1:0]  demod_done_symbol;
   logic        cce_rd_en = 1'b0;
@@ -88,7 +91,8 @@ module tb_estimator;
     .re_h0              (re_h0),
     .re_h1              (re_h1),
     .re_last            (re_last),
-    .frequency_out      (frequency_out)
+    .frequency_out      (frequency_out),
+    .frequency_idle     (frequency_idle)
   );
 
   demodulator u_demodulator (
@@ -195,7 +199,13 @@ module tb_estimator;
     if (frequency_out !== frequency_seen) begin
       frequency_seen <= frequency_out;
       frequency_time <= cycle;
+      if (idle_seen && !occasion_start_seen) begin
+        $display("ERROR: frequency_out moved while frequency_idle was high");
+        errors++;
+      end
     end
+    idle_seen <= frequency_idle;
+    occasion_start_seen <= occasion_start;
     if (demod_done) begin
       done_time <= cycle;
       if (demod_done_symbol !== 2'(done_count)) begin
@@ -310,6 +320,10 @@ module tb_estimator;
 
     // Frequency and CCE buffer after the last symbol
     repeat (300) @(posedge clk);
+    if (frequency_idle !== 1'b1) begin
+      $display("ERROR: frequency_idle low after the last symbol");
+      errors++;
+    end
     if (frequency_out !== frequency_expected[0]) begin
       $display("ERROR: frequency_out %h, expected %h", frequency_out, frequency_expected[0]);
       errors++;
