@@ -86,9 +86,9 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 $(BUILD)/stitch/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/stitch.tcl constraints/func.sdc)
 $(BUILD)/cts/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc)
+	$(call hash_inputs,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc)
 $(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/groute.tcl constraints/func.sdc)
+	$(call hash_inputs,$< flow/setup.tcl flow/groute.tcl constraints/func.sdc constraints/shift.sdc)
 $(BUILD)/route/inputs.sha: $(BUILD)/groute/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/route.tcl)
 $(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers. Their clock
-# pins come off the tree here and go back on it one level above the leaves.
+# pins come off the tree here and go back on it after.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -50,7 +50,9 @@ proc tree_buffer {inst} {
   expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
 }
 
-# Hang each SRAM on the input of the leaf buffer nearest to its clock pin
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net one level above the register leaf buffer
+# nearest to the pin. It then sees the clock one stage ahead of the registers around it.
+set sram_index 0
 foreach {inst root} $sram_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
   set leaf_drivers {}
@@ -64,26 +66,45 @@ foreach {inst root} $sram_clocks {
         if {![tree_buffer $load]} continue
         set output [[$load findITerm Y] getNet]
         set feeds_buffers 0
+        set feeds_registers 0
         foreach sink [$output getITerms] {
-          if {[$sink isInputSignal] && [tree_buffer [$sink getInst]]} { set feeds_buffers 1 }
+          if {![$sink isInputSignal]} continue
+          if {[tree_buffer [$sink getInst]]} { set feeds_buffers 1 }
+          if {[string match SDF* [[[$sink getInst] getMaster] getName]]} { set feeds_registers 1 }
         }
-        if {$feeds_buffers} { lappend next $output } else { lappend leaf_drivers $load }
+        if {$feeds_buffers} { lappend next $output }
+        if {$feeds_registers} { lappend leaf_drivers $load }
       }
     }
     set nets $next
   }
-  set target $root
+  set source $root
   set best ""
   foreach driver $leaf_drivers {
     set box [$driver getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set target [[$driver findITerm A] getNet]
+      set source [[$driver findITerm A] getNet]
+      foreach term [$source getITerms] {
+        if {[$term isOutputSignal] && [tree_buffer [$term getInst]]} { set source [[[$term getInst] findITerm A] getNet] }
+      }
     }
   }
-  [$inst findITerm clk] connect $target
-  puts "clock: [$inst getName] on [$target getName]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$sram_index]
+  if {[$pin_box xMax] >= [[$inst getBBox] xMax]} {
+    $buffer setLocation [$pin_box xMax] [$pin_box yMin]
+  } else {
+    $buffer setLocation [expr {[$pin_box xMin] - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
+  }
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block sram_clock_$sram_index]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch
+  [$inst findITerm clk] connect $branch
+  puts "clock: [$inst getName] from [$source getName]"
+  incr sram_index
 }
 
 # Capture branches: one buffer a lane, centred on its flops and latch
@@ -117,14 +138,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-
-# Shift paths from each QN to the next SI are timed only with scan_en high
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
-
 detailed_placement
-check_placement
 
 # REPORTS
 estimate_parasitics -placement
@@ -134,6 +148,17 @@ report_checks -path_delay min -group_path_count 1 -format end
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# SHIFT HOLD
+# The shift constraints are read on top of the functional ones for a hold repair: scan paths and the ports' shift
+# budgets are timed only there
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -min
 
 write_db $build/cts/$top.odb
 write_def $build/cts/$top.def

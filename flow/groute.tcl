@@ -17,11 +17,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 10
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -32,5 +28,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SHIFT HOLD
+# The shift constraints are read on top of the functional ones for a last hold repair: scan paths and the ports'
+# shift budgets are timed only there
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_worst_slack -min
 
 write_db $build/groute/$top.odb

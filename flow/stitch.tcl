@@ -65,6 +65,18 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [snake [dict get $domain_flops apb_clk]]
 
+# A synchronizer's first stage must feed nothing but its second stage and the next scan flop, so it neither ends a
+# chain, whose end leaves the block, nor stands before a lockup latch
+proc first_stage {inst} { regexp {\.stage1(\[[0-9]+\])?(\$|$)} [$inst getName] }
+proc last_not_first_stage {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![first_stage [lindex $chain $index]]} break
+  }
+  if {$index < 0} { error "a chain holds only first stages" }
+  concat [lreplace $chain $index $index] [list [lindex $chain $index]]
+}
+set checked {}
+
 # A lane chain runs through the deserializer and FIFO registers, then a lockup latch that is open while the lane
 # clock is low, the falling-edge capture flops and last the rising-edge ones. The latch keeps the first falling-edge
 # flop from taking the bit that its rising-edge neighbour has just taken, and both scan ports meet rising-edge flops.
@@ -94,19 +106,10 @@ foreach lane {lane0 lane1} {
   $lockup setLocation {*}[[lindex $falling 0] getLocation]
   $lockup setPlacementStatus PLACED
   [$lockup findITerm CLK] connect [[$block findBTerm ${lane}_clk] getNet]
-  lappend chains [concat [snake $rest] [list $lockup] $falling [by_x $capture]]
+  lappend chains [concat [last_not_first_stage [snake $rest]] [list $lockup] $falling [by_x $capture]]
 }
 
-# A chain must not end on a synchronizer's first stage, whose output would then leave the block
-proc first_stage {inst} { regexp {\.stage1(\[[0-9]+\])?(\$|$)} [$inst getName] }
-set checked {}
-foreach chain $chains {
-  if {[first_stage [lindex $chain end]]} {
-    set last [lindex $chain end]
-    set chain [linsert [lrange $chain 0 end-1] end-1 $last]
-  }
-  lappend checked $chain
-}
+foreach chain $chains { lappend checked [last_not_first_stage $chain] }
 set chains $checked
 
 # STITCHING

@@ -35,6 +35,11 @@ stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after synthesis, and scan_out is tied low in the RTL"
 
 [[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two byte-address bits are not decoded"
+
+[[allow]]
 what = "latch"
 names = ["lane0_lockup", "lane1_lockup"]
 reason = "scan lockup latches, open while the lane clock is low, between each lane chain's rising-edge registers and its falling-edge capture flops"
@@ -73,6 +78,6 @@ reason = "the configuration is copied when the synchronized arm request arrives,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_field_extract.l1_wake", "u_field_extract.l1_dormancy", "u_field_extract.l1_detected", "u_field_extract.l1_error", "u_occasion_control.result_candidate", "u_occasion_control.result_frequency", "u_occasion_control.result_errors", "u_occasion_control.longest_cycles"]
+from = ["u_occasion_control.result"]
 reason = "the result is held by the core while the synchronized result request is high, and APB takes it then"
 
