@@ -135,7 +135,7 @@ frequency loop). The rotator takes ``p = phi[15:8]`` and a table ``cos_t = round
    I' = sat12(round_shift(I cos_t + Q sin_t, 10))
    Q' = sat12(round_shift(Q cos_t - I sin_t, 10))
 
-We derotate in the estimator's read path, so one rotator per antenna serves pilots and data, and the
+Derotation is done in the estimator's read path, so one rotator per antenna serves pilots and data, and the
 demodulator receives derotated data.
 
 DMRS and LS estimates
@@ -367,7 +367,7 @@ The wake indication must come at most 17,500 core cycles after the last RE enter
      - 16,087
 
 Each later candidate's rate recovery overlaps the decoding of the one before. The requirement lets the decoder take
-2,100 cycles a candidate, but eight of those leave only 700 cycles for the rest, so we budget 2,000. The bench
+2,100 cycles a candidate, but eight of those leave only 700 cycles for the rest, so the budget is 2,000. The bench
 measures the total on the worst case.
 
 Clocks and crossings
@@ -613,9 +613,10 @@ Size
 
 The plan's estimate was about 50,000 cells with the decoder at 25,000. The first synthesis of the complete RTL gave
 65,465 cells at ``DECODER_PES = 4`` and 60,593 at ``DECODER_PES = 2`` (synthesis alone, before scan and layout,
-clock gates not inferred). The decoder alone is 35,498 and 30,961 cells. ``DECODER_PES = 2`` is nearer the
-estimate, but its candidate takes 2,446 cycles and the worst case about 20,100, which miss the 2,100 and 17,500
-that the specification sets at 4. We therefore build at ``DECODER_PES = 4`` and correct the planned size to about
-57,000 cells (the flow's synthesis with clock gating, 56,944 at commit 7a73be9), with the decoder at about 31,000, the estimator at
-12,000, rate recovery at 5,700, the demodulator at 4,600 and the lanes, buffer and control at 5,000.
+clock gates not inferred). The decoder alone is 35,498 and 30,961 cells. ``DECODER_PES = 2`` is nearer the estimate,
+but its candidate takes 2,446 cycles and the worst case about 20,100, which miss the 2,100 and 17,500 that the
+specification sets at 4. The design is therefore built at ``DECODER_PES = 4``, and the planned size is corrected to
+about 57,000 cells (the flow's synthesis with clock gating, 56,944 at commit 7a73be9), with the decoder at about
+31,000, the estimator at 12,000, rate recovery at 5,700, the demodulator at 4,600 and the lanes, buffer and control
+at 5,000.
 

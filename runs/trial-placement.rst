@@ -34,9 +34,10 @@ before commit 9f263f7 (the lane units were not yet final), gave:
      - 16,058 (bench)
 
 Both are above the planned 50,000 cells. At 2 the candidate and latency figures miss the 2,100 and 17,500 that the
-specification sets, so we build at 4 and corrected the planned size in the plan. The decoder alone is 35,500 cells
-at 4 (31,000 with clock gating), against 25,000 planned: the survivor selection (5,200), the frozen mask and rank
-ROM (2,700) and the partial-sum and level flip-flops in the decoder's top module (14,700) are the excess.
+specification sets, so the design is built at 4 and the planned size in the plan was corrected. The decoder alone is
+35,500 cells at 4 (31,000 with clock gating), against 25,000 planned: the survivor selection (5,200), the frozen
+mask and rank ROM (2,700) and the partial-sum and level flip-flops in the decoder's top module (14,700) are the
+excess.
 
 Placement
 =========
@@ -86,7 +87,7 @@ for the wires that placement gave them::
    1   19.9  254.8  137.0 1053.8 ^ _095016_/Y (AO32x1_ASAP7_75t_L)
                              -75.6   slack (VIOLATED)
 
-The placement stage had no electrical repair, so we added repair_design between global placement and
+The placement stage had no electrical repair, so repair_design was added between global placement and
 legalization. It found one slew violation, resized 9 cells and added 6 buffers.
 
 .. list-table:: Core clock after placement, same RTL
