@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # build/ is usually a link to a scratch disk; without it the outputs go to a real folder
 $(shell mkdir -p $$(readlink -m $(BUILD)))
 
-.PHONY: synth floorplan place stitch cts groute route final layout equivalence early check picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
+.PHONY: synth floorplan place stitch cts groute route final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -21,9 +21,12 @@ layout: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 check: $(BUILD)/check/floorplan.txt
 equivalence: $(BUILD)/equivalence/pass
 
-# Layout picture of the placed design, for the README
+# Layout pictures of the placed and the routed design, for the documents and the run records
 picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=doc/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+layout-picture: $(BUILD)/final/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/wus.toml --early $<
@@ -57,10 +60,10 @@ ci:
 
 # SIGN-OFF
 # The whole sign-off run on the final layout in both modes, then the project's own checks; every step runs, and the
-# target fails if any of them does
+# target fails if any of them does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: layout
 	@status=0; \
-	signoff run signoff/wus.toml || status=1; \
+	signoff run signoff/wus.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks scan-shift xcheck || status=1; \
 	exit $$status
 
