@@ -104,3 +104,18 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts groute route final check equivalence)
 
 include tools/tools.mk
+
+# OWN CHECKS
+# Utilization, core clock skew and the lane report on the routed layout, and their runs on bad inputs
+CHECKS_DEF ?= $(BUILD)/final/$(TOP).def
+CHECKS_REPORT ?= $(BUILD)/checks
+.PHONY: own-checks own-checks-test
+own-checks:
+	@status=0; \
+	for check in utilization clock_skew lane_report; do \
+	  checks/$$check $(CHECKS_DEF) --report $(CHECKS_REPORT) || status=1; \
+	done; \
+	exit $$status
+
+own-checks-test:
+	bash tests/checks/run.sh $(BUILD)/checks-test
