@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # build/ is usually a link to a scratch disk; without it the outputs go to a real folder
 $(shell mkdir -p $$(readlink -m $(BUILD)))
 
-.PHONY: synth floorplan place stitch cts groute route final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
+.PHONY: synth floorplan place stitch cts scanhold groute route final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -14,6 +14,7 @@ floorplan: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).def
 stitch: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
+scanhold: $(BUILD)/scanhold/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 final: $(BUILD)/final/$(TOP).def
@@ -89,9 +90,11 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 $(BUILD)/stitch/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/stitch.tcl constraints/func.sdc)
 $(BUILD)/cts/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc constraints/shift.sdc)
-$(BUILD)/groute/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/groute.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call hash_inputs,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc)
+$(BUILD)/scanhold/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/scanhold.tcl constraints/shift.sdc)
+$(BUILD)/groute/inputs.sha: $(BUILD)/scanhold/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/groute.tcl constraints/func.sdc)
 $(BUILD)/route/inputs.sha: $(BUILD)/groute/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/route.tcl)
 $(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
@@ -101,7 +104,7 @@ $(BUILD)/check/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/check_floorplan.tcl)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts groute route final check equivalence)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts scanhold groute route final check equivalence)
 
 include tools/tools.mk
 

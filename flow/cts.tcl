@@ -139,6 +139,7 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
+check_placement
 
 # REPORTS
 estimate_parasitics -placement
@@ -148,17 +149,6 @@ report_checks -path_delay min -group_path_count 1 -format end
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# SHIFT HOLD
-# The shift constraints are read on top of the functional ones for a hold repair: scan paths and the ports' shift
-# budgets are timed only there
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement
-estimate_parasitics -placement
-report_worst_slack -min
 
 write_db $build/cts/$top.odb
 write_def $build/cts/$top.def

@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/cts/$::env(TOP).odb
+set stage_input $::env(BUILD_DIR)/scanhold/$::env(TOP).odb
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -18,6 +18,7 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
@@ -28,16 +29,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# SHIFT HOLD
-# The shift constraints are read on top of the functional ones for a last hold repair: scan paths and the ports'
-# shift budgets are timed only there
-read_sdc constraints/shift.sdc
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
-estimate_parasitics -global_routing
-report_worst_slack -min
 
 write_db $build/groute/$top.odb
