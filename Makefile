@@ -122,3 +122,16 @@ own-checks:
 
 own-checks-test:
 	bash tests/checks/run.sh $(BUILD)/checks-test
+
+# SCAN SHIFT
+# A shift through every scan chain of a gate-level netlist, and the same check on bad netlists made at test time
+.PHONY: scan-shift scan-shift-test
+scan-shift: NETLIST ?= $(BUILD)/final/$(TOP).v
+scan-shift-test: NETLIST ?= $(BUILD)/stitch/$(TOP).v
+
+scan-shift:
+	python3 tests/scan/scan_shift.py $(NETLIST) --build $(BUILD)/scan-shift/run --sram-models $(wildcard rtl/models/*.sv)
+
+scan-shift-test:
+	python3 tests/scan/scan_shift_test.py --netlist $(NETLIST) --placed $(BUILD)/place/$(TOP).v \
+	  --build $(BUILD)/scan-shift/test --sram-models $(wildcard rtl/models/*.sv)
