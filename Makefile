@@ -46,9 +46,10 @@ unit-estimator unit-control:
 	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
 # The test command: lock, design, bench, coverage and mutants by sign-off, the model and unit benches, the reset check, the flow
-# through global placement with its equivalence proof, the early sign-off run and the floorplan check.
+# through global placement with its equivalence proof, the early sign-off run and the floorplan check, then the flow
+# on to GDS with the project's own layout checks and the scan shift simulation on the final netlist.
 # Run as 'make -k test' so that every step runs when one fails.
-test: lock bench bench-four-state model units xcheck place equivalence early check
+test: lock bench bench-four-state model units xcheck place equivalence early check layout own-checks scan-shift
 
 lock:
 	signoff lock

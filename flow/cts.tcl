@@ -50,8 +50,9 @@ proc tree_buffer {inst} {
   expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
 }
 
-# Each SRAM gets a buffer of its own at its clock pin, fed from the net one level above the register leaf buffer
-# nearest to the pin. It then sees the clock one stage ahead of the registers around it.
+# Each SRAM gets a strong buffer of its own beside the nearest buffer two levels above the register leaves, fed from
+# that buffer's input. It drives the long wire to the macro's pin itself and so sees the clock about when the
+# registers do, a stage ahead of them less its wire.
 set sram_index 0
 foreach {inst root} $sram_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
@@ -78,25 +79,26 @@ foreach {inst root} $sram_clocks {
     }
     set nets $next
   }
-  set source $root
-  set best ""
+  set parents {}
   foreach driver $leaf_drivers {
-    set box [$driver getBBox]
+    foreach term [[[$driver findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal] && [tree_buffer [$term getInst]] && [$term getInst] ni $parents} { lappend parents [$term getInst] }
+    }
+  }
+  set source $root
+  set place [list [$pin_box xMin] [$pin_box yMin]]
+  set best ""
+  foreach parent $parents {
+    set box [$parent getBBox]
     set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
     if {$best eq "" || $distance < $best} {
       set best $distance
-      set source [[$driver findITerm A] getNet]
-      foreach term [$source getITerms] {
-        if {[$term isOutputSignal] && [tree_buffer [$term getInst]]} { set source [[[$term getInst] findITerm A] getNet] }
-      }
+      set source [[$parent findITerm A] getNet]
+      set place [list [$box xMax] [$box yMin]]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clock_buffer_$sram_index]
-  if {[$pin_box xMax] >= [[$inst getBBox] xMax]} {
-    $buffer setLocation [$pin_box xMax] [$pin_box yMin]
-  } else {
-    $buffer setLocation [expr {[$pin_box xMin] - [[$buffer getMaster] getWidth]}] [$pin_box yMin]
-  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer_$sram_index]
+  $buffer setLocation {*}$place
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block sram_clock_$sram_index]
   $branch setSigType CLOCK
