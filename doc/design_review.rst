@@ -59,7 +59,8 @@ the row; where that test does not exist yet, it says so.
      - Nested clock gates under a hand-built trunk break the 80 ps skew.
      - serious
      - one gating level, inferred by synthesis from register enables
-     - clock tree run (not run yet)
+     - the project's skew check on the routed layout: 1,283 gates under the tree builder's tree, skew within 80 ps
+       at every corner (runs/first-full-pass.rst)
    * - R8
      - The decoder budget left out each stored-level operation's read-to-write latency.
      - minor
@@ -70,7 +71,8 @@ the row; where that test does not exist yet, it says so.
        taps.
      - minor
      - channels of at least 14 um or blocked; SRAM clocks early within the skew budget (see S5)
-     - hold-buffer count at the first routed run (not run yet)
+     - first routed run: about 8,650 hold buffers over all stages, most at the SRAM data inputs and the scan inputs
+       (runs/first-full-pass.rst)
    * - R10
      - The partial-sum macro's pins faced away from the PE array.
      - minor
@@ -110,14 +112,14 @@ the row; where that test does not exist yet, it says so.
      - serious
      - registers and SRAM clock pins share the 80 ps budget, SRAMs at most 40 ps early; room for delay cells at
        SRAM inputs
-     - the project's clock script over registers and SRAM pins (not written yet)
+     - the project's skew check over registers and SRAM clock pins at every corner (``checks/clock_skew``)
    * - S6
      - A lane chain with rising- and falling-edge flops shifts one bit short where a rising-edge flop feeds a
        falling-edge one, and the falling-edge flops cannot go first.
      - serious
      - falling-edge flops grouped behind a lockup latch transparent while the lane clock is low, with the
        rising-edge capture flops after them at the end of the lane chain
-     - scan shift simulation through every chain (not written yet)
+     - the scan shift simulation through every chain of the final netlist (``tests/scan``)
    * - P1
      - A payload under 33 bits with 24 CRC bits gives N = 256 by TS 38.212 5.3.1, which the decoder does not
        support.

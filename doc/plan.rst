@@ -514,9 +514,10 @@ Outline
 -------
 
 The floorplan script sums the synthesized cell and macro areas and divides by the 52% starting utilization. The
-synthesis of the complete RTL at commit 7a73be9 (``DECODER_PES = 4``) gave 56,944 cells and 15,873 um2 with the
-macros. That gives a core of 30,892 um2, 393.2 x 78.6 um (5.00:1), with 1.08 um to the die edge on each side. After
-scan flops, taps and placement buffers the placed utilization is 55.7%.
+synthesis of the frozen RTL (commit 6e5929c, ``DECODER_PES = 4``) gives 57,059 cells and 15,887 um2 with the
+macros. That gives a core of 30,917 um2, 393.5 x 78.6 um (5.01:1), with 1.08 um to the die edge on each side, so
+the die is 395.7 x 80.7 um (31,941 um2). After scan flops, taps and placement buffers the placed utilization is
+55.6%. The routed layout, with the clock trees and about 8,650 hold buffers, reads 59.2%.
 
 .. list-table:: Macros, west to east along the north edge
    :header-rows: 1
@@ -581,15 +582,19 @@ The static IR drop limit is 3% on each rail, with 1.5 mW for each SRAM macro.
 Clock trees
 -----------
 
-The core tree is a trunk along the strip's long axis from ``core_clk`` at the centre of the south edge, on M5 and
-above with LVT buffers, with balanced taps, for 80 ps of skew and 350 ps of insertion. Clock gates are inferred by
-synthesis, one level, each at its tap. The SRAM clock pins share the 80 ps skew budget with the registers: they
-hang on the register tree at most 40 ps early, and delay cells at the SRAM inputs cover what hold then still needs.
+The core tree runs from ``core_clk`` at the centre of the south edge, on M4 and above with LVT buffers, for 80 ps
+of skew and 350 ps of insertion. The tree builder places it, balanced over its leaves and the clock gates. Clock
+gates are inferred by synthesis, one level. The SRAM clock pins share the 80 ps skew budget with the registers and
+may come at most 40 ps early. They are taken off the tree before it is built, since the tree builder would give
+them a macro tree of their own far ahead of the registers. Afterwards each gets a strong buffer beside the nearest
+tree buffer two levels above the register leaves, which drives the long wire to the macro. Hold buffers at the
+SRAM inputs cover what hold then still needs.
 Each lane clock gets its own short tree: one buffer level to its six capture flops (insertion at most 150 ps,
 spread at most 20 ps), then a separate branch to the deserializer and FIFO. The APB tree is small and local to the
 APB registers at the west half.
 
-The trees are built in the clock stage, which follows placement and is not in the flow yet.
+The trees are built in the clock stage, after scan stitching. The hand-built trunk along the long axis of the
+first plan was not built: the tree builder's tree meets the skew and insertion limits at every corner.
 
 Timing budgets
 --------------
