@@ -49,7 +49,7 @@ unit-estimator unit-control:
 # through global placement with its equivalence proof, the early sign-off run and the floorplan check, then the flow
 # on to GDS with the project's own layout checks and the scan shift simulation on the final netlist.
 # Run as 'make -k test' so that every step runs when one fails.
-test: lock bench bench-four-state model units xcheck place equivalence early check layout own-checks scan-shift
+test: lock bench bench-four-state model units xcheck xcheck-test place equivalence early check layout own-checks scan-shift
 
 lock:
 	signoff lock
@@ -136,3 +136,9 @@ scan-shift:
 scan-shift-test:
 	python3 tests/scan/scan_shift_test.py --netlist $(NETLIST) --placed $(BUILD)/place/$(TOP).v \
 	  --build $(BUILD)/scan-shift/test --sram-models $(wildcard rtl/models/*.sv)
+
+# RESET CHECK ON A BAD INPUT
+# The four-state reset check must fail on a copy of the RTL with one output's reset removed
+.PHONY: xcheck-test
+xcheck-test:
+	bash tests/xcheck/bad_input.sh $(BUILD)/xcheck-test
