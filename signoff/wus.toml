@@ -1,5 +1,7 @@
 include = "signoff/wus.limits.toml"
 design = "design.json"
+# The bench's longest run needs an estimated 28 minutes on the final netlist, beyond the default 20-minute time-out
+patience = 2
 
 [files]
 synth = "build/synth/wus_top.v"
