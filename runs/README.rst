@@ -5,6 +5,8 @@ Runs
 One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
+signoff.csv holds the main figures of the last whole sign-off run, as ``make signoff SIGNOFF_ARGS=--record`` writes
+them (at commit fec1355); later runs are held within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,23 @@ figures only steer the RTL and floorplan. Overflow is the placer's density overf
      - not run
      - 15,873 synthesized, core 30,892
      - trial-placement.rst
+   * - first full pass
+     - tree after 1f11eac
+     - GDS, whole sign-off (stopped after 75 min)
+     - +33.6 (sign-off, SS)
+     - 0
+     - -10.5 (shift, FF, lane reset inputs)
+     - 0.6% of the die over 100% at global route
+     - clean (run stopped before its verdict)
+     - 15,873 synthesized, core 30,892
+     - first-full-pass.rst
+   * - mended flow, make signoff on a clean checkout
+     - fec1355
+     - GDS, whole sign-off, own checks
+     - +35.9 (sign-off, SS)
+     - 0
+     - +10.7 (FF)
+     - 0.8% of the die over 100% at global route
+     - clean, LVS clean
+     - 15,887 synthesized, core 30,917, 59.2% routed
+     - first-full-pass.rst, signoff.csv
