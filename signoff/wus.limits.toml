@@ -106,3 +106,8 @@ max = 17500
 [[goal]]
 figure = "bench_max_candidate_cycles"
 max = 2100
+
+# OUTLINE FROM RTL FREEZE: the frozen netlist at 52% starting utilization in the 5:1 strip, die 395.7 x 80.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 31942
