@@ -307,6 +307,13 @@ Requests that meet
        occasion aborts with an error result and ``ERRORS`` shows that cause
    * - lane reset, core clock stopped
      - the lane drops REs until the core runs again and completes the flush
+   * - ``arm`` with a lane clock stopped, or a lane clock that stops during an occasion
+     - the flush or the symbol never completes. ``STATUS.busy`` stays 1, ``ERRORS`` stays 0, no result comes and
+       a new arm is refused. The block has no time-out of its own, because only software knows when the front
+       end sends the CORESET. Software recovers with a core reset of the minimum length: the occasion ends with
+       no result, ``busy`` falls once the reset handshake completes, and the next arm flushes both lanes with
+       their clocks running. If the lane clock starts again before the core reset, the flush completes then and
+       the occasion goes on with the symbols that follow
    * - APB reset during an occasion
      - the registers reset and the occasion aborts: L1 gets an error result (``l1_error`` = 1), ``RESULT`` is not
        loaded and no ``ERRORS`` bit is set; the APB side never takes a result that the core offered before or

@@ -98,11 +98,18 @@ The core pops at up to one RE a cycle, so in normal operation the FIFO holds one
 
 A flush is a four-phase handshake. The lane raises its flush request on a lane reset (and when it sees the
 core's flush request) and clears its write pointer on the next edge. The core reloads its read pointer from the
-synchronized write pointer in every cycle of a core reset, in every cycle of the handshake, and for two cycles
-after its acknowledge falls, and fetches nothing meanwhile. The last reload therefore uses a write pointer that
+synchronized write pointer in every cycle of the handshake and for two cycles after its acknowledge falls, and
+fetches nothing meanwhile. The last reload therefore uses a write pointer that
 was sampled after the lane stopped writing, even when the core clock was stopped in the middle of the handshake.
 The lane drops REs while its request or the acknowledge is high and then waits for a symbol start, so it pushes
 nothing for at least six lane cycles after the handshake, by which time the reloaded read pointer has crossed.
+
+A core reset alone does not stop the lane. The read pointer then steps through the filled entries one Gray count
+a cycle and discards them, because a jump of several counts would reach the lane's synchronizer with several bits
+changing at once and could show it a full FIFO, and so a false overflow. Draining takes a core cycle an entry,
+and a new RE arrives every 14.6 core cycles, so a full FIFO holds at most one RE when a reset of the minimum
+length ends. The idle
+core discards it, and the next arm flushes both FIFOs.
 
 RE buffer
 =========
@@ -430,8 +437,8 @@ low in an APB reset, ``l1_valid`` stays low in a core reset, and a lane in reset
    * - reset
      - effect
    * - ``core_rst_n``
-     - Ends any occasion with no result. The core's FIFO read pointers follow the synchronized write pointers
-       every cycle, so both FIFOs come out empty. The core raises its clear request and holds it after the reset
+     - Ends any occasion with no result. The core's FIFO read pointers step through the filled entries and
+       discard them, and no lane flag is raised. The core raises its clear request and holds it after the reset
        until the APB side acknowledges. The APB side then drops any pending arm and result acknowledge, and
        ``STATUS.busy`` reads 1 until the handshake ends. The configuration registers keep their values.
    * - ``laneN_rst_n``

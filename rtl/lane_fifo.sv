@@ -107,6 +107,7 @@ module lane_fifo (
   logic        flush_request_core;
   logic [1:0]  ack_tail;          // acknowledge one and two cycles ago
   logic [4:0]  read_binary;
+  logic        handshake;
   logic        reload;
   logic        available;
   logic        take;
@@ -148,20 +149,30 @@ module lane_fifo (
     end
   end
 
-  // The read pointer follows the write pointer through reset, the whole handshake and two cycles after the
+  // The read pointer follows the write pointer through the whole handshake and two cycles after the
   // acknowledge falls. If the core clock stopped with the acknowledge up, the lane can be reset and finish
   // its side against that stale acknowledge, and the first samples after the restart are stale too, so
   // the last load must come from a value sampled after the restart. The lane cannot push again before
   // it has seen the acknowledge low and received a whole RE.
-  assign reload = !core_rst_n || flush_request_core || flush_ack || ack_tail != 2'b00;
+  assign handshake = flush_request_core || flush_ack || ack_tail != 2'b00;
+  assign reload = !core_rst_n || handshake;
   assign available = read_gray != write_gray_core;
   assign take = !out_valid || re_pop;
 
+  // A core reset alone leaves the lane writing, so the read pointer steps through the filled entries one Gray
+  // count at a time and discards them. A jump would reach the lane's synchronizer with several bits changing
+  // and could show it a full FIFO that is not there.
   always_ff @(posedge core_clk) begin
-    if (reload) begin
+    if (handshake) begin
       read_gray <= write_gray_core;
       read_binary <= to_binary(write_gray_core);
       out_valid <= 1'b0;
+    end else if (!core_rst_n) begin
+      out_valid <= 1'b0;
+      if (available) begin
+        read_binary <= read_binary + 5'd1;
+        read_gray <= to_gray(read_binary + 5'd1);
+      end
     end else if (take) begin
       out_valid <= available;
       if (available) begin
