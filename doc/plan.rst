@@ -520,10 +520,12 @@ band runs under them along the south edge.
 Outline
 -------
 
-The floorplan script sums the synthesized cell and macro areas and divides by the 52% starting utilization. The
-synthesis of the frozen RTL (commit 6e5929c, ``DECODER_PES = 4``) gives 57,059 cells and 15,887 um2 with the
-macros. That gives a core of 30,917 um2, 393.5 x 78.6 um (5.01:1), with 1.08 um to the die edge on each side, so
-the die is 395.7 x 80.7 um (31,941 um2). After scan flops, taps and placement buffers the placed utilization is
+The outline was derived once, at RTL freeze, and is fixed for the modem floorplan. The synthesis of the frozen
+RTL (commit 6e5929c, ``DECODER_PES = 4``) gave 57,059 cells and 15,887 um2 with the macros. At the 52% starting
+utilization that is 30,917 um2 of core, which in a 5:1 strip of whole rows and sites is 291 rows of 0.270 um by
+7,287 sites of 0.054 um, 393.5 x 78.6 um (5.01:1). With 1.08 um to the die edge on each side the die is
+395.7 x 80.7 um (31,941 um2). The floorplan script places these dimensions and reports the utilization that the
+current netlist gives in them, so a change in synthesis cannot move the outline. After scan flops, taps and placement buffers the placed utilization is
 55.6%. The routed layout, with the clock trees and about 8,650 hold buffers, reads 59.2%.
 
 .. list-table:: Macros, west to east along the north edge

@@ -4,23 +4,24 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # OUTLINE
-# A 5:1 strip at 52% of the synthesized cell and macro area
+# Fixed at RTL freeze for the modem floorplan: 7,287 sites by 291 rows, the frozen netlist at 52%
+set row_height 0.270
+set site_width 0.054
+set core_width [expr {7287 * $site_width}]
+set core_height [expr {291 * $row_height}]
+set margin 1.08
 set design_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$design_area / 0.52}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {round(sqrt($core_area / 5.0) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin 1.08
+set utilization [expr {100.0 * $design_area / ($core_width * $core_height)}]
+if {$utilization > 54.0} { error "the netlist fills [format %.1f $utilization]% of the fixed core" }
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $platform/openRoad/make_tracks.tcl
-puts "core $core_width x $core_height um from $design_area um2 of cells and macros"
+puts [format "core %.3f x %.3f um, %.1f%% filled by %.0f um2 of cells and macros" $core_width $core_height $utilization $design_area]
 
 # MACROS
 # West to east in data-flow order along the north edge: instance pattern, orientation, gap to the next macro in um.
