@@ -625,12 +625,44 @@ Setup is checked at the slow corner with 5% OCV (10% on the SRAMs, whose views a
 Size
 ====
 
-The plan's estimate was about 50,000 cells with the decoder at 25,000. The first synthesis of the complete RTL gave
-65,465 cells at ``DECODER_PES = 4`` and 60,593 at ``DECODER_PES = 2`` (synthesis alone, before scan and layout,
-clock gates not inferred). The decoder alone is 35,498 and 30,961 cells. ``DECODER_PES = 2`` is nearer the estimate,
-but its candidate takes 2,446 cycles and the worst case about 20,100, which miss the 2,100 and 17,500 that the
-specification sets at 4. The design is therefore built at ``DECODER_PES = 4``, and the planned size is corrected to
-about 57,000 cells (the flow's synthesis with clock gating, 56,944 at commit 7a73be9), with the decoder at about
-31,000, the estimator at 12,000, rate recovery at 5,700, the demodulator at 4,600 and the lanes, buffer and control
-at 5,000.
+The plan's estimate was about 50,000 cells with the decoder at 25,000. The first synthesis of the complete RTL, on
+the working tree before commit 9f263f7 (before scan and layout, clock gates not inferred), gave 65,465 cells at
+``DECODER_PES = 4`` and 60,593 at ``DECODER_PES = 2``, with the decoder alone at 35,498 and 30,961. Both are above
+the estimate, by 31% and 21%.
+
+The requirements bound the latency of each value of ``DECODER_PES`` on its own, and both 2 and 4 meet their own
+bounds.
+
+.. list-table:: Latency at each value against its own bounds, core cycles (commit 5f74487)
+   :header-rows: 1
+
+   * - ``DECODER_PES``
+     - a candidate, K = 164
+     - bound
+     - worst wake latency
+     - bound
+   * - 2
+     - 2,446
+     - about 2,900
+     - 20,329
+     - 24,000
+   * - 4
+     - 1,912
+     - 2,100
+     - 16,057
+     - 17,500
+
+The candidate figures come from the decoder's unit bench and the worst latencies from the testbench's worst_case
+run, both on the RTL of commit 5f74487 with ``DECODER_PES`` set at the top. The bounds at 8 are 1,600 and 13,500
+cycles, but 256-bit words cannot feed eight elements a path, so the parameter takes only 2 and 4.
+
+Synthesis timing does not separate the two values either. The flow's synthesis of the same commit gives 53,051
+cells at 2 and 56,666 at 4. By its estimate of the layout both meet the 1,111 ps clock with 1.6 ps to spare on the
+same lane input path, and the decoder's worst path (level flags to the element word) keeps 4.2 ps at 2 and 4.1 ps
+at 4.
+
+The design stays at ``DECODER_PES = 4``, the planned value, at which the latency goals of this specification are
+stated. The planned size is corrected to about 57,000 cells (the flow's synthesis with clock gating, 56,944 at
+commit 7a73be9), with the decoder at about 31,000, the estimator at 12,000, rate recovery at 5,700, the demodulator
+at 4,600 and the lanes, buffer and control at 5,000.
 

@@ -110,7 +110,7 @@ Worst paths
      - decoder selector, ``beaten_by[11]`` to ``chosen[62]``
    * - func
      - TT
-     - +269.5
+     - +269.5 (estimate: typical-only SRAM model)
      - +15.1
      - SRAM read, ``u_bank_b`` to ``element_word[62]``
    * - func
@@ -124,8 +124,9 @@ Worst paths
      - -7.5, -10.3, -10.5
      - hold: ``lane1_rst_n`` to its synchronizer
 
-Every path between domains met its bound (the lane FIFO words at +720 ps). The bench, coverage and mutant checks
-passed on the RTL of the time.
+The TT setup path starts at an SRAM, whose read delay comes from its typical-only abstract model, so its slack is an
+estimate. Every path between domains met its bound (the lane FIFO words at +720 ps). The bench, coverage and mutant
+checks passed on the RTL of the time.
 
 Run on the mended flow
 ======================
@@ -161,13 +162,17 @@ the gate-level run with it is not on record yet.
        break), LVS clean
    * - power and IR drop
      - 39.1 mW on the workload, 32.4 mW of it in the macros (their Liberty power and the 1.5 mW that the
-       specification adds to each); static drop 6.3 mV (0.91%) with the block fed at its own pins
+       specification adds to each); static drop 6.3 mV (0.91%) with the block fed at its own pins (estimate:
+       typical-only SRAM model)
    * - bench, coverage, mutants
      - worst wake latency 16,058 cycles, 1,912 cycles a candidate; lines 95.9%, branches 93.0%; 27 of 30 and 16 of
        20 mutants caught
    * - hold buffers
      - about 8,650 over all stages, 6,500 of them in the clock stage at the SRAM data inputs and scan inputs, 1,834
        in the shift hold stage
+
+The SRAMs have abstract models with typical views only. The power and IR drop above, and the setup and hold slack of
+every path at an SRAM pin, rest on those models and are estimates.
 
 The project's own checks in the same run all passed: utilization 59.2% and SLVT 7.9% of cells; core clock skew
 66.8 ps at SS, 58.7 at TT and 54.0 at FF over registers and SRAM pins, insertion at most 279 ps, the SRAMs from 14 ps

@@ -18,26 +18,59 @@ before commit 9f263f7 (the lane units were not yet final), gave:
      - cells
      - registers
      - synthesis slack
-     - cycles a candidate (K = 164)
-     - worst wake latency
    * - 2
      - 60,593
      - 9,844
      - -81 ps (frozen-mask path)
-     - 2,446
-     - about 20,100
    * - 4
      - 65,465
      - 9,850
      - +5 ps
-     - 1,912
-     - 16,058 (bench)
 
-Both are above the planned 50,000 cells. At 2 the candidate and latency figures miss the 2,100 and 17,500 that the
-specification sets, so the design is built at 4 and the planned size in the plan was corrected. The decoder alone is
-35,500 cells at 4 (31,000 with clock gating), against 25,000 planned: the survivor selection (5,200), the frozen
-mask and rank ROM (2,700) and the partial-sum and level flip-flops in the decoder's top module (14,700) are the
-excess.
+Both are above the planned 50,000 cells, by 21% at 2 and 31% at 4. The decoder alone is 35,500 cells at 4 (31,000
+with clock gating), against 25,000 planned: the survivor selection (5,200), the frozen mask and rank ROM (2,700) and
+the partial-sum and level flip-flops in the decoder's top module (14,700) are the excess.
+
+To compare the sizes on equal terms, the flow's synthesis (clock gating, registers kept by name), the decoder's unit
+bench and the testbench's worst_case run were repeated on commit 5f74487, once as committed and once with
+``DECODER_PES`` set to 2 at the top. Each size is held to its own bounds from the requirements.
+
+.. list-table:: Both sizes at commit 5f74487
+   :header-rows: 1
+
+   * - ``DECODER_PES``
+     - cells
+     - registers
+     - synthesis slack, layout estimate (ps)
+     - decoder's worst path (ps)
+     - cycles a candidate (K = 164)
+     - worst wake latency
+   * - 2
+     - 53,051
+     - 10,058
+     - +1.6 (lane input)
+     - +4.2
+     - 2,446 (bound about 2,900)
+     - 20,329 (bound 24,000)
+   * - 4
+     - 56,666
+     - 10,064
+     - +1.6 (lane input)
+     - +4.1
+     - 1,912 (bound 2,100)
+     - 16,057 (bound 17,500)
+
+Each size meets its own bounds. The testbench checks the bounds of 4, so its worst_case run at 2 reports both
+figures as failures. The worst latency at 2 is the measured 20,329 in place of the about 20,100 that this record
+gave before, and at 4 the run gives one cycle fewer than the sign-off run at fec1355 (16,058).
+
+The synthesis does not separate the sizes either. At both the worst path runs from ``lane0_data[0]`` to its
+falling-edge capture flop, and the decoder's worst path, from ``level_hot`` to ``element_word``, differs by 0.1 ps.
+The -81 ps of the first synthesis at 2 does not come back. With ideal clocks and wires by fan-out, before any
+repair, the worst slack is -325 ps at 2 and -289 ps at 4.
+
+The design stays at 4, the planned value, at which the specification states its latency goals. At 2 it would be
+3,615 cells smaller.
 
 Placement
 =========
@@ -70,11 +103,13 @@ proved equal to the RTL.
    * - crossing bounds
      - +734
 
-The worst core paths end in the decoder's flip-flop levels (``level8``, ``level4``), fed from the LLR banks
-through the crossbar and the processing elements. An earlier placement of the same RTL before one control fix had
-its worst path in the estimator's rotator (-30 ps). Both are within 5% of the period (55 ps), so the RTL stays as
-it is and timing repair is left to the clock stage. The hold misses are at the SRAM data inputs, which need 50 ps
-of hold, as the review expected (R9); they are repaired after the tree.
+The worst core paths end in the decoder's flip-flop levels (``level8``, ``level4``), fed from the LLR banks through
+the crossbar and the processing elements. These paths start at the SRAM outputs, so their slack is an estimate
+(typical-only SRAM model). An earlier placement of the same RTL before one control fix had its worst path in the
+estimator's rotator (-30 ps). Both are within 5% of the period (55 ps), so the RTL stays as it is and timing repair is
+left to the clock stage. The hold misses are at the SRAM data inputs, which need 50 ps of hold, as the review expected
+(R9); they are repaired after the tree. The 50 ps and the -11.1 ps both rest on the SRAMs' typical-only abstract
+models and are estimates.
 
 Electrical repair after placement
 =================================
@@ -106,8 +141,9 @@ legalization. It found one slew violation, resized 9 cells and added 6 buffers.
      - -163
      - -8.6
 
-The worst path is still the same pointer-table path at -45.0 ps, then the decoder's level flip-flops at about -35
-ps, all within 5% of the period. Utilization is 55.7% and the SLVT share 7.1% of the cells.
+The worst path is still the same pointer-table path at -45.0 ps, then the decoder's level flip-flops at about -35 ps,
+all within 5% of the period. The worst hold after repair_design is at the SRAM data inputs and is an estimate
+(typical-only SRAM model). Utilization is 55.7% and the SLVT share 7.1% of the cells.
 
 Not run: clock trees, global and detailed routing, parasitic extraction and every sign-off check after
 placement.

@@ -41,11 +41,14 @@ record yet.
 | core clock skew and insertion | 80 ps, 350 ps | skew 66.8 ps at SS, 58.7 at TT, 54.0 at FF over registers and SRAM pins; insertion at most 279 ps | own clock skew check |
 | SRAM clock arrival | at most 40 ps before the registers | 14 ps before to 53 ps after the registers' mean at SS | own clock skew check |
 | lane insertion and spread | 150 ps, 20 ps | insertion 17 to 39 ps, spread at most 1.2 ps, at every corner | own lane report |
-| static IR drop | 3% a rail at 1.5 mW a macro | 0.91% (6.3 mV), fed at the block's pins; 39.1 mW on the workload | sign-off ir and power |
+| static IR drop | 3% a rail at 1.5 mW a macro | 0.91% (6.3 mV), fed at the block's pins; 39.1 mW on the workload (estimate: typical-only SRAM model) | sign-off ir and power |
 | DRC and LVS | clean | no violation, LVS clean | sign-off drc, lvs, routing |
 | gate-level bench | every run from four starts | 22 of 24 items; reset_sweep timed out on the final netlist, lane_errors not run | sign-off gatesim |
 | coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 95.9% lines, 93.0% branches; 27 of 30 and 16 of 20 caught | sign-off coverage, mutants |
 | scan | eight chains, each shifting its pattern | 5 x 1,749, 383, 2 x 468 flops; all pass | own scan shift simulation |
+
+The SRAMs have abstract models with typical views only, so the figures that rest on them are estimates: the setup
+and hold slack at the SRAM pins, which the worst slacks above include, and the power and IR drop.
 
 ## What is closed and what is open
 
