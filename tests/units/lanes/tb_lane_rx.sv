@@ -7,6 +7,7 @@ module tb_lane_rx;
   localparam realtime CORE_HALF = 555.5;
   localparam realtime CORE_PERIOD = 1111.0;
   localparam realtime LANE_PERIOD = 2712.0;
+  localparam realtime PUSH_DELAY = 1.5 * LANE_PERIOD;   // last pair to FIFO write
 
   // CLOCKS AND RESETS
   logic        lane_clk;
@@ -88,6 +89,7 @@ module tb_lane_rx;
     JUMP_NONE,
     JUMP_FLUSH,
     JUMP_CORE_RESET,
+    JUMP_DRAIN,
     JUMP_ANY
   } jump_t;
 
@@ -97,6 +99,7 @@ module tb_lane_rx;
   realtime event_time = 0.0;
   realtime flush_end = 0.0;
   realtime core_release = 0.0;
+  realtime drain_start = 0.0;
   int      last_number = -1;
   int      errors = 0;
   int      pops = 0;
@@ -235,6 +238,18 @@ module tb_lane_rx;
           jump = JUMP_NONE;
         end
       end
+      JUMP_DRAIN: begin
+        if (number <= last_number || finish + PUSH_DELAY < drain_start) begin
+          fail($sformatf("RE %0d (finish %0t) was in the FIFO when the core reset began at %0t", number, finish,
+                         drain_start));
+        end
+        for (int k = last_number + 1; k < number; k++) begin
+          if (k >= 0 && u_driver.sent[k].finish > core_release + 3.0 * LANE_PERIOD) begin
+            fail($sformatf("RE %0d lost after the core reset", k));
+          end
+        end
+        jump = JUMP_NONE;
+      end
       default: begin
         // after an overflow, gaps are allowed until the next flush
         if (number <= last_number) begin
@@ -330,6 +345,74 @@ module tb_lane_rx;
     check_flowing();
   endtask
 
+  realtime core_edge = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge = $realtime;
+  end
+
+  function automatic int fifo_fill();
+    return int'(5'(dut.u_fifo.write_binary - dut.u_fifo.read_binary));
+  endfunction
+
+  // Pops stop until the FIFO holds the given number of entries, and the core reset reaches the FIFO on the
+  // last core edge before the given lane edge after the push that made that fill. The plan is made one push
+  // early, so that the reset can be started three core cycles ahead.
+  task automatic filled_core_reset(input int entries, input int lane_edge);
+    realtime target;
+    realtime first_edge;
+    int      filled;
+    int      count;
+
+    case_name = $sformatf("core reset with %0d entries, lane edge %0d", entries, lane_edge);
+    pop_percent = 0;
+    do begin
+      @(posedge lane_clk);
+      #1;
+    end while (fifo_fill() < entries - 1);
+    target = $realtime - 1.0 + (6 + lane_edge) * LANE_PERIOD;
+    first_edge = core_edge + ($ceil((target - core_edge) / CORE_PERIOD) - 1.0) * CORE_PERIOD;
+    #(first_edge - 3.5 * CORE_PERIOD - $realtime);
+
+    fork
+      core_reset(16);
+      begin
+        @(negedge core_rst_n);
+        filled = fifo_fill();
+        @(posedge core_clk);
+        drain_start = $realtime;
+        jump = JUMP_DRAIN;
+      end
+    join
+    if (filled != entries || drain_start - first_edge > 1.0 || first_edge - drain_start > 1.0) begin
+      fail($sformatf("reset reached the FIFO at %0t with %0d entries, planned %0t", drain_start, filled,
+                     first_edge));
+    end
+
+    // First RE after the release
+    pop_percent = 100;
+    count = pops;
+    for (int guard = 0; guard < 40 && pops == count; guard++) begin
+      @(posedge lane_clk);
+    end
+    if (pops == count) begin
+      fail("no RE after the core reset");
+    end
+
+    if (overflow_seen) begin
+      fail("overflow after the core reset");
+    end
+    if (frame_error_seen) begin
+      fail("frame error after the core reset");
+    end
+    if (overflow_seen || frame_error_seen) begin
+      core_flush();
+      settle();
+      overflow_seen = 1'b0;
+      frame_error_seen = 1'b0;
+    end
+  endtask
+
   task automatic start_case(input string name);
     case_name = name;
     $display("%0t case %s", $realtime, name);
@@ -388,6 +471,30 @@ module tb_lane_rx;
       wait (u_driver.symbols_requested == 0 && u_driver.symbol_left == 0);
       check_flowing();
     end
+
+    // The lane keeps writing through a core reset with 9 to 16 entries in the FIFO, so the read pointer
+    // must reach the lane's synchronizer one Gray count at a time. With 16 entries the reset must come
+    // early enough for the lane to see the first step before its next push.
+    start_case("core reset alone, FIFO filled");
+    // The flags are checked after each reset instead, so that a false overflow is reported once
+    clean = 1'b0;
+    for (int round = 0; round < 16; round++) begin
+      core_flush();
+      settle();
+      overflow_seen = 1'b0;
+      frame_error_seen = 1'b0;
+      for (int entries = 9; entries <= 16; entries++) begin
+        for (int lane_edge = 1; lane_edge <= 6; lane_edge++) begin
+          if (entries < 16 || lane_edge <= 3) begin
+            filled_core_reset(entries, lane_edge);
+          end
+        end
+      end
+    end
+    case_name = "core reset alone, FIFO filled";
+    core_flush();
+    settle();
+    clean = 1'b1;
 
     start_case("resets together, asserted together");
     for (int offset = 0; offset < 6; offset++) begin
