@@ -99,17 +99,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=registers",
+      "+test=registers,reset_apb,reset_core",
       "+test=al_plain",
       "+test=al_interleaved",
+      "+test=al_interleaved_payloads,worst_case",
       "+test=positions",
-      "+test=worst_case",
       "+test=workload",
-      "+test=reset_core",
       "+test=reset_lanes",
-      "+test=reset_apb",
-      "+test=reset_sweep",
+      "+test=reset_sweep_arm",
+      "+test=reset_sweep_result",
       "+test=reset_fifo",
+      "+test=reset_fifo_gap,lane_clock",
       "+test=lane_errors"
     ]
   },

@@ -134,6 +134,8 @@ module wus_tb;
   end
 
   // CHECKS
+  string run_name;
+  string test_list[$];
   string test_name;
   int    checks_passed;
   int    checks_failed;
@@ -571,9 +573,11 @@ module wus_tb;
   endtask
 
   int arm_lead = 64;
+  int lane1_delay = 0;  // lane cycles that lane 1 runs behind lane 0
 
   task automatic queue_case_lanes_body();
     queue_idle(arm_lead);
+    lane1_source.push_idle(lane1_delay);
     for (int s = 0; s < 3; s++) begin
       queue_case_symbol(s, 2'b11);
       queue_idle(symbol_gap + $urandom_range(0, 8));
@@ -726,15 +730,21 @@ module wus_tb;
 
   // One whole occasion of a case from its files, checked against expect.hex
   task automatic run_case_body(input string name, input int fir_junk);
-    bit     ok;
-    taken_t item;
-    longint start;
+    bit ok;
     load_case(name, ok);
     if (!ok) begin
       return;
     end
     program_case(fir_junk);
     apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {name, " ARM"});
+    complete_case(name);
+  endtask
+
+  // The lanes and the checks of an armed case
+  task automatic complete_case_body(input string name);
+    bit     ok;
+    taken_t item;
+    longint start;
     start = core_cycle;
     if (first_arm_cycle < 0) begin
       first_arm_cycle = start;
@@ -754,7 +764,7 @@ module wus_tb;
       wait_idle(name);
     end
     lanes_drained();
-    $display("[%s] case %s: %0d core cycles from ARM", test_name, name, core_cycle - start);
+    $display("[%s] case %s: %0d core cycles from its lanes", test_name, name, core_cycle - start);
   endtask
 
   // Empty occasion: random REs and no enabled candidate
@@ -813,9 +823,11 @@ module wus_tb;
   task automatic startup();
     real period_ns;
     int  seed;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "none";
     end
+    split_names(run_name, test_list);
+    test_name = run_name;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -858,23 +870,29 @@ module wus_tb;
   // WATCHDOG
   int watchdog_us;
 
-  // About three times each run's length, in simulated time
+  // About three times each test's length, in simulated time
   function automatic int default_watchdog_us(input string name);
     case (name)
-      "registers":   return 60;
-      "worst_case":  return 150;
-      "reset_apb":   return 150;
-      "lane_errors": return 250;
-      "reset_sweep": return 1200;
-      "workload":    return 600;
-      "reset_fifo":  return 600;
-      default:       return 400;
+      "registers":          return 60;
+      "worst_case":         return 150;
+      "reset_apb":          return 150;
+      "lane_clock":         return 150;
+      "lane_errors":        return 250;
+      "reset_fifo_gap":     return 250;
+      "reset_sweep_arm":    return 500;
+      "reset_sweep_result": return 500;
+      "workload":           return 600;
+      default:              return 400;
     endcase
   endfunction
 
+  // A run of several tests gets the sum of their times
   initial begin
     wait (core_running);
-    watchdog_us = default_watchdog_us(test_name);
+    watchdog_us = 0;
+    foreach (test_list[i]) begin
+      watchdog_us += default_watchdog_us(test_list[i]);
+    end
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1us);
     fail($sformatf("watchdog: the run did not end within %0d us", watchdog_us));
@@ -884,25 +902,29 @@ module wus_tb;
   // TESTS
   string case_list[$];
 
+  function automatic void split_names(input string text, ref string names[$]);
+    string name;
+    names.delete();
+    name = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(text[i])};
+      end
+    end
+    if (name.len() > 0) begin
+      names.push_back(name);
+    end
+  endfunction
+
   // +cases=a,b,c replaces a run's list of cases
   task automatic choose_cases(input string defaults[$]);
     string text;
-    string name;
     case_list = defaults;
     if ($value$plusargs("cases=%s", text)) begin
-      case_list.delete();
-      name = "";
-      for (int i = 0; i < text.len(); i++) begin
-        if (text[i] == ",") begin
-          case_list.push_back(name);
-          name = "";
-        end else begin
-          name = {name, string'(text[i])};
-        end
-      end
-      if (name.len() > 0) begin
-        case_list.push_back(name);
-      end
+      split_names(text, case_list);
     end
   endtask
 
@@ -1309,6 +1331,8 @@ module wus_tb;
   endtask
 
   // CORE RESET ALONE
+  localparam int FILLED_ENTRIES = 12;
+
   task automatic test_reset_core();
     string       name;
     bit          ok;
@@ -1370,6 +1394,76 @@ module wus_tb;
     apb_expect(STATUS_ADDRESS, 32'h0, 32'h3, "STATUS after core reset following two occasions");
     run_empty(2, "after core reset following two occasions");
     run_case(name, 0);
+
+    // Core reset in symbol 1 with lane 1 behind by FILLED_ENTRIES REs, which lane 0's FIFO holds meanwhile.
+    // A read pointer that jumped over them would show only where the lane's synchronizer samples several bits
+    // in flight, which zero-delay simulation never does.
+    lane1_delay = 6 * FILLED_ENTRIES;
+    start_case(name, ok);
+    if (ok) begin
+      queue_case_lanes();
+      lane1_source.wait_cycles(arm_lead + lane1_delay + 108 * case_n_rb + symbol_gap);
+      core_reset(MINIMUM_RESET_CYCLES);
+      lanes_drained();
+      expect_no_result(2000, "core reset with a filled lane FIFO");
+      wait_idle("core reset with a filled lane FIFO");
+      apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after a core reset with a filled lane FIFO");
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after a core reset with a filled lane FIFO");
+      run_case(name, 0);
+
+      // The skew stays in lane 0's FIFO after the occasion, so the idle core meets it too
+      core_reset(MINIMUM_RESET_CYCLES);
+      wait_idle("core reset of the idle core with a filled lane FIFO");
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after a core reset of the idle core with a filled lane FIFO");
+      run_empty(2, "after a core reset of the idle core with a filled lane FIFO");
+    end
+    lane1_delay = 0;
+  endtask
+
+  // LANE CLOCK STOPPED
+  // A lane without its clock never answers the arm's flush, and the occasion waits until the clock starts or a
+  // core reset ends it. STOPPED_CLOCK_CYCLES is many times a normal flush.
+  localparam int STOPPED_CLOCK_CYCLES = 2000;
+
+  task automatic test_lane_clock();
+    string name;
+    bit    ok;
+    name = chosen_case("al4_non_interleaved");
+
+    // Lane 1 clock stopped at ARM, ended by a core reset
+    lanes_drained();
+    lane1_source.running = 1'b0;
+    start_case(name, ok);
+    if (ok) begin
+      core_wait(STOPPED_CLOCK_CYCLES);
+      apb_expect(STATUS_ADDRESS, 32'h1, '1, "STATUS with the lane 1 clock stopped");
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS with the lane 1 clock stopped");
+      apb_write(CTRL_ADDRESS, 32'h1, 1'b1, "ARM with the lane 1 clock stopped");
+      expect_no_result(STOPPED_CLOCK_CYCLES, "occasion with the lane 1 clock stopped");
+      apb_expect(STATUS_ADDRESS, 32'h1, '1, "STATUS before the core reset, lane 1 clock stopped");
+      core_reset(MINIMUM_RESET_CYCLES);
+      wait_idle("core reset with the lane 1 clock stopped");
+      expect_no_result(200, "core reset with the lane 1 clock stopped");
+      apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after the core reset, lane 1 clock stopped");
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after the core reset, lane 1 clock stopped");
+      lane1_source.running = 1'b1;
+      run_case(name, 0);
+    end
+    lane1_source.running = 1'b1;
+
+    // Lane 0 clock stopped at ARM and started again: the flush completes and the occasion goes on
+    lane0_source.running = 1'b0;
+    start_case(name, ok);
+    if (ok) begin
+      core_wait(STOPPED_CLOCK_CYCLES);
+      apb_expect(STATUS_ADDRESS, 32'h1, '1, "STATUS with the lane 0 clock stopped");
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS with the lane 0 clock stopped");
+      apb_write(CTRL_ADDRESS, 32'h1, 1'b1, "ARM with the lane 0 clock stopped");
+      expect_no_result(200, "occasion with the lane 0 clock stopped");
+      lane0_source.running = 1'b1;
+      complete_case(name);
+    end
+    lane0_source.running = 1'b1;
   endtask
 
   // LANE RESETS ALONE
@@ -1679,8 +1773,7 @@ module wus_tb;
     recover_and_run(what);
   endtask
 
-  task automatic test_reset_sweep();
-    bit ok;
+  task automatic test_reset_sweep_arm();
     void'($value$plusargs("sweep_step=%d", sweep_step));
     for (int offset = -12; offset <= 36; offset += sweep_step) begin
       core_reset_across_arm(offset);
@@ -1691,6 +1784,10 @@ module wus_tb;
     for (int offset = 0; offset <= 6; offset += 2) begin
       apb_reset_across_arm(offset, 1'b1);
     end
+  endtask
+
+  task automatic test_reset_sweep_result();
+    void'($value$plusargs("sweep_step=%d", sweep_step));
     for (int offset = 0; offset <= 20; offset += sweep_step) begin
       reset_across_result(1'b1, offset);
     end
@@ -1753,39 +1850,6 @@ module wus_tb;
       recover_and_run($sformatf("core reset at offset %0d in the stream", offset));
     end
 
-    // Lane reset in the gap after symbol 0, across the transfer of its last REs: the FIFO must come out empty
-    for (int offset = 4; offset < 16; offset += 2 * sweep_step) begin
-      bit ok;
-      int lane;
-      lane = offset % 4 == 0 ? 0 : 1;
-      start_case(name, ok);
-      if (!ok) begin
-        break;
-      end
-      queue_idle(arm_lead);
-      queue_case_symbol(0, 2'b11);
-      queue_idle(400);
-      if (lane == 0) begin
-        while (lane0_source.queued > 400) begin
-          @(posedge lane0_clk);
-        end
-        lane0_source.wait_cycles(offset);
-      end else begin
-        while (lane1_source.queued > 400) begin
-          @(posedge lane1_clk);
-        end
-        lane1_source.wait_cycles(offset);
-      end
-      lane_reset(lane, MINIMUM_RESET_CYCLES);
-      lanes_drained();
-      queue_case_symbol(1, 2'b11);
-      queue_idle(symbol_gap);
-      queue_case_symbol(2, 2'b11);
-      queue_idle(symbol_gap);
-      finish_lane_reset(lane, $sformatf("lane %0d reset %0d cycles after the last RE of symbol 0", lane, offset));
-      run_case(name, 0);
-    end
-
     // Core clock stopped through a lane reset with REs offered throughout
     for (int lane = 0; lane < 2; lane++) begin
       stream_outside_occasion();
@@ -1818,6 +1882,45 @@ module wus_tb;
     lane1_source.running = 1'b1;
     recover_and_run("core reset with the lane clocks stopped");
     run_case(name, 0);
+  endtask
+
+  task automatic test_reset_fifo_gap();
+    string name;
+    void'($value$plusargs("sweep_step=%d", sweep_step));
+    name = chosen_case("al4_non_interleaved");
+
+    // Lane reset in the gap after symbol 0, across the transfer of its last REs: the FIFO must come out empty
+    for (int offset = 4; offset < 16; offset += 2 * sweep_step) begin
+      bit ok;
+      int lane;
+      lane = offset % 4 == 0 ? 0 : 1;
+      start_case(name, ok);
+      if (!ok) begin
+        break;
+      end
+      queue_idle(arm_lead);
+      queue_case_symbol(0, 2'b11);
+      queue_idle(400);
+      if (lane == 0) begin
+        while (lane0_source.queued > 400) begin
+          @(posedge lane0_clk);
+        end
+        lane0_source.wait_cycles(offset);
+      end else begin
+        while (lane1_source.queued > 400) begin
+          @(posedge lane1_clk);
+        end
+        lane1_source.wait_cycles(offset);
+      end
+      lane_reset(lane, MINIMUM_RESET_CYCLES);
+      lanes_drained();
+      queue_case_symbol(1, 2'b11);
+      queue_idle(symbol_gap);
+      queue_case_symbol(2, 2'b11);
+      queue_idle(symbol_gap);
+      finish_lane_reset(lane, $sformatf("lane %0d reset %0d cycles after the last RE of symbol 0", lane, offset));
+      run_case(name, 0);
+    end
   endtask
 
   // LANE ERRORS
@@ -2540,6 +2643,33 @@ module wus_tb;
     end
   end
 
+  // complete case, one copy run by its own process
+  string complete_case_name;
+  int complete_case_issued;
+  int complete_case_done;
+
+  task automatic complete_case(input string name);
+    int ticket;
+    complete_case_name = name;
+    complete_case_issued++;
+    ticket = complete_case_issued;
+    -> service_request;
+    while (complete_case_done != ticket) begin
+      @(service_done);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      while (complete_case_issued == complete_case_done) begin
+        @(service_request);
+      end
+      complete_case_body(complete_case_name);
+      complete_case_done++;
+      -> service_done;
+    end
+  end
+
   // run empty, one copy run by its own process
   int run_empty_n_rb;
   string run_empty_what;
@@ -2903,39 +3033,51 @@ module wus_tb;
   end
 
   // RUN SELECTION
+  // +test=a,b,c runs the tests in turn, each with L1 taking results at once
   task automatic run_test();
-    test_known = 1'b1;
-    case (test_name)
-      "registers":      test_registers();
-      "al_plain": begin
-        ready_mode = READY_RANDOM;
-        // The scrambling cases run set, clear, set back to back, so that a change of c_init bit 19 alone must
-        // reload the scrambling generators, in both directions
-        test_cases('{"al4_non_interleaved", "al8_non_interleaved", "al16_non_interleaved", "dormancy0",
-                     "dormancy5", "al16_repetition1", "al16_repetition3", "scrambling_bit19_set",
-                     "scrambling_bit19_clear", "scrambling_bit19_set", "disabled_entries", "al4_k37", "al4_k85",
-                     "al4_k105", "al4_k150"}, 0);
+    test_known = (test_list.size() > 0);
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      ready_mode = READY_HIGH;
+      case (test_name)
+        "registers":      test_registers();
+        "al_plain": begin
+          ready_mode = READY_RANDOM;
+          // The scrambling cases run set, clear, set back to back, so that a change of c_init bit 19 alone must
+          // reload the scrambling generators, in both directions
+          test_cases('{"al4_non_interleaved", "al8_non_interleaved", "al16_non_interleaved", "dormancy0",
+                       "dormancy5", "al16_repetition1", "al16_repetition3", "scrambling_bit19_set",
+                       "scrambling_bit19_clear", "scrambling_bit19_set", "disabled_entries", "al4_k37", "al4_k85",
+                       "al4_k105", "al4_k150"}, 0);
+        end
+        "al_interleaved": test_cases('{"al4_bundle3", "al4_bundle6", "al8_bundle3", "al8_bundle6", "al16_bundle3",
+                                        "al16_bundle6", "al16_repetition0", "al16_repetition2", "al8_repetition1"},
+                                     3);
+        "al_interleaved_payloads": test_cases('{"no_dci", "full_scale", "al4_k69", "al4_k104", "al4_k125",
+                                                 "al4_k163", "low_snr_path2"},
+                                              3);
+        "positions": begin
+          test_cases('{"position0", "position1", "position2", "position3", "position4", "position5",
+                       "position6", "position7", "other_rnti"}, 0);
+          test_no_candidates();
+        end
+        "worst_case":         test_worst_case();
+        "workload":           test_workload();
+        "reset_core":         test_reset_core();
+        "reset_lanes":        test_reset_lanes();
+        "reset_apb":          test_reset_apb();
+        "reset_sweep_arm":    test_reset_sweep_arm();
+        "reset_sweep_result": test_reset_sweep_result();
+        "reset_fifo":         test_reset_fifo();
+        "reset_fifo_gap":     test_reset_fifo_gap();
+        "lane_clock":         test_lane_clock();
+        "lane_errors":        test_lane_errors();
+        default:              test_known = 1'b0;
+      endcase
+      if (!test_known) begin
+        return;
       end
-      "al_interleaved": test_cases('{"al4_bundle3", "al4_bundle6", "al8_bundle3", "al8_bundle6", "al16_bundle3",
-                                      "al16_bundle6", "al16_repetition0", "al16_repetition2", "al8_repetition1",
-                                      "no_dci", "full_scale", "al4_k69", "al4_k104", "al4_k125", "al4_k163",
-                                      "low_snr_path2"},
-                                   3);
-      "positions": begin
-        test_cases('{"position0", "position1", "position2", "position3", "position4", "position5",
-                     "position6", "position7", "other_rnti"}, 0);
-        test_no_candidates();
-      end
-      "worst_case":     test_worst_case();
-      "workload":       test_workload();
-      "reset_core":     test_reset_core();
-      "reset_lanes":    test_reset_lanes();
-      "reset_apb":      test_reset_apb();
-      "reset_sweep":    test_reset_sweep();
-      "reset_fifo":     test_reset_fifo();
-      "lane_errors":    test_lane_errors();
-      default:          test_known = 1'b0;
-    endcase
+    end
   endtask
 
   initial begin
