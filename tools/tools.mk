@@ -50,12 +50,19 @@ xcheck:
 	tools/xcheck.sh $(BUILD)/xcheck
 
 # BENCH IN THE FOUR-STATE SIMULATOR
-# Every run of design.json's bench, from its file list; a run passes only on its BENCH PASS line
+# Every run of design.json's bench, from its file list, three at a time; a run passes only on its BENCH PASS line
 .PHONY: bench-four-state
 bench-four-state:
 	@mkdir -p $(BUILD)/bench-four-state
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["--timescale 1ps/1ps"] + d["files"] + ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_64x256.sv"] + d["bench"]["files"]))' > $(BUILD)/bench-four-state/files.f
-	@for run in $$(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
-	  poppy sim -f $(BUILD)/bench-four-state/files.f --top wus_tb --seed 1 +test=$$run +period_ns=1.111 > $(BUILD)/bench-four-state/$$run.log 2>&1; \
-	  if tail -20 $(BUILD)/bench-four-state/$$run.log | grep -q "^BENCH PASS"; then echo "pass $$run"; else echo "FAIL $$run"; failed=1; fi; \
-	done; test -z "$$failed"
+	@python3 -c 'import json; print("\n".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  | xargs -P 3 -I RUN sh -c 'poppy sim -f $(BUILD)/bench-four-state/files.f --top wus_tb --seed 1 +test=RUN +period_ns=1.111 > $(BUILD)/bench-four-state/RUN.log 2>&1; \
+	    if tail -20 $(BUILD)/bench-four-state/RUN.log | grep -q "^BENCH PASS"; then echo "pass RUN"; else echo "FAIL RUN"; exit 1; fi'
+
+# HOLD CELLS
+# Hold repair's cells in the final layout, by the class of the pins that they delay
+.PHONY: hold-report
+hold-report: $(BUILD)/final/$(TOP).odb
+	$(LAYOUT) -log $(BUILD)/final/hold_report.log flow/hold_report.tcl > /dev/null 2>&1 \
+	  || { grep -E "ERROR|Error|error" $(BUILD)/final/hold_report.log | tail -20; exit 1; }
+	@cat $(BUILD)/final/hold_cells.txt
