@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 # build/ is usually a link to a scratch disk; without it the outputs go to a real folder
 $(shell mkdir -p $$(readlink -m $(BUILD)))
 
-.PHONY: synth floorplan place stitch cts scanhold groute route final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
+.PHONY: synth floorplan place stitch cts scanhold groute route eco final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -17,6 +17,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 scanhold: $(BUILD)/scanhold/$(TOP).odb
 groute: $(BUILD)/groute/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).def
 layout: $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds
 check: $(BUILD)/check/floorplan.txt
@@ -30,7 +31,7 @@ layout-picture: $(BUILD)/final/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 early: $(BUILD)/place/$(TOP).def
-	signoff run signoff/wus.toml --early $<
+	signoff run signoff/wus.toml --early $< --out $(BUILD)/signoff/early
 
 # Reference model cross-checks and the unit benches, each in its own build folder
 model:
@@ -45,17 +46,24 @@ unit-estimator unit-control:
 	mkdir -p $(BUILD)/units/$(@:unit-%=%)
 	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
-# The test command: lock, design, bench, coverage and mutants by sign-off, the model and unit benches, the reset check, the flow
-# through global placement with its equivalence proof, the early sign-off run and the floorplan check, then the flow
-# on to GDS with the project's own layout checks and the scan shift simulation on the final netlist.
-# Run as 'make -k test' so that every step runs when one fails.
-test: lock bench bench-four-state model units xcheck xcheck-test place equivalence early check layout own-checks scan-shift
+# The test command: lock, design, bench, coverage and mutants by sign-off; the flow through global placement with its
+# equivalence proof, the early sign-off run and the floorplan check; the bench in the four-state simulator, the model,
+# the unit benches and the reset check with its bad input. The three streams run side by side. The flow to GDS, the
+# own checks on the final layout and the scan shift belong to 'make signoff'. Run as 'make -k test' so that every
+# step runs when one fails.
+test:
+	$(MAKE) -k -j 3 -Otarget test-signoff test-flow test-benches
+
+.PHONY: test-signoff test-flow test-benches
+test-signoff: lock bench
+test-flow: place equivalence early check
+test-benches: bench-four-state model units xcheck xcheck-test
 
 lock:
 	signoff lock
 
 bench:
-	signoff run signoff/wus.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/wus.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
 
 ci:
 	.ci/run
@@ -98,16 +106,20 @@ $(BUILD)/groute/inputs.sha: $(BUILD)/scanhold/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/groute.tcl constraints/func.sdc)
 $(BUILD)/route/inputs.sha: $(BUILD)/groute/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/route.tcl)
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/eco.tcl constraints/shift.sdc)
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl)
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
 $(BUILD)/check/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/check_floorplan.tcl)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts scanhold groute route final check equivalence)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts scanhold groute route eco final check equivalence)
 
 include tools/tools.mk
+include tools/handoff.mk
+.PHONY: handoff handoff-test pins hold-report
 
 # OWN CHECKS
 # Utilization, core clock skew and the lane report on the routed layout, and their runs on bad inputs

@@ -6,13 +6,12 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers. Their clock
-# pins come off the tree here and go back on it after.
+# pins come off the tree here and get branches of their own after it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set clock_pin [$inst findITerm clk]
-  lappend sram_clocks $inst [$clock_pin getNet]
-  $clock_pin disconnect
+  lappend sram_clocks $inst
+  [$inst findITerm clk] disconnect
 }
 
 # LANE CAPTURE FLOPS
@@ -50,62 +49,89 @@ proc tree_buffer {inst} {
   expr {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]}
 }
 
-# Each SRAM gets a strong buffer of its own beside the nearest buffer two levels above the register leaves, fed from
-# that buffer's input. It drives the long wire to the macro's pin itself and so sees the clock about when the
-# registers do, a stage ahead of them less its wire.
+proc output_net {inst} { [$inst findITerm Y] getNet }
+
+proc distance {box_a box_b} {
+  expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}
+}
+
+# SRAM CLOCK BRANCHES
+# Each SRAM clock pin sits at the macro's north corner, some 45 um from the logic band, and its input is heavy. A
+# launch buffer beside a tree buffer drives the long wire into a pin buffer at the macro's corner, which drives the
+# pin. The tree buffer is chosen so that the pin sees the clock 20 ps before the registers' mean at the slow corner:
+# the SRAMs' 50 ps hold is then met by the clock rather than by buffers at their inputs, inside the 40 ps that the
+# skew budget allows.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals [lmap pin [all_registers -clock core_clk -clock_pins] { get_property $pin arrival_max_rise }]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set target [expr {$register_mean - 20.0}]
+
+set tree_buffers {}
+set nets [list [[$block findBTerm core_clk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || ![tree_buffer [$term getInst]]} continue
+      lappend tree_buffers [$term getInst]
+      lappend next [output_net [$term getInst]]
+    }
+  }
+  set nets $next
+}
+
+proc tap_arrival {inst} { get_property [get_pins [$inst getName]/Y] arrival_max_rise }
+
 set sram_index 0
-foreach {inst root} $sram_clocks {
+foreach inst $sram_clocks {
   set pin_box [[$inst findITerm clk] getBBox]
-  set leaf_drivers {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set load [$term getInst]
-        if {![tree_buffer $load]} continue
-        set output [[$load findITerm Y] getNet]
-        set feeds_buffers 0
-        set feeds_registers 0
-        foreach sink [$output getITerms] {
-          if {![$sink isInputSignal]} continue
-          if {[tree_buffer [$sink getInst]]} { set feeds_buffers 1 }
-          if {[string match SDF* [[[$sink getInst] getMaster] getName]]} { set feeds_registers 1 }
-        }
-        if {$feeds_buffers} { lappend next $output }
-        if {$feeds_registers} { lappend leaf_drivers $load }
+  set macro_box [$inst getBBox]
+  set pin_x [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] ? [$macro_box xMin] - 3000 : [$macro_box xMax] + 500}]
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] sram_clock_pin_buffer_$sram_index]
+  $pin_buffer setLocation $pin_x [expr {[$pin_box yMin] - 1000}]
+  $pin_buffer setPlacementStatus PLACED
+  set launch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer_$sram_index]
+  set long_net [odb::dbNet_create $block sram_clock_long_$sram_index]
+  set pin_net [odb::dbNet_create $block sram_clock_$sram_index]
+  foreach net [list $long_net $pin_net] { $net setSigType CLOCK }
+  [$launch findITerm Y] connect $long_net
+  [$pin_buffer findITerm A] connect $long_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  [$inst findITerm clk] connect $pin_net
+
+  # The branch is taken as a fixed delay and a wire that grows with the square of its length. Its fixed part is
+  # corrected from the measured arrival until the pin lies within 8 ps of the target, at most four times.
+  set fixed_delay 47.0
+  set wire_delay 0.0017
+  set tap ""
+  for {set round 0} {$round < 4} {incr round} {
+    set best ""
+    set best_error ""
+    foreach candidate $tree_buffers {
+      set span [expr {[distance [$candidate getBBox] $pin_box] / 1000.0}]
+      set error [expr {abs([tap_arrival $candidate] + $fixed_delay + $wire_delay * $span * $span - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $candidate
+        set best_error $error
       }
     }
-    set nets $next
-  }
-  set parents {}
-  foreach driver $leaf_drivers {
-    foreach term [[[$driver findITerm A] getNet] getITerms] {
-      if {[$term isOutputSignal] && [tree_buffer [$term getInst]] && [$term getInst] ni $parents} { lappend parents [$term getInst] }
+    if {$best ne $tap} {
+      set tap $best
+      set input [$launch findITerm A]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect [output_net $tap]
+      set tap_box [$tap getBBox]
+      $launch setLocation [$tap_box xMax] [$tap_box yMin]
+      $launch setPlacementStatus PLACED
+      estimate_parasitics -placement
     }
+    set sram_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    if {abs($sram_arrival - $target) < 8.0} break
+    set span [expr {[distance [$tap getBBox] $pin_box] / 1000.0}]
+    set fixed_delay [expr {$sram_arrival - [tap_arrival $tap] - $wire_delay * $span * $span}]
   }
-  set source $root
-  set place [list [$pin_box xMin] [$pin_box yMin]]
-  set best ""
-  foreach parent $parents {
-    set box [$parent getBBox]
-    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set source [[$parent findITerm A] getNet]
-      set place [list [$box xMax] [$box yMin]]
-    }
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_buffer_$sram_index]
-  $buffer setLocation {*}$place
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block sram_clock_$sram_index]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $branch
-  [$inst findITerm clk] connect $branch
-  puts "clock: [$inst getName] from [$source getName]"
+  puts [format "clock: %s from %s, %.1f ps against %.1f for the registers" [$inst getName] [$tap getName] $sram_arrival $register_mean]
   incr sram_index
 }
 
@@ -137,9 +163,18 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# scan_en and scan_mode are constant in this mode, and the repair would leave their trees' slew alone
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# Hold margin: on the routed layout of fec1355 the placement estimate read hold at most 2.9 ps better than extraction
+# at register inputs, and worse at SRAM inputs, so 3 ps covers it. The platform's delay cells are let in for hold
+# alone, since one of them stands for two or three buffers.
+unset_dont_use [get_lib_cells HB*xp67*]
+repair_timing -hold -hold_margin 3
+set_dont_use [get_lib_cells HB*xp67*]
 detailed_placement
 check_placement
 

@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/route/$::env(TOP).odb
+set stage_input $::env(BUILD_DIR)/eco/$::env(TOP).odb
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1

@@ -14,9 +14,14 @@ global_route -congestion_report_file $build/groute/congestion.rpt -verbose
 # Repairs on global routes, with the routes of the cells that move brought up to date at the end
 estimate_parasitics -global_routing
 global_route -start_incremental
+# scan_en and scan_mode are constant in this mode, and the repair would leave their trees' slew alone
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells HB*xp67*]
+repair_timing -hold -hold_margin 3
+set_dont_use [get_lib_cells HB*xp67*]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute/congestion_repaired.rpt
 
