@@ -136,6 +136,11 @@ own-checks:
 own-checks-test:
 	bash tests/checks/run.sh $(BUILD)/checks-test
 
+# The lane report's figures as a table for the integration notes
+.PHONY: lane-table
+lane-table: $(CHECKS_REPORT)/lane_report.txt
+	checks/lane_table $< --def $(CHECKS_DEF) --table doc/lane_report.rst
+
 # SCAN SHIFT
 # A shift through every scan chain of a gate-level netlist, and the same check on bad netlists made at test time
 .PHONY: scan-shift scan-shift-test

@@ -100,6 +100,18 @@ else
 fi
 wait
 
+# LANE TABLE
+# A lane report cut off after the slow corner's first lane
+checks/lane_table tests/cases/checks/lane_report_short.txt --def tests/cases/checks/slvt_heavy.def \
+  --table "$scratch/lane_table.rst" > "$scratch/lane-table-short.out" 2>&1
+if [ $? -eq 0 ]; then
+  echo "FAIL lane-table-short: exited 0 (see $scratch/lane-table-short.out)" > "$scratch/lane-table-short.result"
+elif grep -q "^LANE TABLE FAIL: .* figures missing" "$scratch/lane-table-short.out"; then
+  echo "pass lane-table-short: $(tail -1 "$scratch/lane-table-short.out")" > "$scratch/lane-table-short.result"
+else
+  echo "FAIL lane-table-short: no line matching 'LANE TABLE FAIL' (see $scratch/lane-table-short.out)" > "$scratch/lane-table-short.result"
+fi
+
 # SUMMARY
 cat "$scratch"/*.result
 if grep -q "^FAIL" "$scratch"/*.result; then
