@@ -497,7 +497,9 @@ Test mode
 
 All flops are scan flops (``SDFH`` with a QN output, so the chains invert). Eight chains of one domain each are
 stitched after placement: five in the core, one in APB and one per lane, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. No chain ends on a synchronizer's first stage. ``scan_mode`` holds every reset synchronizer's
+``scan_out[7:0]``. Once the clock trees are built, the core and APB chains are put in the depth-first order of
+their tree, so that most hops join two flops under one leaf buffer or clock gate and see the same clock edge, and
+shift-mode hold needs few buffers. No chain ends on a synchronizer's first stage. ``scan_mode`` holds every reset synchronizer's
 output inactive during shift and capture. Clock gates are inferred by synthesis from register enables, one level,
 with their test enable tied to ``scan_en``.
 
@@ -525,8 +527,7 @@ RTL (commit 6e5929c, ``DECODER_PES = 4``) gave 57,059 cells and 15,887 um2 with 
 utilization that is 30,917 um2 of core, which in a 5:1 strip of whole rows and sites is 291 rows of 0.270 um by
 7,287 sites of 0.054 um, 393.5 x 78.6 um (5.01:1). With 1.08 um to the die edge on each side the die is
 395.7 x 80.7 um (31,941 um2). The floorplan script places these dimensions and reports the utilization that the
-current netlist gives in them, so a change in synthesis cannot move the outline. After scan flops, taps and placement buffers the placed utilization is
-55.6%. The routed layout, with the clock trees and about 8,650 hold buffers, reads 59.2%.
+current netlist gives in them, so a change in synthesis cannot move the outline.
 
 .. list-table:: Macros, west to east along the north edge
    :header-rows: 1
@@ -595,9 +596,14 @@ The core tree runs from ``core_clk`` at the centre of the south edge, on M4 and 
 of skew and 350 ps of insertion. The tree builder places it, balanced over its leaves and the clock gates. Clock
 gates are inferred by synthesis, one level. The SRAM clock pins share the 80 ps skew budget with the registers and
 may come at most 40 ps early. They are taken off the tree before it is built, since the tree builder would give
-them a macro tree of their own far ahead of the registers. Afterwards each gets a strong buffer beside the nearest
-tree buffer two levels above the register leaves, which drives the long wire to the macro. Hold buffers at the
-SRAM inputs cover what hold then still needs.
+them a macro tree of their own far ahead of the registers. Each SRAM's clock pin is at the macro's north corner,
+about 45 um from the logic band, and it is a heavy load. Afterwards each SRAM therefore gets a branch of two
+buffers: a launch buffer beside a tree buffer drives the long wire into a pin buffer at the macro's corner, which
+drives the pin. The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow
+corner. The SRAMs need 50 ps of hold on every input, and a read launched 20 ps early meets setup more easily, so the
+early clock rather than buffers meets most of that hold. Placement estimates read a long clock wire slower than
+extraction, so the pins come out somewhat earlier than 20 ps in the routed layout, still inside the 40 ps.
+
 Each lane clock gets its own short tree: one buffer level to its six capture flops (insertion at most 150 ps,
 spread at most 20 ps), then a separate branch to the deserializer and FIFO. The APB tree is small and local to the
 APB registers at the west half.
@@ -621,6 +627,14 @@ within one core cycle of each other, and every other crossing by its destination
 
 Setup is checked at the slow corner with 5% OCV (10% on the SRAMs, whose views are typical only) and uncertainties of
 35 ps (core), 60 ps (lanes) and 150 ps (APB). Hold is checked at the slow and fast corners with 8 ps.
+
+Hold is repaired in the clock stage in the functional mode, in a stage of its own in the shift mode (with
+``scan_en`` left free, so that the D paths stay timed), again on global routes, and last on the extracted wires of
+the routed layout in the shift mode. The margins are the measured differences between the flow's estimates and
+extraction. On the routed layout of commit fec1355, placement estimates read hold at most 2.9 ps better than
+extraction at register data inputs, and at most 9.9 ps better at scan inputs, where a hop's short wire can cross a
+leaf cluster's edge. The margins are therefore 3 ps in the functional mode and 10 ps in the shift stage. On
+extracted wires the flow and sign-off read the same rules, and 2 ps is kept.
 
 Size
 ====
