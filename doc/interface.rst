@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Herblay-WUS wake-up signal detector: ports
-=========================================
+==========================================
 
 The block ``wus_top`` has four clock domains: the core, two lanes and APB. This document gives what is seen at
 its ports and in its registers. The processing behind them is specified in the plan (doc/plan.rst).
@@ -168,6 +168,11 @@ core reset until the APB side has acknowledged it. An ``arm`` while busy gets ``
 writes are accepted during a pending reset handshake, so software can configure the block during sleep after an
 APB reset. A write with a field out of range gets ``apb_pslverr`` and changes nothing. A write to a read-only
 register gets ``apb_pslverr``.
+
+An arm checks neither the configuration nor the candidates against each other. Software must write ``CORESET``,
+``POSITION``, ``DMRS_ID``, ``SCRAMBLING``, ``PS_RNTI`` and ``DCI`` after an APB reset before it arms with a candidate
+enabled, since ``n_rb`` and ``payload_size`` reset to 0, and must enable only candidates that lie within the CORESET
+(start CCE plus AL at most ``n_rb / 2``). The result of an occasion armed otherwise is not defined.
 
 Registers
 =========
