@@ -71,8 +71,8 @@ the row; where that test does not exist yet, it says so.
        taps.
      - minor
      - channels of at least 14 um or blocked; SRAM clocks early within the skew budget (see S5)
-     - first routed run: about 8,650 hold buffers over all stages, most at the SRAM data inputs and the scan inputs
-       (runs/first-full-pass.rst)
+     - closing run: 689 hold cells in the routed layout, 618 of them at SRAM inputs, with the SRAMs clocked 9 to
+       26 ps before the registers' mean at SS (runs/closure.rst); the first routed run had about 8,650
    * - R10
      - The partial-sum macro's pins faced away from the PE array.
      - minor

@@ -2,16 +2,16 @@ name,figure,value
 wus,bench_candidate_cycles,1912
 wus,bench_cycles,142607
 wus,bench_wake_latency_cycles,4107
-wus,cell_area_um2,10361.5
+wus,cell_area_um2,9631.01
 wus,core_area_um2,30917.1
 wus,die_area_um2,31941.5
 wus,excepted_endpoints,1834
 wus,exceptions,36
-wus,hold_slack_ns,0.010673
+wus,hold_slack_ns,0.0084
 wus,max_delays_ns,18.823
 wus,period_ns,1.111
-wus,power_mw,39.0736
-wus,setup_slack_ns,0.035918
-wus,synth_cells,57051
+wus,power_mw,38.8794
+wus,setup_slack_ns,0.048726
+wus,synth_cells,56658
 wus,timed_endpoints,45067
-wus,wire_length_um,490413
+wus,wire_length_um,478634
