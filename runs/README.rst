@@ -6,7 +6,7 @@ One row a run that decided something, newest last. Slack is at the slow corner w
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
 signoff.csv holds the main figures of the last whole sign-off run, as ``make signoff SIGNOFF_ARGS=--record`` writes
-them (at commit fec1355); later runs are held within 2% of it.
+them (at commit ef965c0); later runs are held within 2% of it.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +81,23 @@ them (at commit fec1355); later runs are held within 2% of it.
      - clean, LVS clean
      - 15,887 synthesized, core 30,917, 59.2% routed
      - first-full-pass.rst, signoff.csv
+   * - hold fixes at their causes, trial layout (sign-off slack, electrical and clocks only)
+     - working tree of fa76a75 without the ECO stage
+     - GDS
+     - +34.6 (sign-off, SS)
+     - 0
+     - -12.8 (shift, SS, ``core_rst_n`` to its synchronizer); 32 scan enable pins over the slew limit
+     - 9 gcell edges over by one track after repair
+     - clean at the router
+     - 15,842 synthesized, core 30,917, 689 hold cells
+     - closure.rst
+   * - closing run, make signoff on a clean checkout
+     - ef965c0
+     - GDS, ECO on extracted wires, whole sign-off, own checks
+     - +48.7 (sign-off, SS)
+     - 0
+     - +8.4 (FF)
+     - 9 gcell edges over by one track after repair
+     - clean, LVS clean
+     - 15,842 synthesized, core 30,917, 56.9% routed
+     - closure.rst, signoff.csv
