@@ -601,8 +601,8 @@ about 45 um from the logic band, and it is a heavy load. Afterwards each SRAM th
 buffers: a launch buffer beside a tree buffer drives the long wire into a pin buffer at the macro's corner, which
 drives the pin. The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow
 corner. The SRAMs need 50 ps of hold on every input, and a read launched 20 ps early meets setup more easily, so the
-early clock rather than buffers meets most of that hold. Placement estimates read a long clock wire slower than
-extraction, so the pins come out somewhat earlier than 20 ps in the routed layout, still inside the 40 ps.
+early clock rather than buffers meets most of that hold. In the routed layout of the closing run the SRAM pins are
+clocked 9 to 26 ps before the registers' mean at SS, inside the 40 ps.
 
 Each lane clock gets its own short tree: one buffer level to its six capture flops (insertion at most 150 ps,
 spread at most 20 ps), then a separate branch to the deserializer and FIFO. The APB tree is small and local to the
