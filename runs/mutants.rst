@@ -24,6 +24,10 @@ caught), and runs the twelve bench runs on each.
      - 27 of 30 caught, 1 proved equivalent
      - 16 of 20 caught, 1 proved equivalent
      - pass (973 s with 4 cores)
+   * - ef965c0 (the FIFO change of 5f74487 and the split bench), closing run
+     - 27 of 30 caught, 1 proved equivalent
+     - 16 of 20 caught, 1 proved equivalent
+     - pass; the same seven survivors
 
 First run
 =========
