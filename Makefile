@@ -30,7 +30,7 @@ picture: $(BUILD)/place/$(TOP).def
 # The routed picture is cut to 1,000 pixels and 48 colours, about 80 KB, for the README
 layout-picture: $(BUILD)/final/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/final/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	convert $(BUILD)/final/layout.png -resize 1000x -colors 48 PNG8:runs/layout.png
+	convert $(BUILD)/final/layout.png -resize 1000x -colors 48 -define png:exclude-chunks=date,time PNG8:runs/layout.png
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/wus.toml --early $< --out $(BUILD)/signoff/early
@@ -141,6 +141,7 @@ own-checks-test:
 # The lane report's figures as a table for the integration notes
 .PHONY: lane-table
 lane-table: $(CHECKS_REPORT)/lane_report.txt
+	@test $< -nt $(CHECKS_DEF) || { echo "$< is older than $(CHECKS_DEF): run make own-checks first"; exit 1; }
 	checks/lane_table $< --def $(CHECKS_DEF) --table doc/lane_report.rst
 
 # SCAN SHIFT
