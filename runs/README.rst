@@ -6,7 +6,7 @@ One row a run that decided something, newest last. Slack is at the slow corner w
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
 signoff.csv holds the main figures of the last whole sign-off run, as ``make signoff SIGNOFF_ARGS=--record`` writes
-them (at commit ef965c0); later runs are held within 2% of it.
+them (at commit ef965c0). Sign-off's record check fails a later run whose main figures lie more than 2% from it.
 
 .. list-table::
    :header-rows: 1

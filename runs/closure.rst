@@ -49,7 +49,8 @@ Hold buffers
 
 Hold repair's cells in the routed layout of fec1355, by the class of the pins that they delay (``make
 hold-report``), were 7,232 at SRAM data inputs, 106 at SRAM address and control inputs, 1,061 at scan inputs and 39
-at functional inputs, 8,438 in all, with 70,782 placed cells.
+at functional inputs, 8,438 in all, with 70,782 placed cells (the report leaves out the 88 tie cells that
+sign-off's count of 70,870 holds).
 
 SRAM inputs. Each SRAM's clock pin sits at the macro's north corner, about 45 um above the logic band. The old
 branch was one buffer beside a tree buffer near the logic, which drove up to 170 um of wire into the heavy pin.

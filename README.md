@@ -23,8 +23,9 @@ Every figure below comes from the whole `make signoff SIGNOFF_ARGS=--record` run
 ef965c0 (runs/closure.rst): sign-off figures from its sign-off run in both modes at every corner, the others from
 the project's own checks in the same run. The design is signed off: that run gave SIGNOFF PASS, with 28 checks
 passed and the rest not applicable (frozen, antenna, rebuilt, levels, faults and record, each with its reason), and
-every own check passed. The commits after ef965c0 change only documents, records, the picture, the lane table
-generator and the sign-off record.
+every own check passed. The commits after ef965c0 change no RTL, constraint, layout script, tool script or sign-off
+file. They add the lane table with its test, the mutant proofs in tests/mutants, the smaller picture, the software
+duties in doc/interface.rst, and documents and records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -32,8 +33,8 @@ generator and the sign-off record.
 | lane and APB clocks | 2712 ps, 5000 ps | every lane bit: setup at least +357.3 ps, hold at least +405.3 ps on both edges at every corner | lane report, sign-off slack |
 | hold at every corner | met | +27.0 ps at SS, +16.7 at TT, +8.4 at FF, func and shift alike | sign-off slack |
 | shift mode | 100 MHz | setup +4,051 ps, hold +8.4 ps | sign-off slack |
-| wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 (worst case: eight AL 16 candidates, K = 164, none passing) | bench, `bench_max_wake_latency_cycles` |
-| cycles a candidate | at most 2,100 | 1,912 | bench, `bench_max_candidate_cycles` |
+| wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 (worst case: eight AL 16 candidates, K = 164, none passing) | sign-off goals, the bench's worst run (`bench_max_wake_latency_cycles`; runs/signoff.csv holds the workload's) |
+| cycles a candidate | at most 2,100 | 1,912 | sign-off goals, `bench_max_candidate_cycles` |
 | cells | about 50,000 planned, 100,000 ceiling | 56,658 synthesized; 62,440 standard cells and 3,915 taps in the routed layout, 689 of them hold cells | sign-off size, placement |
 | SLVT share | at most 32% of cells | 9.9% | own utilization check |
 | starting utilization | 52% | 52% of the frozen netlist sets the outline; 56.9% routed | floorplan, own utilization check |
@@ -58,8 +59,9 @@ Closed: the specification and review table (doc/), the bit-exact reference model
 for every unit, the top-level testbench (tb/), constraints for both modes, and the flow from synthesis to GDS: scan
 flops and eight chains, ordered along the clock tree once it is built; clock trees with each lane's capture branch
 and an early-scheduled branch for each SRAM; shift-mode hold repair, global and detailed routing, a shift-mode ECO
-on the extracted wires, fill and GDS. On the layout of ef965c0 the whole sign-off run passes in both modes at every corner, and the project's own utilization, clock skew, lane report, scan shift and four-state reset checks pass. The hand-off views are built and read back by `make handoff`
-(doc/integration.rst).
+on the extracted wires, fill and GDS. On the layout of ef965c0 the whole sign-off run passes in both modes at every
+corner, and the project's own utilization, clock skew, lane report, scan shift and four-state reset checks pass. The
+hand-off views are built and read back by `make handoff` (doc/integration.rst).
 
 Open: nothing is listed in signoff/pending.
 
@@ -83,25 +85,37 @@ Known weaknesses:
 ## Use
 
 Required tools: the machine's `signoff` command (the project's sign-off; read `signoff help`), the synthesis,
-layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD for the own
-layout checks and pictures, Verilator and Icarus Verilog, and Python 3 with numpy and py3gpp for the model.
+layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD for the own checks
+and pictures, KLayout's Python module for the GDS read-back, ImageMagick for the routed picture, Verilator, Icarus
+Verilog and Yosys for the unit benches and the scan shift, SymbiYosys with z3 for the mutant proofs, and Python 3
+with numpy and py3gpp. The ASAP7 platform is read from `FLOW_HOME` (/opt/orfs/flow by default).
+
+Sign-off compares signoff/wus.limits.toml with the locked copy in ../shared/lock, beside the checkout. Without that
+folder `signoff lock` prints LOCK N/A and exits 0, and the limits are then not compared.
+
+A new checkout goes through `make layout`, `make -k test`, `make signoff` and `make handoff`. The own checks, the
+scan shift, the hold report and the tests on bad inputs read build/ and do not build it, so `make layout` comes
+first.
 
 | command | what it does |
 |---|---|
-| `make -k test` | the test command, which CI runs: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its equivalence proof, the early sign-off run and the floorplan check; the model's cross-checks, the unit benches, the bench in the four-state simulator and the reset check with its bad input. The three streams run side by side. |
-| `make layout` | the whole flow from synthesis to the final DEF, netlist and GDS in build/final |
-| `make signoff` | the layout, then the whole sign-off run in both modes at every corner, then the own checks, the scan shift and the four-state reset check (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make handoff` | every hand-off view in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC for both modes), each read back by the tool that uses it, and doc/pins.rst |
-| `make lane-table` | doc/lane_report.rst from the own lane report of the final layout |
-| `make own-checks`, `make scan-shift` | utilization and SLVT share, core clock skew, the lane report, and the scan shift simulation on the final layout |
-| `make own-checks-test`, `make scan-shift-test`, `make handoff-test`, `make xcheck-test` | the same checks on bad inputs made at test time, each of which must fail |
-| `make hold-report` | hold repair's cells in the final layout by endpoint class |
+| `make -k test` | the test command, which CI runs through `.ci/run` (`make ci`, which first installs make, python3, bc and py3gpp where they are missing): sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its equivalence proof, the early sign-off run and the floorplan check; the model's cross-checks, the unit benches, the bench in the four-state simulator and the reset check with its bad input. The three streams run side by side on up to 15 threads, in about 10 minutes, and each step's output appears when it ends. The two sign-off runs write build/signoff/bench and build/signoff/early and end in SIGNOFF PARTIAL, their pass, since they leave the other checks out. |
+| `make bench`, `make early`, `make units`, `make model`, `make xcheck`, `make bench-four-state` | the parts of `make -k test`, each alone |
+| `make layout` | the whole flow from synthesis to the final DEF, netlist and GDS in build/final, in about five minutes; each stage's log is build/STAGE/STAGE.log. Synthesis prints its cell count, which includes the eight macros. |
+| `make signoff` | the layout, then the whole sign-off run in both modes at every corner on 10 threads (report in build/signoff/wus/report.json, its SIGNOFF line before the own checks), then the own checks, the scan shift and the four-state reset check, each ending with its own PASS or FAIL line; about 105 minutes in all. Without `SIGNOFF_ARGS=--record`, which renews runs/signoff.csv, the record check fails a main figure more than 2% from runs/signoff.csv. |
+| `make handoff` | every hand-off view in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC for both modes), each read back by the tool that uses it with its own PASS or FAIL line, the timing models compared with the block's timing (build/handoff/compare.txt), and doc/pins.rst; about two minutes |
+| `make own-checks`, `make scan-shift` | utilization and SLVT share, core clock skew, the lane report (build/checks), and the scan shift simulation on the final layout; about 11 and 3 minutes |
+| `make lane-table` | doc/lane_report.rst from the lane report that `make own-checks` or `make signoff` wrote |
+| `make own-checks-test`, `make scan-shift-test`, `make handoff-test`, `make xcheck-test` | each check run on bad inputs made at test time; a target passes only when its check fails on every bad input |
+| `make hold-report` | hold repair's cells by the class of the pins that they delay, also in build/final/hold_cells.txt; its count of placed cells leaves out the 88 tie cells that sign-off counts |
 | `make picture`, `make layout-picture` | doc/placed.png and runs/layout.png |
 | `python3 -m model.make_cases` | rewrites the test cases in tests/cases/ |
+| `tests/mutants/run.sh` | the mutant proofs of runs/mutants.rst, one at a time on two threads, up to 30 minutes each |
 
-`build/` holds every result and is rebuilt from the committed files; a stage runs again only when the content of
-its inputs changes. From a clean checkout the flow to GDS takes about five minutes on an idle machine, the hand-off
-views two more, and the whole sign-off run about 105 minutes, most of it the bench on the two gate-level netlists.
+`build/` holds every result but the generated files that are committed (doc/pins.rst, doc/lane_report.rst,
+doc/placed.png, runs/layout.png, runs/signoff.csv with `--record`, and tests/cases/), which come out unchanged for
+the layout of this commit. A stage runs again only when the content of its inputs changes. build/ takes about
+1.6 GB after the layout and the hand-off views, and can be a link to a scratch disk.
 
 ## Layout of the repository
 
@@ -118,3 +132,4 @@ views two more, and the whole sign-off run about 105 minutes, most of it the ben
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | plan.rst (the specification), interface.rst, integration.rst, design_review.rst, the generated pins.rst and lane_report.rst |
 | runs/ | the run table, the records of runs that decided something, runs/signoff.csv and the routed picture |
+| .ci/ | the CI script, which installs what is missing and runs `make -k test` |
