@@ -66,3 +66,13 @@ hold-report: $(BUILD)/final/$(TOP).odb
 	$(LAYOUT) -log $(BUILD)/final/hold_report.log flow/hold_report.tcl > /dev/null 2>&1 \
 	  || { grep -E "ERROR|Error|error" $(BUILD)/final/hold_report.log | tail -20; exit 1; }
 	@cat $(BUILD)/final/hold_cells.txt
+
+# HOLD ON ESTIMATES
+# Hold at every register and SRAM input on placement estimates against the extracted wires, by class, in one mode;
+# SPEF names an extraction of the final layout (sign-off's build/signoff/wus/parasitics/SS.spef serves)
+.PHONY: hold-estimate
+hold-estimate: $(BUILD)/final/$(TOP).odb
+	@test -f "$(SPEF)" || { echo "SPEF=$(SPEF) names no file"; exit 1; }
+	MODE=$(MODE) SPEF=$(SPEF) $(LAYOUT) -log $(BUILD)/final/hold_estimate_$(MODE).log flow/hold_estimate.tcl > /dev/null 2>&1 \
+	  || { grep -E "ERROR|Error|error" $(BUILD)/final/hold_estimate_$(MODE).log | tail -20; exit 1; }
+	@cat $(BUILD)/final/hold_estimate_$(MODE).txt
