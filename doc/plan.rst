@@ -634,7 +634,10 @@ the routed layout in the shift mode. The margins are the measured differences be
 extraction. On the routed layout of commit fec1355, placement estimates read hold at most 2.9 ps better than
 extraction at register data inputs, and at most 9.9 ps better at scan inputs, where a hop's short wire can cross a
 leaf cluster's edge. The margins are therefore 3 ps in the functional mode and 10 ps in the shift stage. On
-extracted wires the flow and sign-off read the same rules, and 2 ps is kept.
+extracted wires the flow and sign-off read the same rules, and 2 ps is kept. ``make hold-estimate`` repeats the
+comparison. On the closing layout (commit ef965c0) it reads up to 13.6 ps at scan inputs, 13.5 ps at SRAM inputs and
+5.4 ps at data inputs in the shift mode, so the margins alone would not hold there. The ECO on the extracted wires
+repairs what they leave, two cells in that run, and the functional mode had no miss.
 
 Size
 ====

@@ -69,6 +69,9 @@ Margins. On the routed layout of fec1355 the flow's placement estimate was compa
 endpoint. At register data inputs the estimate read hold at most 2.9 ps better than extraction, at scan inputs at
 most 9.9 ps, and at SRAM inputs it read worse. The functional margin is now 3 ps (was 10) and the shift stage's
 10 ps (was 15), each with its reason in the flow. The platform's delay cells are let in for hold repair only.
+On the closing layout the same comparison (``make hold-estimate``) reads more: up to 13.6 ps at scan inputs, 13.5 at
+SRAM inputs and 5.4 at data inputs in the shift mode, because the SRAM branches and the reordered chains changed
+which endpoints are near a miss. The margins alone would not hold there; the ECO stage below repairs the rest.
 
 The first trial of these fixes met sign-off's timing in the functional mode but missed shift hold by 12.8 ps at SS
 on ``core_rst_n`` to its synchronizer's first stage, whose leaf is 42 ps later than the registers' mean, and put 32
