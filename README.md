@@ -108,6 +108,7 @@ first.
 | `make lane-table` | doc/lane_report.rst from the lane report that `make own-checks` or `make signoff` wrote |
 | `make own-checks-test`, `make scan-shift-test`, `make handoff-test`, `make xcheck-test` | each check run on bad inputs made at test time; a target passes only when its check fails on every bad input |
 | `make hold-report` | hold repair's cells by the class of the pins that they delay, also in build/final/hold_cells.txt; its count of placed cells leaves out the 88 tie cells that sign-off counts |
+| `make hold-estimate MODE=func SPEF=FILE` | hold at every register and SRAM input on placement estimates against an extraction of the final layout, by class (the measurement behind the hold margins; sign-off's build/signoff/wus/parasitics/SS.spef serves) |
 | `make picture`, `make layout-picture` | doc/placed.png and runs/layout.png |
 | `python3 -m model.make_cases` | rewrites the test cases in tests/cases/ |
 | `tests/mutants/run.sh` | the mutant proofs of runs/mutants.rst, one at a time on two threads, up to 30 minutes each |
