@@ -23,9 +23,9 @@ Every figure below comes from the whole `make signoff SIGNOFF_ARGS=--record` run
 ef965c0 (runs/closure.rst): sign-off figures from its sign-off run in both modes at every corner, the others from
 the project's own checks in the same run. The design is signed off: that run gave SIGNOFF PASS, with 28 checks
 passed and the rest not applicable (frozen, antenna, rebuilt, levels, faults and record, each with its reason), and
-every own check passed. The commits after ef965c0 change no RTL, constraint, layout script, tool script or sign-off
-file. They add the lane table with its test, the mutant proofs in tests/mutants, the smaller picture, the software
-duties in doc/interface.rst, and documents and records.
+every own check passed. The commits after ef965c0 change no RTL, constraint, layout stage script or sign-off file.
+They add reports with their make rules (the lane table, the hold estimate), the mutant proofs in tests/mutants, the
+smaller picture, the software duties in doc/interface.rst, and documents and records.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -80,7 +80,10 @@ Known weaknesses:
 - The lane unit bench fails at power-up on seed 11, which run.sh does not use: its flag checks start while a random
   power-up value is still in the flags' synchronizers.
 - The figures at the SRAM pins, the power and the IR drop rest on typical-only SRAM views and are estimates.
-
+- The Liberty model asks 9.4 ps less setup than the block's own timing for an APB input at SS (5.3 at TT, 2.7 at
+  FF); the cause is not found, and doc/integration.rst asks a top to keep that margin.
+- The hold margins alone do not cover the flow's estimates on the closing layout (up to 13.6 ps at scan inputs);
+  the ECO stage on extracted wires repairs the rest.
 
 ## Use
 
