@@ -85,6 +85,26 @@ Known weaknesses:
 - The hold margins alone do not cover the flow's estimates on the closing layout (up to 13.6 ps at scan inputs);
   the ECO stage on extracted wires repairs the rest.
 
+## Release 1.0
+
+Release 1.0 is commit 26e0ac9. On a clean checkout of it, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS
+with nothing open: 29 checks passed, the record check among them with every main figure equal to runs/signoff.csv,
+and frozen, antenna, rebuilt, levels and faults not applicable. The own checks, the scan shift and the four-state
+reset check passed in the same run, with the figures of the table above, since the layout is the same (final DEF
+sha256 0e99e3c37dbd). `make handoff` then built every view in 1 minute 14 seconds and read each one
+back (`GDS READ BACK PASS`, `MODEL COMPARE PASS`, `PIN ORDER PASS`, doc/pins.rst regenerated unchanged), and `make
+handoff-test` passed, each reader failing on its damaged view (nine cases).
+
+The hand-off views, in build/handoff after `make handoff`, are the GDS (the SRAMs are empty abstracts), the LEF
+abstract, Liberty timing models at SS, TT and FF, the netlist with and without physical cells, SPEF at SS, TT and FF,
+and the constraints of both modes; doc/pins.rst gives the pin order and doc/lane_report.rst the lane report.
+doc/integration.rst says how each was made and read back and what the modem's floorplan and sign-off need.
+
+Closed in this release: every target of the table above, in both modes at every corner. Open: nothing is pending;
+the known weaknesses above stay. The commits after 26e0ac9 change documents, the picture's writer, the lane table's
+guard and the hold-estimate report, and none of them changes a rule or script that the sign-off run or the
+hand-off views use.
+
 ## Use
 
 Required tools: the machine's `signoff` command (the project's sign-off; read `signoff help`), the synthesis,
