@@ -101,3 +101,13 @@ them (at commit ef965c0). Sign-off's record check fails a later run whose main f
      - clean, LVS clean
      - 15,842 synthesized, core 30,917, 56.9% routed
      - closure.rst, signoff.csv
+   * - release 1.0, make signoff SIGNOFF_ARGS=--release and make handoff on a clean checkout
+     - 26e0ac9
+     - GDS, ECO on extracted wires, whole sign-off with nothing open, own checks, hand-off views read back
+     - +48.7 (sign-off, SS)
+     - 0
+     - +8.4 (FF)
+     - 9 gcell edges over by one track after repair
+     - clean, LVS clean
+     - the same layout as ef965c0 (final DEF sha256 0e99e3c37dbd)
+     - README (release 1.0)
