@@ -146,7 +146,7 @@ placement with its equivalence proof, early sign-off run and floorplan check; th
 four-state bench three runs at a time and the reset check), and the flow to GDS, the own checks and the scan shift
 belong to ``make signoff``. A dry run of ``.ci/run`` on a fresh clone of 5f6d785 with an empty
 ``HOME``, beside a copy of the locked limits, passed in 9 minutes 23 seconds, most of it sign-off's mutant check
-(560 s).
+(560 s). The same dry run on 6045654, after the release, passed in 11 minutes 12 seconds (mutants 669 s).
 
 Closing run
 ===========
