@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work, by reviewers who had no part in it. Each
 finding below comes with the case that fails, and the plan was changed. A second review of the plan added rows
 S1 to S6, and writing the specification added rows P1 to P6. The last column names the test or run that covers
-the row; where that test does not exist yet, it says so.
+the row; where that test does not exist yet, it says so. The arm check of release 1.1 changed the interface, and
+one more reading of the requirements, the plan and the changed interface gave rows A1 to A9 (Release 1.1 below).
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,69 @@ the row; where that test does not exist yet, it says so.
      - minor
      - REs past the count are ignored, and the plan says so
      - none
+
+Release 1.1
+===========
+
+The interface change refuses an arm that the core cannot run. It was read against the requirements and the plan
+alone, and each finding is a case that the first text of the change got wrong or left open. Rows marked "not
+changed" stay open as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - An interleaved CORESET of 2 RBs with 6-REG bundles and R = 2 has no whole column, but with no candidate
+       enabled the interleaver is never used, so refusing the arm breaks the rule that a candidate-free arm runs.
+     - minor
+     - the interleaver rule applies only with a candidate enabled, in the text and in the arm check
+     - bench run registers (arm rules)
+   * - A2
+     - The plan refused an arm with an unset DCI, the interface only with a candidate enabled.
+     - minor
+     - the plan says "with a candidate enabled", and its error table lists the arm check
+     - bench run registers (arm rules)
+   * - A3
+     - The text counted bundles of "3 RBs", where a 3-REG bundle of a three-symbol CORESET is one RB, so n_rb 12
+       with R = 6 read as refused.
+     - minor
+     - bundles are counted in REGs, one or two RBs each
+     - bench run registers (arm rules)
+   * - A4
+     - The range-check table said "past CCE n_rb / 2" where the rule is start CCE + AL > n_rb / 2 (n_rb 14, AL 4
+       at CCE 4).
+     - minor
+     - the table gives the inequality
+     - bench run registers (arm rules)
+   * - A5
+     - The plan said an arm during a pending reset handshake waits, the interface that it is refused, and the
+       new row read as if a refused arm were kept until the handshake ends.
+     - serious
+     - the plan says refused; every arm is judged alone when it completes and a refused one is never kept
+     - bench run reset_apb (arm during the reset handshake)
+   * - A6
+     - After a candidate-free occasion that follows a decoded one, ``CANDIDATE_CYCLES`` was not given.
+     - minor
+     - it is 0 after an occasion that decodes nothing
+     - bench run registers (arm rules)
+   * - A7
+     - Software cannot tell release 1.0 from 1.1 by ``ID``, so it cannot know whether a bad arm is refused.
+     - minor
+     - not changed: the ECO is kept to the arm check, and the release is named in the hand-off
+     - none
+   * - A8
+     - A refused arm does not say whether the block was busy or the configuration was refused.
+     - minor
+     - not changed in hardware; the text tells software to read ``STATUS.busy`` after the refusal
+     - none
+   * - A9
+     - The bundle size of a non-interleaved CORESET with ``bundle6`` clear was not stated.
+     - minor
+     - ``bundle6`` is read only when the CORESET is interleaved; otherwise bundles are 6 REGs
+     - none yet

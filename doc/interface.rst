@@ -169,10 +169,34 @@ writes are accepted during a pending reset handshake, so software can configure 
 APB reset. A write with a field out of range gets ``apb_pslverr`` and changes nothing. A write to a read-only
 register gets ``apb_pslverr``.
 
-An arm checks neither the configuration nor the candidates against each other. Software must write ``CORESET``,
-``POSITION``, ``DMRS_ID``, ``SCRAMBLING``, ``PS_RNTI`` and ``DCI`` after an APB reset before it arms with a candidate
-enabled, since ``n_rb`` and ``payload_size`` reset to 0, and must enable only candidates that lie within the CORESET
-(start CCE plus AL at most ``n_rb / 2``). The result of an occasion armed otherwise is not defined.
+Release 1.1 refuses an ``arm`` whose configuration the core cannot run. The check uses the register values held
+when the ``arm`` write completes, so every field is judged against the others as they stand then. A ``CORESET``
+narrowed after the candidates were written is judged at the arm, and the candidates' own range checks at their
+writes are unchanged. The ``arm`` is refused when any of these holds:
+
+- ``n_rb`` is outside its write range, which is the case only while it keeps its reset value 0, because a
+  ``CORESET`` write outside the range is itself refused.
+- A candidate is enabled and ``payload_size`` is outside its write range, which again is the case only at its reset
+  value 0.
+- An enabled candidate reaches past the CORESET: its start CCE plus its AL is above ``n_rb / 2``, the CORESET's
+  number of CCEs (three symbols of ``n_rb`` RBs, six REGs a CCE).
+- A candidate is enabled, the CORESET is interleaved, and its number of REG bundles is not a multiple of R
+  (``interleaver_r``), so the interleaver has no whole number of columns (TS 38.211, section 7.3.2.2). There are
+  ``n_rb / 2`` bundles of 6 REGs (two RBs each) with ``bundle6`` set and ``n_rb`` bundles of 3 REGs (one RB each)
+  otherwise. ``bundle6`` is read only when the CORESET is interleaved, and a non-interleaved CORESET always has
+  bundles of 6 REGs.
+
+A refused ``arm`` is treated exactly like an ``arm`` while busy: it gets ``apb_pslverr``, no register changes, no
+occasion starts and no lane is flushed. An ``arm`` refused both because the block is busy and because of its
+configuration gets the same single response. Every ``arm`` is judged alone when its transfer completes, and a
+refused one is not kept: it never starts an occasion later, for example when a reset handshake completes.
+Software that gets ``apb_pslverr`` on an ``arm`` reads ``STATUS``: with ``busy`` at 0 the configuration was refused.
+
+An ``arm`` with no candidate enabled needs only an ``n_rb`` in range. It runs an occasion as before: the lanes are
+flushed, the three symbols are received, the estimator and the frequency loop run and ``FREQUENCY_OUT`` is
+updated, nothing is decoded, and the result is ``detected`` 0, ``wake`` equal to ``default_wake``, ``dormancy`` 0
+and ``CANDIDATE_CYCLES`` 0. Release 1.0 makes none of these checks, and the result of an
+occasion armed with such a configuration is not defined there.
 
 Registers
 =========
@@ -191,7 +215,7 @@ Registers
    * - 0x004
      - ``CTRL``
      - WO
-     - [0] ``arm``: write 1 to start an occasion
+     - [0] ``arm``: write 1 to start an occasion (refused while busy or with a configuration that cannot run)
    * - 0x008
      - ``STATUS``
      - RO
@@ -278,6 +302,10 @@ which reset to 0, 0, 1024, 0, 0 (a pass-through filter).
        ``ue_position + dormancy_width >= payload_size``
    * - ``CANDc``
      - enabled, and AL = 0 or start CCE not a multiple of the AL (a disabled entry is not checked)
+   * - ``CTRL`` with ``arm`` set
+     - busy, or the held configuration cannot run (see APB above): ``n_rb`` = 0, or, with a candidate enabled,
+       ``payload_size`` = 0, an enabled candidate with start CCE + AL > ``n_rb / 2``, or an interleaved CORESET
+       whose bundle count is not a multiple of R
 
 L1 result
 =========
@@ -298,6 +326,15 @@ Requests that meet
      - refused with ``apb_pslverr``; the occasion uses the values from before the arm
    * - ``arm`` while busy
      - refused with ``apb_pslverr``
+   * - ``arm`` with a configuration that cannot run, busy or not
+     - refused with ``apb_pslverr``; nothing changes and no lane is flushed
+   * - ``CORESET`` narrowed after the candidates were written, then ``arm``
+     - the candidates are judged against the new ``n_rb`` at the arm, and the arm is refused if one reaches past it
+   * - ``arm`` refused for its configuration, then a write that mends it and a new ``arm`` in the next access
+     - the second ``arm`` starts the occasion; the refused one leaves no trace
+   * - ``arm`` while a reset handshake is pending, with any configuration
+     - refused with ``apb_pslverr`` and not kept: no occasion starts when the handshake completes. A later arm is
+       judged on the configuration then held
    * - ``l1_ready`` low when the result is ready
      - the result waits on the L1 port, ``STATUS.busy`` stays 1, a new arm is refused
    * - ``RESULT`` read in the same cycle as a new result arrives from the core

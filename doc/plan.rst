@@ -24,7 +24,10 @@ Conventions
 Monitoring occasion
 ===================
 
-Software configures an occasion over APB while the block is idle, then writes ``CTRL.arm``. The core copies
+Software configures an occasion over APB while the block is idle, then writes ``CTRL.arm``. From release 1.1 the
+APB side refuses an arm whose held configuration the core cannot run (an unset CORESET, and with a candidate
+enabled an unset DCI, a candidate past the CORESET or an interleaver without whole columns), with the rules of the
+interface document (APB). The core copies
 the configuration, flushes both lane FIFOs and waits for the first resource element of the CORESET's symbol 0.
 The three CORESET symbols arrive from both lanes, are buffered one symbol at a time, and are estimated and
 demodulated while the next symbol arrives. When the third symbol has been demodulated, the candidates of the
@@ -227,7 +230,7 @@ interleaved and so configured), ``N_bundle = 3 n_rb / B`` and CCE j holds bundle
 ``i = 0 .. 6/B - 1``. Non-interleaved, bundle x is bundle x. Interleaved, ``x = cR + r``, ``C = N_bundle / R`` and
 ``f(x) = (rC + c + shift_index) mod N_bundle``. Bundle b covers RBs ``[b B/3, (b+1) B/3)``. The candidate's 2L RBs
 are kept as a 32-bit mask. Software must choose R and n_rb so that C is an integer, as the standard requires.
-The block does not check it, and the result is then unspecified.
+Release 1.1 refuses an arm that breaks this rule, and release 1.0 leaves its result unspecified.
 
 The candidate's bits are read in the order of TS 38.211 7.3.2.5: symbol by symbol, the candidate's RBs in
 increasing order, the REG's 18 LLRs in t order. That gives bit index e = 0 .. E-1 with E = 108 L (432, 864, 1728).
@@ -451,7 +454,7 @@ low in an APB reset, ``l1_valid`` stays low in a core reset, and a lane in reset
        result request until the core has cleared its side of the handshake, so an old result is never loaded
        as a new one, even when the core clock was stopped at the time. An occasion in progress aborts, since its
        arm may have raced the reset, and L1 gets an error result. Configuration writes are accepted at once, and
-       an arm waits until the core has acknowledged the clear.
+       an arm is refused until the core has acknowledged the clear.
 
 Resets together behave as the sum of the above. The first cycle after a release is served: an APB transfer
 completes (a configuration write is accepted, an arm is refused until the reset handshake completes), an RE that
@@ -487,6 +490,9 @@ Errors
    * - candidate at an unsupported AL, or a start CCE not a multiple of its AL
      - APB write
      - refused with ``apb_pslverr``
+   * - arm with a configuration the core cannot run (release 1.1)
+     - arm check on the held registers
+     - the arm is refused with ``apb_pslverr`` and no occasion starts
 
 An abort ends the occasion with an error result on L1 and in ``RESULT``, with the cause in ``ERRORS``. A missing
 frame marker within an occasion cannot be told from a gap in the traffic. The symbols are then paired with the
