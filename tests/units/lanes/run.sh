@@ -39,6 +39,7 @@ run() {
   run tb_lane_rx 3 &
   run tb_lane_rx 4 &
   wait
+  run tb_lane_rx 11
 ) &
 (
   build tb_re_buffer tb_re_buffer 2 "${LANE[@]}" "${BUFFER[@]}" "$HERE/tb_re_buffer.sv" || exit 1
@@ -51,7 +52,7 @@ for job in $(jobs -p); do
 done
 
 status=0
-for name in tb_lane_rx.1 tb_lane_rx.2 tb_lane_rx.3 tb_lane_rx.4 tb_re_buffer.7 tb_re_buffer.8; do
+for name in tb_lane_rx.1 tb_lane_rx.2 tb_lane_rx.3 tb_lane_rx.4 tb_lane_rx.11 tb_re_buffer.7 tb_re_buffer.8; do
   log="$BUILD/$name.log"
   if [ -f "$log" ] && grep -q "PASSED" "$log"; then
     echo "PASS $name: $(grep -h 'checked' "$log" | tail -1)"

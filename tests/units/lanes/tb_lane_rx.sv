@@ -135,13 +135,23 @@ module tb_lane_rx;
     end
   end
 
-  // Checks start once both resets have been seen, since the state before them is random
+  // Checks start once each reset has been held for 16 cycles of its own clock, the shortest reset allowed.
+  // Until then the flags can still show power-up values from the lane flops and their synchronizers.
   bit checking = 1'b0;
+  bit lane_reset_done = 1'b0;
+  int lane_reset_cycles = 0;
   int core_reset_cycles = 0;
+
+  always @(posedge lane_clk) begin
+    lane_reset_cycles = lane_rst_n ? 0 : lane_reset_cycles + 1;
+    if (lane_reset_cycles >= 16) begin
+      lane_reset_done = 1'b1;
+    end
+  end
 
   always @(posedge core_clk) begin
     core_reset_cycles = core_rst_n ? 0 : core_reset_cycles + 1;
-    if (core_reset_cycles > 6 && !lane_rst_n) begin
+    if (core_reset_cycles >= 16 && lane_reset_done) begin
       checking = 1'b1;
     end
   end
