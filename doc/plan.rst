@@ -689,3 +689,38 @@ stated. The planned size is corrected to about 57,000 cells (the flow's synthesi
 commit 7a73be9), with the decoder at about 31,000, the estimator at 12,000, rate recovery at 5,700, the demodulator
 at 4,600 and the lanes, buffer and control at 5,000.
 
+
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the arm check (interface, APB) to the routed layout of release 1.0 as a functional ECO. The RTL
+change is a new module, ``apb_arm_check``, whose verdict joins the refusal of an arm in ``apb_regs``. In the
+netlist it changes the next state of one flop, ``apb_pslverr``: during a response to an arm write with the APB
+side out of reset, the new term forces the error. The ECO therefore adds logic only in front of that flop's D pin
+and leaves every released cell, wire, clock tree and pin where it is.
+
+The added logic is the synthesis of ``apb_arm_check`` together with that gating (eco/arm_refusal.sv). It reads 74
+configuration flops, the APB reset synchronizer, ``scan_mode``, the APB request ports and the ready flop, and the
+old D net. Its synthesis gives the size that we expect from the stage:
+
+.. list-table:: Expected size of the ECO
+   :header-rows: 1
+
+   * - figure
+     - expected
+     - derivation
+   * - cells added
+     - 153, up to 170
+     - the patch's synthesis, and a few repair cells if the new paths miss hold on extracted wires
+   * - cells removed, moved or resized
+     - 0
+     - released cells are locked while the new ones are legalized, and repair finds no released path to mend
+   * - nets routed again
+     - 245, up to 400
+     - 153 new nets and 92 released nets that gain a pin, plus neighbours that the router moves to fit them
+
+The new cells are placed at the mean position of what they join and legalized into the fill gaps beside it, with
+the fill cleared only within a micrometre of each. The new paths run in the APB domain, with the 5 ns period and a
+setup slack above 1 ns, and their hold is judged on the extracted wires. The ``[frozen]`` table of the sign-off
+configuration keeps ports, pins, pin order, outline, clock tree and placement, and its goals bound the figures
+above.
