@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: tools/xcheck.sh BUILD_DIR [SOURCE_ROOT]
 # Simulates wus_top from reset and fails if an L1, APB or scan output is unknown after reset. The runs start
-# from every flop and memory word unknown, then from random two-state values. SOURCE_ROOT supplies rtl/.
+# from every flop and memory word unknown, then from random two-state values. SOURCE_ROOT supplies rtl/, and its
+# design.json the file list where it has one (a patched copy).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(realpath -m "$1")
@@ -10,7 +11,9 @@ poppy=${POPPY:-poppy}
 mkdir -p "$build"
 
 # Design files as design.json lists them, the macros' models and the testbench
-python3 - "$root/design.json" "$source_root" "$root/tests/xcheck/wus_xcheck_tb.sv" > "$build/files.f" <<'LIST' || exit 1
+design=$root/design.json
+[ -f "$source_root/design.json" ] && design=$source_root/design.json
+python3 - "$design" "$source_root" "$root/tests/xcheck/wus_xcheck_tb.sv" > "$build/files.f" <<'LIST' || exit 1
 import glob, json, os, sys
 design, source_root, bench = sys.argv[1:]
 files = [os.path.join(source_root, name) for name in json.load(open(design))["files"]]
