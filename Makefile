@@ -48,16 +48,18 @@ unit-estimator unit-control:
 	mkdir -p $(BUILD)/units/$(@:unit-%=%)
 	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
-# The test command: lock, design, bench, coverage and mutants by sign-off; the flow through global placement with its
-# equivalence proof, the early sign-off run and the floorplan check; the bench in the four-state simulator, the model,
-# the unit benches and the reset check with its bad input. The three streams run side by side. The flow to GDS, the
+# The test command: lock, design, bench, coverage and mutants by sign-off, for release 1.0 and for the patched
+# sources of release 1.1; the flow through global placement with its equivalence proof, the early sign-off run and
+# the floorplan check; the bench in the four-state simulator, the model, the unit benches and the reset check with its
+# bad input. The four streams run side by side. The flow to GDS, the
 # own checks on the final layout and the scan shift belong to 'make signoff'. Run as 'make -k test' so that every
 # step runs when one fails.
 test:
-	$(MAKE) -k -j 3 -Otarget test-signoff test-flow test-benches
+	$(MAKE) -k -j 4 -Otarget test-signoff test-signoff-eco test-flow test-benches
 
-.PHONY: test-signoff test-flow test-benches
+.PHONY: test-signoff test-signoff-eco test-flow test-benches
 test-signoff: lock bench
+test-signoff-eco: bench-eco
 test-flow: place equivalence early check
 test-benches: bench-four-state model units xcheck xcheck-test
 
@@ -65,18 +67,35 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/wus.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench
+	signoff run signoff/wus.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
+
+bench-eco: $(ECO)/design.json
+	signoff run signoff/wus_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench-eco
 
 ci:
 	.ci/run
 
 # SIGN-OFF
-# The whole sign-off run on the final layout in both modes, then the project's own checks; every step runs, and the
-# target fails if any of them does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: layout
+# Releases 1.0 and 1.1 side by side, each a whole sign-off run on its final layout in both modes followed by the
+# project's own checks on that layout; every step runs, and the target fails if any of them does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS ?= 7
+.PHONY: signoff-release10 signoff-release11
+signoff: layout eco-layout
+	$(MAKE) -k -j 2 -Otarget signoff-release10 signoff-release11
+
+signoff-release10:
 	@status=0; \
-	signoff run signoff/wus.toml -j 10 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/wus.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks scan-shift xcheck || status=1; \
+	exit $$status
+
+signoff-release11:
+	@status=0; \
+	signoff run signoff/wus_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k own-checks CHECKS_DEF=$(ECO)/final/$(TOP).def CHECKS_REPORT=$(ECO)/checks || status=1; \
+	$(MAKE) -k scan-shift NETLIST=$(ECO)/final/$(TOP).v SCAN_SHIFT_BUILD=$(ECO)/scan-shift || status=1; \
+	$(MAKE) -k xcheck-eco || status=1; \
 	exit $$status
 
 # INPUT HASHES
@@ -150,8 +169,9 @@ lane-table: $(CHECKS_REPORT)/lane_report.txt
 scan-shift: NETLIST ?= $(BUILD)/final/$(TOP).v
 scan-shift-test: NETLIST ?= $(BUILD)/stitch/$(TOP).v
 
+SCAN_SHIFT_BUILD ?= $(BUILD)/scan-shift
 scan-shift:
-	python3 tests/scan/scan_shift.py $(NETLIST) --build $(BUILD)/scan-shift/run --sram-models $(wildcard rtl/models/*.sv)
+	python3 tests/scan/scan_shift.py $(NETLIST) --build $(SCAN_SHIFT_BUILD)/run --sram-models $(wildcard rtl/models/*.sv)
 
 scan-shift-test:
 	python3 tests/scan/scan_shift_test.py --netlist $(NETLIST) --placed $(BUILD)/place/$(TOP).v \
@@ -162,3 +182,38 @@ scan-shift-test:
 .PHONY: xcheck-test
 xcheck-test:
 	bash tests/xcheck/bad_input.sh $(BUILD)/xcheck-test
+
+# RELEASE 1.1
+# The arm check as an ECO on the routed release 1.0 layout. eco/ holds the RTL and bench change as patches, which
+# are applied to a copy of the sources; rtl/ and tb/ stay those of release 1.0.
+ECO := $(BUILD)/eco11
+ECO_SOURCES := $(ECO)/src
+# The RTL patch comes before the bench patch, as their names sort
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-synth eco-layout bench-eco signoff-eco own-checks-eco scan-shift-eco xcheck-eco
+eco-sources: $(ECO)/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+eco-layout: $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).gds
+
+# The patched copy, and its design file with paths from the project's root for sign-off
+$(ECO)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 eco/design_paths.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) > $@
+
+ECO_RTL = $(shell test -f $(ECO)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+$(ECO)/synth/inputs.sha: $(ECO)/design.json FORCE
+	$(call hash_inputs,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(ECO_RTL))
+$(ECO)/patch/inputs.sha: $(ECO)/design.json FORCE
+	$(call hash_inputs,$(ECO_SOURCES)/rtl/wus_pkg.sv $(ECO_SOURCES)/rtl/apb_arm_check.sv eco/arm_refusal.sv tools/synth.tcl tools/tools.mk)
+$(ECO)/patch/cells.tcl: $(ECO)/patch/arm_refusal.v eco/netlist_cells.py
+	python3 eco/netlist_cells.py $< $@
+$(ECO)/final/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl FORCE
+	$(call hash_inputs,$(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl flow/setup.tcl flow/functional_eco.tcl constraints/func.sdc)
+$(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
+
+include tools/eco.mk
