@@ -81,7 +81,7 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 7
 .PHONY: signoff-release10 signoff-release11
-signoff: layout eco-layout
+signoff: layout eco-synth eco-layout
 	$(MAKE) -k -j 2 -Otarget signoff-release10 signoff-release11
 
 signoff-release10:
