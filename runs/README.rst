@@ -110,4 +110,4 @@ them (at commit ef965c0). Sign-off's record check fails a later run whose main f
      - 9 gcell edges over by one track after repair
      - clean, LVS clean
      - the same layout as ef965c0 (final DEF sha256 0e99e3c37dbd)
-     - README (release 1.0)
+     - releases.rst

@@ -1,0 +1,105 @@
+========
+Releases
+========
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 6e5929c. A later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message. There has been one: at 5f74487 the lane FIFO's read pointer steps through a core
+reset instead of jumping, because the jump could show the lane's synchronizer a full FIFO and raise a false
+overflow (runs/closure.rst).
+
+Release 1.0
+===========
+
+Closing run
+-----------
+
+The figures of the targets table in the README come from the whole ``make signoff SIGNOFF_ARGS=--record`` run on a
+clean checkout of commit ef965c0 (runs/closure.rst). The sign-off figures are from its sign-off run in both modes at
+every corner, the others from the project's own checks in the same run. That run gave SIGNOFF PASS, with 28 checks
+passed and the rest not applicable (frozen, antenna, rebuilt, levels, faults and record, each with its reason), and
+every own check passed, so the design is signed off.
+
+The commits after ef965c0 change no RTL, constraint, layout stage script or sign-off file. They add reports with
+their make rules (the lane table, the hold estimate), the mutant proofs in tests/mutants, the smaller picture, the
+software duties in doc/interface.rst, and documents and records.
+
+Release run
+-----------
+
+Release 1.0 is commit 26e0ac9. On a clean checkout of it, ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS
+with nothing open. 29 checks passed, the record check among them with every main figure equal to runs/signoff.csv,
+and frozen, antenna, rebuilt, levels and faults were not applicable. The own checks, the scan shift and the
+four-state reset check passed in the same run, with the figures of the README's table, since the layout is the same
+(final DEF sha256 0e99e3c37dbd). ``make handoff`` then built every view in 1 minute 14 seconds and read each one
+back (``GDS READ BACK PASS``, ``MODEL COMPARE PASS``, ``PIN ORDER PASS``, doc/pins.rst regenerated unchanged), and
+``make handoff-test`` passed, each reader failing on its damaged view (nine cases).
+
+The hand-off views, in build/handoff after ``make handoff``, are:
+
+- the GDS (the SRAMs are empty abstracts)
+- the LEF abstract
+- Liberty timing models at SS, TT and FF
+- the netlist with and without physical cells
+- SPEF at SS, TT and FF
+- the constraints of both modes
+
+doc/pins.rst gives the pin order and doc/lane_report.rst the lane report. doc/integration.rst says how each view was
+made and read back and what the modem's floorplan and sign-off need.
+
+What is closed
+--------------
+
+Every target of the README's table is met, in both modes at every corner. Closed are the specification and review
+table (doc/), the bit-exact reference model (model/), the RTL, unit benches for every unit, the top-level testbench
+(tb/), constraints for both modes, and the flow from synthesis to GDS:
+
+- scan flops and eight chains, ordered along the clock tree once it is built
+- clock trees with each lane's capture branch and an early-scheduled branch for each SRAM
+- shift-mode hold repair, global and detailed routing, and a shift-mode ECO on the extracted wires
+- fill and GDS
+
+On the layout of ef965c0 the whole sign-off run passes in both modes at every corner, and the project's own
+utilization, clock skew, lane report, scan shift and four-state reset checks pass. The hand-off views are built and
+read back by ``make handoff`` (doc/integration.rst). Nothing is listed in signoff/pending.
+
+Known weaknesses
+----------------
+
+Release 1.0 is known to have these weaknesses:
+
+- The core tree is the tree builder's, not the hand-built trunk of the first plan. It meets skew and insertion.
+- The decoder, estimator and rate recovery are above their planned sizes (doc/plan.rst, Size).
+- An arm checks neither a configuration left at its reset values nor a candidate reaching past the CORESET. The
+  interface document makes both software's duty and leaves the result undefined (found by the mutant probes,
+  runs/mutants.rst). Refusing such an arm was left as a candidate for the next RTL change, and release 1.1 takes it
+  up.
+- Seven mutants survive sign-off's draw. Four are proved equivalent at their module's ports, two have probes showing
+  no port effect at the specified lane rate, and one shows only outside the specification's use
+  (runs/mutants.rst).
+- Five coverage points are unreachable by design (default arms and index 511), and 103 AL 4 threshold entries of
+  the rank ROM are never read by the bench. Coverage still passes.
+- The lane unit bench fails at power-up on seed 11, which run.sh does not use. Its flag checks start while a random
+  power-up value is still in the flags' synchronizers (changed after the release, see below).
+- The figures at the SRAM pins, the power and the IR drop rest on typical-only SRAM views and are estimates.
+- The Liberty model asks 9.4 ps less setup than the block's own timing for an APB input at SS (5.3 at TT, 2.7 at
+  FF). The cause is not found, and doc/integration.rst asks a top to keep that margin.
+- The hold margins alone do not cover the flow's estimates on the closing layout (up to 13.6 ps at scan inputs).
+  The ECO stage on extracted wires repairs the rest (doc/plan.rst, Timing budgets).
+
+Commits after the release
+-------------------------
+
+The commits after 26e0ac9 up to 57e6f5a change documents, the picture's writer, the lane table's guard and the
+hold-estimate report, and none of them changes a rule or script that the sign-off run or the hand-off views use.
+The later commits add release 1.1 and leave rtl/, tb/, constraints/, the layout stage scripts of release 1.0 and
+signoff/wus.toml unchanged. Among them, a90118a starts the lane unit bench's checks once each reset has been held
+for its minimum length, and adds seed 11 to run.sh.
+
+Release 1.1
+===========
+
+Release 1.1 adds the arm check as an ECO on the routed layout of release 1.0 (eco/, and doc/plan.rst, Release 1.1
+ECO). It is not yet signed off.
