@@ -73,12 +73,37 @@ proc port_bits {ports} {
 # PORT FIGURES
 # Setup and hold at inputs and clock-to-output at outputs, each against its clock at the clock port, with no port
 # delay and no uncertainty, so that the block and its timing model give the same figures. Lane inputs are taken on
-# both clock edges, and outputs drive the functional mode's load.
+# both clock edges, and outputs drive the functional mode's load. Every functional port with a clock is compared;
+# the two byte-address bits have no path.
 set compared_load 4
-set compared_ports {
-  {l1_valid core_clk rise}
-  {apb_pwdata[0] apb_clk rise}
-  {lane0_data[0] lane0_clk both}
+set compared_ports {}
+foreach {bus low high clock edges} {
+  apb_psel - - apb_clk rise
+  apb_penable - - apb_clk rise
+  apb_pwrite - - apb_clk rise
+  apb_paddr 2 11 apb_clk rise
+  apb_pwdata 0 31 apb_clk rise
+  apb_prdata 0 31 apb_clk rise
+  apb_pready - - apb_clk rise
+  apb_pslverr - - apb_clk rise
+  l1_ready - - core_clk rise
+  l1_valid - - core_clk rise
+  l1_detected - - core_clk rise
+  l1_wake - - core_clk rise
+  l1_dormancy 0 4 core_clk rise
+  l1_error - - core_clk rise
+  lane0_data 0 1 lane0_clk both
+  lane0_frame - - lane0_clk both
+  lane1_data 0 1 lane1_clk both
+  lane1_frame - - lane1_clk both
+} {
+  if {$low eq "-"} {
+    lappend compared_ports [list $bus $clock $edges]
+    continue
+  }
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend compared_ports [list $bus\[$bit\] $clock $edges]
+  }
 }
 
 # Launch and capture edge times, arrival and slack of the worst path that the arguments select

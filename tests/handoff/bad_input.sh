@@ -96,6 +96,17 @@ else
   missing model-hides-hold "$handoff/compare/SS.model" >> "$results"
 fi
 
+# MODEL THAT HIDES SETUP
+if [ -f "$handoff/compare/SS.block" ] && [ -f "$handoff/compare/SS.model" ]; then
+  mkdir -p "$scratch/compare_setup"
+  cp "$handoff/compare/SS.block" "$scratch/compare_setup/"
+  awk '$1 == "figure" && $3 == "setup-rise" { $4 = sprintf("%.3f", $4 - 5) } { print }' \
+    "$handoff/compare/SS.model" > "$scratch/compare_setup/SS.model"
+  run_case model-hides-setup "^fail SS apb_pwdata\[0\] setup-rise: " checks/model_compare "$scratch/compare_setup" SS >> "$results"
+else
+  missing model-hides-setup "$handoff/compare/SS.model" >> "$results"
+fi
+
 # PINS OFF THEIR INTENT
 # Copies of the layout up to its pins: l1_valid on the north edge, apb_psel on M4 and l1_wake in the west half
 if [ -f "$layout" ] && [ -f "$handoff/${top}_func.sdc" ]; then
