@@ -1,10 +1,12 @@
 # HAND-OFF VIEWS
-# Every view of the block from the final layout, each read back by the tool that uses it
-HANDOFF := $(BUILD)/handoff
+# Every view of the block from the final layout, each read back by the tool that uses it. HANDOFF_SOURCE names the
+# build folder whose final/ holds the layout: build/ for release 1.0, build/eco11 for release 1.1.
+HANDOFF_SOURCE ?= $(BUILD)
+HANDOFF := $(HANDOFF_SOURCE)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-FINAL := $(BUILD)/final/$(TOP)
-VIEWS = BUILD_DIR=$(BUILD) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF) $(LAYPNR) -exit -no_init -no_splash -threads 4
+FINAL := $(HANDOFF_SOURCE)/final/$(TOP)
+VIEWS = BUILD_DIR=$(HANDOFF_SOURCE) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF) $(LAYPNR) -exit -no_init -no_splash -threads 4
 READ_BACK = LAYPNR=$(LAYPNR) tools/readback.sh
 
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_physical.v \
@@ -97,10 +99,11 @@ $(HANDOFF)/compare.txt: $(HANDOFF_CORNERS:%=$(HANDOFF)/compare/%.block) $(HANDOF
 
 # PIN ORDER
 # doc/pins.rst from the final layout, checked against the floorplan script's pin placement
+PINS_TABLE ?= doc/pins.rst
 pins: $(FINAL).def $(HANDOFF)/$(TOP)_func.sdc
-	checks/pin_order $(FINAL).def --sdc $(HANDOFF)/$(TOP)_func.sdc --floorplan flow/floorplan.tcl --table doc/pins.rst
+	checks/pin_order $(FINAL).def --sdc $(HANDOFF)/$(TOP)_func.sdc --floorplan flow/floorplan.tcl --table $(PINS_TABLE)
 
 # BAD INPUTS
 # Each reader must fail on a damaged copy of its view
 handoff-test: $(HANDOFF_READ)
-	LAYPNR=$(LAYPNR) bash tests/handoff/bad_input.sh $(BUILD)/handoff-test $(HANDOFF) $(FINAL).def
+	LAYPNR=$(LAYPNR) bash tests/handoff/bad_input.sh $(HANDOFF_SOURCE)/handoff-test $(HANDOFF) $(FINAL).def
