@@ -217,3 +217,13 @@ $(ECO)/final/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl FORCE
 $(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
 
 include tools/eco.mk
+
+# Hand-off views of the ECO layout in build/eco11/handoff, read back as release 1.0's are. The ECO keeps every pin,
+# so its pin table must equal doc/pins.rst but for the layout's hash.
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF_SOURCE=$(ECO) PINS_TABLE=$(ECO)/handoff/pins.rst
+	@grep -v sha256 doc/pins.rst > $(ECO)/handoff/pins_release10.txt
+	@grep -v sha256 $(ECO)/handoff/pins.rst > $(ECO)/handoff/pins_release11.txt
+	@if diff $(ECO)/handoff/pins_release10.txt $(ECO)/handoff/pins_release11.txt; then \
+	  echo "PINS EQUAL TO RELEASE 1.0"; else echo "PINS DIFFER FROM RELEASE 1.0"; exit 1; fi
