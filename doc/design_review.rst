@@ -179,35 +179,35 @@ changed" stay open as written.
        enabled the interleaver is never used, so refusing the arm breaks the rule that a candidate-free arm runs.
      - minor
      - the interleaver rule applies only with a candidate enabled, in the text and in the arm check
-     - bench run registers (arm rules)
+     - bench test arm_check, in the run with registers
    * - A2
      - The plan refused an arm with an unset DCI, the interface only with a candidate enabled.
      - minor
      - the plan says "with a candidate enabled", and its error table lists the arm check
-     - bench run registers (arm rules)
+     - bench test arm_check, in the run with registers
    * - A3
      - The text counted bundles of "3 RBs", where a 3-REG bundle of a three-symbol CORESET is one RB, so n_rb 12
        with R = 6 read as refused.
      - minor
      - bundles are counted in REGs, one or two RBs each
-     - bench run registers (arm rules)
+     - bench test arm_check, in the run with registers
    * - A4
      - The range-check table said "past CCE n_rb / 2" where the rule is start CCE + AL > n_rb / 2 (n_rb 14, AL 4
        at CCE 4).
      - minor
      - the table gives the inequality
-     - bench run registers (arm rules)
+     - bench test arm_check, in the run with registers
    * - A5
      - The plan said an arm during a pending reset handshake waits, the interface that it is refused, and the
        new row read as if a refused arm were kept until the handshake ends.
      - serious
      - the plan says refused; every arm is judged alone when it completes and a refused one is never kept
-     - bench run reset_apb (arm during the reset handshake)
+     - bench test arm_check, in the run with registers (arms during an APB and a core reset handshake)
    * - A6
      - After a candidate-free occasion that follows a decoded one, ``CANDIDATE_CYCLES`` was not given.
      - minor
      - it is 0 after an occasion that decodes nothing
-     - bench run registers (arm rules)
+     - bench tests arm_smallest and arm_edges
    * - A7
      - Software cannot tell release 1.0 from 1.1 by ``ID``, so it cannot know whether a bad arm is refused.
      - minor
@@ -222,4 +222,4 @@ changed" stay open as written.
      - The bundle size of a non-interleaved CORESET with ``bundle6`` clear was not stated.
      - minor
      - ``bundle6`` is read only when the CORESET is interleaved; otherwise bundles are 6 REGs
-     - none yet
+     - arm_check shows such an arm accepted; no case decodes it yet

@@ -245,6 +245,22 @@ def case_list():
             config=dict(n_rb=16, payload_size=30, ue_position=12, dormancy_width=3, scrambling_rnti=rnti,
                         scrambling_id=0x2B61, candidates=[candidate(8, 0)], **NON_INTERLEAVED),
             transmit_al=8, transmit_cce=0, wake=1, dormancy=0b101, expect_candidate=0))
+
+    # candidates on the CORESET's edge, which release 1.1 must still accept at the arm
+    cases.append(Case(
+        name="last_cce_al4", seed=350,
+        description="AL 4 at CCE 12 of 32 RBs, ending on the last CCE, behind a failing AL 8 at CCE 8",
+        config=dict(n_rb=32, payload_size=30, ue_position=20, dormancy_width=4,
+                    candidates=[candidate(8, 8), candidate(4, 12)], **NON_INTERLEAVED),
+        transmit_al=4, transmit_cce=12, wake=1, dormancy=0b1001, expect_candidate=1))
+    for al, n_rb, entry, shift in ((4, 8, 6, 200), (8, 16, 3, 55), (16, 32, 5, 17)):
+        table = [candidate(4, 0, enable=0)] * entry + [candidate(al, 0)]
+        cases.append(Case(
+            name=f"smallest_al{al}", seed=350 + al,
+            description=f"AL {al} alone in table entry {entry}, in the smallest CORESET that holds it ({n_rb} RBs)",
+            config=dict(n_rb=n_rb, payload_size=20 + al, ue_position=al, dormancy_width=al % 5, candidates=table,
+                        **interleaving(3, 0, shift)),
+            transmit_al=al, transmit_cce=0, wake=int(al > 4), dormancy=0b10101, expect_candidate=entry))
     return cases
 
 

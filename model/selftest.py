@@ -391,6 +391,92 @@ def compare_decoders(rng, trials):
             f"({offsets} with a penalty before the first information bit)")
 
 
+# ARM CHECK OF RELEASE 1.1
+def held(n_rb=8, payload_size=40, candidates=(), interleaved=0, bundle6=0, r_index=0):
+    config = wus_model.reset_config().copy(n_rb=n_rb, payload_size=payload_size, interleaved=interleaved,
+                                           bundle6=bundle6, interleaver_r=r_index)
+    config.candidates = list(candidates) + [(0, 0, 0)] * (8 - len(candidates))
+    return config
+
+
+def arm_table():
+    al4, al8, al16 = (1, 1, 0), (1, 2, 0), (1, 3, 0)
+    return [
+        ("everything at reset", wus_model.reset_config(), True),
+        ("n_rb 0 with the DCI and a candidate", held(n_rb=0, candidates=[al4]), True),
+        ("payload_size 0, no candidate", held(n_rb=2, payload_size=0), False),
+        ("payload_size 0, AL 4 enabled", held(payload_size=0, candidates=[al4]), True),
+        ("payload_size 0, AL 4 disabled", held(payload_size=0, candidates=[(0, 1, 0)]), False),
+        ("payload_size 12, AL 4 enabled", held(payload_size=12, candidates=[al4]), False),
+        ("AL 4 at CCE 0, n_rb 6", held(n_rb=6, candidates=[al4]), True),
+        ("AL 4 at CCE 0, n_rb 8", held(n_rb=8, candidates=[al4]), False),
+        ("AL 8 at CCE 0, n_rb 14", held(n_rb=14, candidates=[al8]), True),
+        ("AL 8 at CCE 0, n_rb 16", held(n_rb=16, candidates=[al8]), False),
+        ("AL 16 at CCE 0, n_rb 30", held(n_rb=30, candidates=[al16]), True),
+        ("AL 16 at CCE 0, n_rb 32", held(n_rb=32, candidates=[al16]), False),
+        ("AL 4 at CCE 12, n_rb 30", held(n_rb=30, candidates=[(1, 1, 12)]), True),
+        ("AL 4 at CCE 12, n_rb 32", held(n_rb=32, candidates=[(1, 1, 12)]), False),
+        ("AL 8 at CCE 8, n_rb 30", held(n_rb=30, candidates=[(1, 2, 8)]), True),
+        ("AL 8 at CCE 8, n_rb 32", held(n_rb=32, candidates=[(1, 2, 8)]), False),
+        ("AL 4 at CCE 4 in entry 7, n_rb 8", held(candidates=[al4] * 7 + [(1, 1, 4)]), True),
+        ("AL 16 disabled, n_rb 2", held(n_rb=2, candidates=[(0, 3, 0)]), False),
+        ("R 2, bundle 6, one bundle, no candidate", held(n_rb=2, interleaved=1, bundle6=1, r_index=0), False),
+        ("R 2, bundle 6, 5 bundles", held(n_rb=10, interleaved=1, bundle6=1, r_index=0, candidates=[al4]), True),
+        ("R 2, bundle 6, 4 bundles", held(n_rb=8, interleaved=1, bundle6=1, r_index=0, candidates=[al4]), False),
+        ("R 2, bundle 3, 10 bundles", held(n_rb=10, interleaved=1, bundle6=0, r_index=0, candidates=[al4]), False),
+        ("R 3, bundle 3, 8 bundles", held(n_rb=8, interleaved=1, bundle6=0, r_index=1, candidates=[al4]), True),
+        ("R 3, bundle 3, 12 bundles", held(n_rb=12, interleaved=1, bundle6=0, r_index=1, candidates=[al4]), False),
+        ("R 3, bundle 6, 4 bundles", held(n_rb=8, interleaved=1, bundle6=1, r_index=1, candidates=[al4]), True),
+        ("R 3, bundle 6, 9 bundles", held(n_rb=18, interleaved=1, bundle6=1, r_index=1, candidates=[al4]), False),
+        ("R 6, bundle 3, 8 bundles", held(n_rb=8, interleaved=1, bundle6=0, r_index=2, candidates=[al4]), True),
+        ("R 6, bundle 3, 12 bundles", held(n_rb=12, interleaved=1, bundle6=0, r_index=2, candidates=[al4]), False),
+        ("R 6, bundle 6, 4 bundles", held(n_rb=8, interleaved=1, bundle6=1, r_index=2, candidates=[al4]), True),
+        ("R 6, bundle 6, 9 bundles", held(n_rb=18, interleaved=1, bundle6=1, r_index=2, candidates=[al4]), True),
+        ("R 6, bundle 6, 6 bundles", held(n_rb=12, interleaved=1, bundle6=1, r_index=2, candidates=[al4]), False),
+        ("R 6, bundle 6, 9 bundles, no candidate", held(n_rb=18, interleaved=1, bundle6=1, r_index=2), False),
+        ("R 6, bundle 6, 9 bundles, not interleaved", held(n_rb=18, bundle6=1, r_index=2, candidates=[al4]), False),
+        ("R 2, bundle 6, 3 bundles, AL 4 past the CORESET", held(n_rb=6, interleaved=1, bundle6=1, candidates=[al4]),
+         True),
+    ]
+
+
+def table_holds(table):
+    wrong = [name for name, config, refused in table if wus_model.arm_refused(config) != refused]
+    require(not wrong, f"arm verdicts differ from the table: {wrong}")
+
+
+# Every legal held CORESET with one enabled candidate, against the configuration check of the case generator
+def sweep_agrees(rule):
+    count = 0
+    for n_rb in range(2, 33, 2):
+        for interleaved, bundle6, r_index in [(0, 1, 0)] + [(1, b, r) for b in (0, 1) for r in (0, 1, 2)]:
+            for code, start in [(code, start) for code in (1, 2, 3) for start in range(0, 16, 4 << (code - 1))]:
+                config = held(n_rb=n_rb, candidates=[(1, code, start)], interleaved=interleaved, bundle6=bundle6,
+                              r_index=r_index)
+                try:
+                    config.check()
+                    legal = True
+                except ValueError:
+                    legal = False
+                require(rule(config) != legal, f"arm verdict at n_rb {n_rb}, AL code {code}, CCE {start}, "
+                        f"interleaved {interleaved}, bundle6 {bundle6}, R index {r_index}")
+                count += 1
+    return count
+
+
+def check_arm_rule():
+    table = arm_table()
+    table_holds(table)
+    must_fail(table_holds, [(name, config, not refused) for name, config, refused in table[:1]])
+    must_fail(table_holds, [(name, config, not refused) for name, config, refused in table[-1:]])
+    count = sweep_agrees(wus_model.arm_refused)
+    must_fail(sweep_agrees, lambda config: wus_model.arm_refused(config.copy(n_rb=config.n_rb - 2)))
+    for case in make_cases.case_list():
+        config, _ = wus_model.read_case(make_cases.CASES / case.name)
+        require(not wus_model.arm_refused(config), f"case {case.name} would be refused at its arm")
+    return f"{len(table)} table entries, {count} held configurations against Config.check, every case accepted"
+
+
 # GENERATED CASES
 def check_cases():
     if not (make_cases.CASES / "README.rst").is_file():
@@ -427,6 +513,7 @@ def main():
         ("reference SCL decoder", lambda: check_scl_reference(rng)),
         ("reference SCL against a naive SCL", lambda: check_scl_naive(rng)),
         ("SCL decoders compared", lambda: compare_decoders(rng, 60)),
+        ("arm check of release 1.1", check_arm_rule),
         ("generated cases current", check_cases),
         ("case files read back", check_case_files),
     ]

@@ -3,7 +3,7 @@ import sys
 
 import numpy as np
 
-from model import coreset, wus_rx
+from model import coreset, nr_coding, wus_rx
 
 
 def field_bits(value, low, width):
@@ -57,6 +57,28 @@ def config_from_writes(writes):
         else:
             raise ValueError(f"write to {address:03x} is not configuration")
     return config
+
+
+# HELD CONFIGURATION AFTER AN APB RESET
+def reset_config():
+    return coreset.Config(n_rb=0, bundle6=0, payload_size=0, loop_shift=0, llr_shift=0, candidates=[(0, 0, 0)] * 8)
+
+
+# ARM CHECK
+# Release 1.1 refuses an arm on the held values. n_rb and payload_size can be out of range only at their reset
+# value 0, since a write out of range is refused. With no candidate enabled the interleaver is never used, so only
+# n_rb is judged.
+def arm_refused(config):
+    enabled = [(code, start) for enable, code, start in config.candidate_table() if enable]
+    if config.n_rb % 2 or not 2 <= config.n_rb <= 32:
+        return True
+    if enabled and not 12 <= config.payload_size <= 140:
+        return True
+    for code, start in enabled:
+        if start + nr_coding.aggregation(code) > config.n_rb // 2:
+            return True
+    bundles = 3 * config.n_rb // config.bundle_size
+    return bool(enabled and config.interleaved and bundles % coreset.INTERLEAVER_SIZES[config.interleaver_r])
 
 
 # CASE FOLDER
