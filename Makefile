@@ -69,9 +69,6 @@ lock:
 bench:
 	signoff run signoff/wus.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
 
-bench-eco: $(ECO)/design.json
-	signoff run signoff/wus_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench-eco
-
 ci:
 	.ci/run
 
@@ -215,6 +212,10 @@ $(ECO)/patch/cells.tcl: $(ECO)/patch/arm_refusal.v eco/netlist_cells.py
 $(ECO)/final/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl FORCE
 	$(call hash_inputs,$(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl flow/setup.tcl flow/functional_eco.tcl constraints/func.sdc)
 $(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
+
+# Sign-off's checks of the sources on the patched copy, as make bench does for release 1.0
+bench-eco: $(ECO)/design.json
+	signoff run signoff/wus_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench-eco
 
 include tools/eco.mk
 
