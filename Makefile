@@ -156,9 +156,10 @@ own-checks-test:
 
 # The lane report's figures as a table for the integration notes
 .PHONY: lane-table
+LANE_TABLE ?= doc/lane_report.rst
 lane-table: $(CHECKS_REPORT)/lane_report.txt
 	@test $< -nt $(CHECKS_DEF) || { echo "$< is older than $(CHECKS_DEF): run make own-checks first"; exit 1; }
-	checks/lane_table $< --def $(CHECKS_DEF) --table doc/lane_report.rst
+	checks/lane_table $< --def $(CHECKS_DEF) --table $(LANE_TABLE)
 
 # SCAN SHIFT
 # A shift through every scan chain of a gate-level netlist, and the same check on bad netlists made at test time
@@ -219,12 +220,19 @@ bench-eco: $(ECO)/design.json
 
 include tools/eco.mk
 
-# Hand-off views of the ECO layout in build/eco11/handoff, read back as release 1.0's are. The ECO keeps every pin,
-# so its pin table must equal doc/pins.rst but for the layout's hash.
+# Hand-off views of the ECO layout in build/eco11/handoff, read back as release 1.0's are. The ECO keeps every pin
+# and lane path, so its pin table and lane table must equal doc/pins.rst and doc/lane_report.rst but for the layout's
+# hash. The lane table needs the lane report of the own checks on the ECO layout (make signoff).
 .PHONY: handoff-eco
 handoff-eco:
 	$(MAKE) handoff HANDOFF_SOURCE=$(ECO) PINS_TABLE=$(ECO)/handoff/pins.rst
-	@grep -v sha256 doc/pins.rst > $(ECO)/handoff/pins_release10.txt
-	@grep -v sha256 $(ECO)/handoff/pins.rst > $(ECO)/handoff/pins_release11.txt
-	@if diff $(ECO)/handoff/pins_release10.txt $(ECO)/handoff/pins_release11.txt; then \
-	  echo "PINS EQUAL TO RELEASE 1.0"; else echo "PINS DIFFER FROM RELEASE 1.0"; exit 1; fi
+	$(MAKE) lane-table CHECKS_DEF=$(ECO)/final/$(TOP).def CHECKS_REPORT=$(ECO)/checks LANE_TABLE=$(ECO)/handoff/lane_report.rst
+	@status=0; \
+	for table in pins lane_report; do \
+	  grep -v sha256 doc/$$table.rst > $(ECO)/handoff/$${table}_release10.txt; \
+	  grep -v sha256 $(ECO)/handoff/$$table.rst > $(ECO)/handoff/$${table}_release11.txt; \
+	  if diff $(ECO)/handoff/$${table}_release10.txt $(ECO)/handoff/$${table}_release11.txt; then \
+	    echo "pass $$table: equal to release 1.0"; else echo "fail $$table: differs from release 1.0"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "TABLES EQUAL TO RELEASE 1.0"; else echo "TABLES DIFFER FROM RELEASE 1.0"; fi; \
+	exit $$status
