@@ -82,7 +82,12 @@ Commands
    * - ``make handoff``
      - Every hand-off view of release 1.0 in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF,
        SDC for both modes), each read back by the tool that uses it with its own PASS or FAIL line, the timing
-       models compared with the block's timing (build/handoff/compare.txt), and doc/pins.rst, in about two minutes.
+       models compared with the block's timing (build/handoff/compare.txt), and doc/pins.rst, in about three
+       minutes.
+   * - ``make handoff-eco``
+     - The same views of release 1.1 in build/eco11/handoff, each read back, with its pin table and lane table
+       checked equal to doc/pins.rst and doc/lane_report.rst but for the layout's hash. The lane table needs the
+       own checks of ``make signoff`` on the ECO layout first.
    * - ``make own-checks``, ``make scan-shift``
      - Utilization and SLVT share, core clock skew, the lane report (build/checks), and the scan shift simulation
        on the final layout, in about 11 and 3 minutes. ``make signoff`` runs them on the release 1.1 layout too,
