@@ -5,8 +5,8 @@ Runs
 One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
-signoff.csv holds the main figures of the last whole sign-off run, as ``make signoff SIGNOFF_ARGS=--record`` writes
-them (at commit ef965c0). Sign-off's record check fails a later run whose main figures lie more than 2% from it.
+signoff.csv holds the main figures of the last whole sign-off run of each configuration, as ``SIGNOFF_ARGS=--record``
+writes them: release 1.0's (``wus``) at commit ef965c0 and release 1.1's (``wus-eco``) at 23cac28. Sign-off's record check fails a later run whose main figures lie more than 2% from it.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,23 @@ them (at commit ef965c0). Sign-off's record check fails a later run whose main f
      - clean, LVS clean
      - the same layout as ef965c0 (final DEF sha256 0e99e3c37dbd)
      - releases.rst
+   * - release 1.1 ECO, whole sign-off of its configuration with --record
+     - 23cac28
+     - ECO on the release 1.0 final database, whole sign-off, own checks
+     - +48.7 (sign-off, SS)
+     - 0
+     - +8.6 (FF)
+     - 0 router violations after the ECO's incremental route
+     - clean, LVS clean
+     - 153 cells added, 0 removed or moved, 285 nets rerouted (final DEF sha256 82b8d0e565ee)
+     - release-1.1.rst, signoff.csv
+   * - release 1.1, make signoff SIGNOFF_ARGS=--release (both releases) and make handoff-eco on a clean checkout
+     - d94a969
+     - both layouts rebuilt, two whole sign-off runs with nothing open, own checks, hand-off views read back
+     - +48.7 (sign-off, SS, both)
+     - 0
+     - +8.4 (1.0), +8.6 (1.1), FF
+     - as above
+     - clean, LVS clean
+     - the same layouts (0e99e3c37dbd, 82b8d0e565ee)
+     - release-1.1.rst

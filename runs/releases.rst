@@ -95,11 +95,15 @@ Commits after the release
 The commits after 26e0ac9 up to 57e6f5a change documents, the picture's writer, the lane table's guard and the
 hold-estimate report, and none of them changes a rule or script that the sign-off run or the hand-off views use.
 The later commits add release 1.1 and leave rtl/, tb/, constraints/, the layout stage scripts of release 1.0 and
-signoff/wus.toml unchanged. Among them, a90118a starts the lane unit bench's checks once each reset has been held
-for its minimum length, and adds seed 11 to run.sh.
+signoff/wus.toml unchanged, so ``make layout`` still gives the final DEF 0e99e3c37dbd. Among them, a90118a starts the
+lane unit bench's checks once each reset has been held for its minimum length, and adds seed 11 to run.sh, and
+8126f72 mends the timing model's setup arcs through the adders and compares the model at every port
+(doc/integration.rst, Hand-off views). ``make handoff`` at a later commit therefore writes release 1.0's Liberty
+models without the optimism that those of 26e0ac9 had; every other view is the same.
 
 Release 1.1
 ===========
 
 Release 1.1 adds the arm check as an ECO on the routed layout of release 1.0 (eco/, and doc/plan.rst, Release 1.1
-ECO). It is not yet signed off.
+ECO). It is commit d94a969, signed off with ``--release`` on a clean checkout together with release 1.0, and its
+hand-off views are read back (runs/release-1.1.rst).
