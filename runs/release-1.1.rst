@@ -160,3 +160,10 @@ Weaknesses found on the way
   that a reset fails to clear. A probe mutant that clears the overflow flag only on the flush acknowledge passed
   seeds 1 to 4 and 11, and we have not found why.
 - ``ID`` reads the same in both releases, and a refused arm carries no cause (design review rows A7 and A8).
+
+CI
+==
+
+``make -k test`` now runs sign-off's bench, coverage and mutant checks on the patched sources too (``make
+bench-eco``), in a fourth stream. A dry run of .ci/run on a fresh clone of b79b8cd with an empty HOME and an empty
+build folder gave CI PASS in 13 minutes 46 seconds.
