@@ -37,6 +37,7 @@
     "rtl/polar_decoder.sv",
     "rtl/field_extract.sv",
     "rtl/occasion_control.sv",
+    "rtl/apb_arm_check.sv",
     "rtl/apb_regs.sv",
     "rtl/wus_top.sv"
   ],
@@ -99,17 +100,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=registers,reset_apb,reset_core",
+      "+test=registers,reset_apb,reset_core,arm_check",
       "+test=al_plain",
       "+test=al_interleaved",
-      "+test=al_interleaved_payloads,worst_case",
+      "+test=al_interleaved_payloads,worst_case,arm_smallest",
       "+test=positions",
       "+test=workload",
       "+test=reset_lanes",
       "+test=reset_sweep_arm",
       "+test=reset_sweep_result",
       "+test=reset_fifo",
-      "+test=reset_fifo_gap,lane_clock",
+      "+test=reset_fifo_gap,lane_clock,arm_edges",
       "+test=lane_errors"
     ]
   },

@@ -188,13 +188,22 @@ module apb_regs
     end
   end
 
+  // ARM CHECK
+  config_t settings;
+  logic    arm_bad;
+
+  apb_arm_check u_arm_check (
+    .settings (settings),
+    .arm_bad  (arm_bad)
+  );
+
   // ACCESS ERRORS
   logic arm_write;
   logic write_error;
   logic access_error;
 
   assign arm_write = (word_address == ADDR_CTRL) && apb_pwdata[0];
-  assign write_error = read_only_address || (config_address && occasion_active) || (arm_write && busy) || value_bad;
+  assign write_error = read_only_address || (config_address && occasion_active) || (arm_write && (busy || arm_bad)) || value_bad;
   assign access_error = !mapped || (apb_pwrite && write_error);
 
   // WRITE STROBES
@@ -204,8 +213,6 @@ module apb_regs
   assign write_strobe = complete && apb_pwrite && !apb_pslverr;
 
   // CONFIGURATION REGISTERS
-  config_t settings;
-
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       settings <= '0;

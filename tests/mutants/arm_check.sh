@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: tests/mutants/arm_check.sh BUILD_DIR [MUTANT ...]
-# One-bit mutants of the release 1.1 arm check, each run through the bench run that holds the arm tests.
+# One-bit mutants of the arm check, each run through the bench run that holds the arm tests.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "$1")
@@ -10,17 +10,7 @@ rm -rf "$build"
 mkdir -p "$build/source"
 
 # SOURCES
-# A release 1.0 checkout gets the ECO and its bench change, as the ECO build does; a tree that already holds the
-# arm check is taken as it is
 cp -r "$root/rtl" "$root/tb" "$root/design.json" "$build/source/"
-if [ ! -f "$root/rtl/apb_arm_check.sv" ]; then
-  for patch in eco/arm_check.patch eco/arm_check_bench.patch; do
-    if ! patch -s -p1 -d "$build/source" < "$root/$patch"; then
-      echo "arm check probe: FAIL (cannot apply $patch)"
-      exit 1
-    fi
-  done
-fi
 design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$build/source/design.json")
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$build/source/design.json")
 
