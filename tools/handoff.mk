@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Every view of the block from the final layout, each read back by the tool that uses it. HANDOFF_SOURCE names the
-# build folder whose final/ holds the layout: build/ for release 1.0, build/eco11 for release 1.1.
+# build folder whose final/ holds the layout.
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF := $(HANDOFF_SOURCE)/handoff
 HANDOFF_CORNERS := SS TT FF
