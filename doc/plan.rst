@@ -601,14 +601,16 @@ Clock trees
 The core tree runs from ``core_clk`` at the centre of the south edge, on M4 and above with LVT buffers, for 80 ps
 of skew and 350 ps of insertion. The tree builder places it, balanced over its leaves and the clock gates. Clock
 gates are inferred by synthesis, one level. The SRAM clock pins share the 80 ps skew budget with the registers and
-may come at most 40 ps early. They are taken off the tree before it is built, since the tree builder would give
-them a macro tree of their own far ahead of the registers. Each SRAM's clock pin is at the macro's north corner,
-about 45 um from the logic band, and it is a heavy load. Afterwards each SRAM therefore gets a branch of two
-buffers: a launch buffer beside a tree buffer drives the long wire into a pin buffer at the macro's corner, which
-drives the pin. The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow
-corner. The SRAMs need 50 ps of hold on every input, and a read launched 20 ps early meets setup more easily, so the
-early clock rather than buffers meets most of that hold. In the routed layout of the closing run the SRAM pins are
-clocked 9 to 26 ps before the registers' mean at SS, inside the 40 ps.
+may come at most 40 ps early. Each SRAM is clocked through a clock gate of its own, enabled by its chip enable
+(Power). The gates are taken off the tree before it is built, since the tree builder would give them and the SRAMs a
+macro tree of their own far ahead of the registers. Each SRAM's clock pin is at the macro's north corner, about
+45 um from the logic band, and it is a heavy load. Afterwards each SRAM therefore gets a branch: its clock gate,
+placed beside a tree buffer, drives the long wire into a pin buffer at the macro's corner, which drives the pin.
+The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow corner, among the
+tree buffers within 40 um of the chip enable's driver. The SRAMs need 50 ps of hold on every input, and a read
+launched 20 ps early meets setup more easily, so the early clock rather than buffers meets most of that hold. In
+release 1.1, whose branches had a plain launch buffer where the gate now sits, the SRAM pins were clocked 9 to 26 ps
+before the registers' mean at SS, inside the 40 ps.
 
 Each lane clock gets its own short tree: one buffer level to its six capture flops (insertion at most 150 ps,
 spread at most 20 ps), then a separate branch to the deserializer and FIFO. The APB tree is small and local to the
@@ -644,6 +646,145 @@ extracted wires the flow and sign-off read the same rules, and 2 ps is kept. ``m
 comparison. On the closing layout (commit ef965c0) it reads up to 13.6 ps at scan inputs, 13.5 ps at SRAM inputs and
 5.4 ps at data inputs in the shift mode, so the margins alone would not hold there. The ECO on the extracted wires
 repairs what they leave, two cells in that run, and the functional mode had no miss.
+
+Power
+=====
+
+The block's power is judged on the testbench's workload run at the typical corner (143,083 core cycles, 158,966 ns).
+Release 1.1's sign-off run on that workload gave 38.9 mW. The macros take 32.4 mW of it.
+
+.. list-table:: Release 1.1 on the workload, by class (sign-off power report)
+   :header-rows: 1
+
+   * - class
+     - mW
+   * - macros: the specification's 1.5 mW a macro
+     - 12.00
+   * - macros: clock-pin energy of the Liberty views
+     - 19.38
+   * - macros: leakage and output switching
+     - 1.06
+   * - clock tree, clock gates and SRAM branches
+     - 4.24
+   * - registers
+     - 1.58
+   * - combinational logic
+     - 0.63
+   * - total
+     - 38.88
+
+The 12.0 mW is added by sign-off for every macro whatever the design does. The clock-pin energy is 1.345 pJ on each
+edge, or 2.42 mW a macro at 900 MHz. The abstract SRAM model charges it on every clock edge whatever the chip
+enable, and in release 1.1 every SRAM clock ran in every core cycle, because the SRAM wrappers did not gate the
+clock and synthesis infers gates only from register enables. Figures that rest on this model are estimates.
+
+Clock gating of the SRAMs
+-------------------------
+
+Each SRAM wrapper clocks its macro through the library's integrated clock gate, enabled by the chip enable. A macro
+samples its inputs only when the chip enable is high, and it holds its read data otherwise, so gating its clock by
+the same signal changes no cycle. The gate's latch is open while the clock is low and takes the chip enable that the
+registers set up in the cycle before, as the macro's own chip-enable pin does. The test enable is on ``scan_en``, so
+every SRAM is clocked in scan shift as before.
+
+The gate takes the place of the launch buffer of the SRAM's clock branch (Clock trees). The launch buffer, the 45 um
+wire and the pin buffer then switch only in cycles that access the SRAM, as the macro's clock pin does. The gate's
+clock comes from a tree buffer about 60 ps ahead of the registers' mean, so its enable has about that much less of
+the period than a register input. The chip enables come from registers or a few gates after them, and the tree
+buffer is chosen within 40 um of the enable's driver to keep the wire short.
+
+The workload's activity in release 1.1 gives the share of cycles in which each chip enable is high, and from it the
+clock-pin power that is left after gating.
+
+.. list-table:: SRAM accesses on the workload and clock-pin power (release 1.1 activity)
+   :header-rows: 1
+
+   * - macro
+     - chip enable high
+     - cycles
+     - clock pin, ungated
+     - clock pin, gated
+   * - RE buffer 0 (256x64)
+     - 5.99%
+     - 8,576
+     - 2.42 mW
+     - 0.145 mW
+   * - RE buffer 1 (256x64)
+     - 3.04%
+     - 4,352
+     - 2.42 mW
+     - 0.074 mW
+   * - RE buffer 2 (256x64)
+     - 1.83%
+     - 2,624
+     - 2.42 mW
+     - 0.044 mW
+   * - CCE buffer (256x64)
+     - 1.75%
+     - 2,508
+     - 2.42 mW
+     - 0.042 mW
+   * - channel LLRs (128x64)
+     - 1.74%
+     - 2,496
+     - 2.42 mW
+     - 0.042 mW
+   * - LLR bank A (64x256)
+     - 5.22%
+     - 7,476
+     - 2.42 mW
+     - 0.127 mW
+   * - LLR bank B (64x256)
+     - 5.22%
+     - 7,476
+     - 2.42 mW
+     - 0.127 mW
+   * - partial sums (64x256)
+     - 0.68%
+     - 974
+     - 2.42 mW
+     - 0.017 mW
+   * - all eight
+     -
+     -
+     - 19.38 mW
+     - 0.62 mW
+
+The eight branches took 0.205 mW in release 1.1 (launch buffers, pin buffers and the wires that they drive). This
+is the block's own switching power, not an estimate of the SRAM model. Gated, they switch in about 3.5% of the
+cycles, and each gate's clock pin costs about 5 uW (2.6 fJ in a cycle while disabled and 5.8 fF of input), so we
+expect about 0.05 mW for the eight branches and their gates.
+
+Expected figures
+----------------
+
+.. list-table:: Expected power on the workload after gating
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - expected
+     - goal
+   * - ``macro_power_mw`` (estimate)
+     - 32.43
+     - 13.67
+     - at most 14.4
+   * - ``clock_power_mw``
+     - 4.24
+     - 4.08
+     -
+   * - ``power_mw``
+     - 38.88
+     - 19.96
+     - at most 21.0
+   * - ``workload_energy_nj``
+     - 6,181
+     - 3,173
+     - recorded
+
+The macro figure is 12.0 mW of the specification, 1.03 mW of leakage, 0.62 mW of gated clock pins and 0.02 mW of
+output switching. The goals leave 5% above the expected figures for the resynthesized logic and the new layout,
+whose clock tree and repair differ from release 1.1's.
 
 Size
 ====
@@ -690,37 +831,10 @@ commit 7a73be9), with the decoder at about 31,000, the estimator at 12,000, rate
 at 4,600 and the lanes, buffer and control at 5,000.
 
 
-Release 1.1 ECO
-===============
+Releases
+========
 
-Release 1.1 adds the arm check (interface, APB) to the routed layout of release 1.0 as a functional ECO. The RTL
-change is a new module, ``apb_arm_check``, whose verdict joins the refusal of an arm in ``apb_regs``. In the
-netlist it changes the next state of one flop, ``apb_pslverr``: during a response to an arm write with the APB
-side out of reset, the new term forces the error. The ECO therefore adds logic only in front of that flop's D pin
-and leaves every released cell, wire, clock tree and pin where it is.
-
-The added logic is the synthesis of ``apb_arm_check`` together with that gating (eco/arm_refusal.sv). It reads 74
-configuration flops, the APB reset synchronizer, ``scan_mode``, the APB request ports and the ready flop, and the
-old D net. Its synthesis gives the size that we expect from the stage:
-
-.. list-table:: Expected size of the ECO
-   :header-rows: 1
-
-   * - figure
-     - expected
-     - derivation
-   * - cells added
-     - 153, up to 170
-     - the patch's synthesis, and a few repair cells if the new paths miss hold on extracted wires
-   * - cells removed, moved or resized
-     - 0
-     - released cells are locked while the new ones are legalized, and repair finds no released path to mend
-   * - nets routed again
-     - 245, up to 400
-     - 153 new nets and 92 released nets that gain a pin, plus neighbours that the router moves to fit them
-
-The new cells are placed at the mean position of what they join and legalized into the fill gaps beside it, with
-the fill cleared only within a micrometre of each. The new paths run in the APB domain, with the 5 ns period and a
-setup slack above 1 ns, and their hold is judged on the extracted wires. The ``[frozen]`` table of the sign-off
-configuration keeps ports, pins, pin order, outline, clock tree and placement, and its goals bound the figures
-above.
+Release 1.0 (commit 26e0ac9) is the first signed-off layout. Release 1.1 (commit d94a969) added the arm check of
+the interface document (APB) to that layout as a functional ECO, 153 cells in front of ``apb_pslverr``, with the
+RTL change kept as a patch. Release 2.0 takes the arm check into the RTL, gates the SRAM clocks (Power) and is laid
+out again from synthesis in the same outline, with the same ports, pin placement and pin order.
