@@ -4,6 +4,7 @@
     "rtl/wus_pkg.sv",
     "rtl/lib/wus_sync.sv",
     "rtl/lib/wus_reset_sync.sv",
+    "rtl/lib/wus_clock_gate.sv",
     "rtl/lib/sram_256x64.sv",
     "rtl/lib/sram_128x64.sv",
     "rtl/lib/sram_64x256.sv",

@@ -1,4 +1,4 @@
-// Single-port 256-word by 64-bit SRAM macro.
+// Single-port 256-word by 64-bit SRAM macro, clocked only in cycles that access it.
 module sram_256x64 (
   input  logic        clk,
   input  logic        ce,
@@ -8,8 +8,18 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // Scan insertion moves the test enable to scan_en, as for the gates that synthesis infers
+  wus_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

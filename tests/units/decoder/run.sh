@@ -3,7 +3,8 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-/tmp/decoder_unit}
 CASES=$ROOT/tests/cases/decoder
-SOURCES="$ROOT/rtl/wus_pkg.sv $ROOT/rtl/lib/sram_64x256.sv $ROOT/rtl/models/fakeram7_64x256.sv
+SOURCES="$ROOT/rtl/wus_pkg.sv $ROOT/rtl/lib/wus_clock_gate.sv $ROOT/rtl/lib/sram_64x256.sv $ROOT/rtl/models/fakeram7_64x256.sv
+  $ROOT/rtl/models/ICGx8DC_ASAP7_75t_L.sv
   $ROOT/rtl/decoder_rank_rom.sv $ROOT/rtl/decoder_crc_rom.sv $ROOT/rtl/decoder_frozen_mask.sv
   $ROOT/rtl/decoder_crc_feed.sv $ROOT/rtl/decoder_selector.sv $ROOT/rtl/decoder_pe_array.sv
   $ROOT/rtl/polar_decoder.sv $ROOT/tests/units/decoder/tb_polar_decoder.sv"

@@ -13,7 +13,8 @@ FLAGS=(--binary --timing --timescale 1ps/100fs -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW
 # synchronizer, otherwise a bit that changed within 1000 ps of the edge resolves either way.
 SYNC="$HERE/skew/wus_sync.sv"
 LANE=("$HERE/lane_driver.sv" "$RTL/lane_capture.sv" "$RTL/lane_fifo.sv" "$RTL/lane_rx.sv")
-BUFFER=("$RTL/lib/sram_256x64.sv" "$RTL/models/fakeram_256x64.sv" "$RTL/re_buffer.sv")
+BUFFER=("$RTL/lib/wus_clock_gate.sv" "$RTL/lib/sram_256x64.sv" "$RTL/models/fakeram_256x64.sv" "$RTL/models/ICGx8DC_ASAP7_75t_L.sv"
+        "$RTL/re_buffer.sv")
 
 # build NAME TOP JOBS FILES...
 build() {

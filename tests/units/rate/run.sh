@@ -9,8 +9,8 @@ mkdir -p "$BUILD_DIR"
 
 verilator --binary --timing -j 4 --x-assign unique --x-initial unique --top-module rate_recovery_tb \
   -Mdir "$BUILD_DIR/obj" -o rate_recovery_tb \
-  "$RTL_DIR/wus_pkg.sv" "$RTL_DIR/gold_sequence.sv" "$RTL_DIR/lib/sram_128x64.sv" \
-  "$RTL_DIR/models/fakeram7_128x64.sv" "$RTL_DIR"/rate_*.sv "$HERE/rate_recovery_tb.sv" > "$BUILD_DIR/build.log" 2>&1 \
+  "$RTL_DIR/wus_pkg.sv" "$RTL_DIR/gold_sequence.sv" "$RTL_DIR/lib/wus_clock_gate.sv" "$RTL_DIR/lib/sram_128x64.sv" \
+  "$RTL_DIR/models/fakeram7_128x64.sv" "$RTL_DIR/models/ICGx8DC_ASAP7_75t_L.sv" "$RTL_DIR"/rate_*.sv "$HERE/rate_recovery_tb.sv" > "$BUILD_DIR/build.log" 2>&1 \
   || { tail -30 "$BUILD_DIR/build.log"; exit 1; }
 
 # Each seed draws its own candidates and CCE-buffer contents
