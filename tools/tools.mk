@@ -54,7 +54,7 @@ xcheck:
 .PHONY: bench-four-state
 bench-four-state:
 	@mkdir -p $(BUILD)/bench-four-state
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["--timescale 1ps/1ps"] + d["files"] + ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_64x256.sv"] + d["bench"]["files"]))' > $(BUILD)/bench-four-state/files.f
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["--timescale 1ps/1ps"] + d["files"] + ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_64x256.sv", "rtl/models/ICGx8DC_ASAP7_75t_L.sv"] + d["bench"]["files"]))' > $(BUILD)/bench-four-state/files.f
 	@python3 -c 'import json; print("\n".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  | xargs -P 3 -I RUN sh -c 'poppy sim -f $(BUILD)/bench-four-state/files.f --top wus_tb --seed 1 +test=RUN +period_ns=1.111 > $(BUILD)/bench-four-state/RUN.log 2>&1; \
 	    if tail -20 $(BUILD)/bench-four-state/RUN.log | grep -q "^BENCH PASS"; then echo "pass RUN"; else echo "FAIL RUN"; exit 1; fi'
