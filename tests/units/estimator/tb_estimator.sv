@@ -328,13 +328,14 @@ module tb_estimator;
       $display("ERROR: frequency_out %h, expected %h", frequency_out, frequency_expected[0]);
       errors++;
     end
+    // Reads are driven on the falling edge. The simulator raises the SRAM's gated clock only after the
+    // bench's own assignments at the rising edge, so a read driven there is never sampled.
     for (int w = 0; w < 6 * n_rb; w++) begin
-      @(posedge clk);
+      @(negedge clk);
       cce_rd_en <= 1'b1;
       cce_rd_addr <= 8'(w);
-      @(posedge clk);
-      cce_rd_en <= 1'b0;
       @(negedge clk);
+      cce_rd_en <= 1'b0;
       if (cce_rd_data !== words[w]) begin
         if (errors < 20) begin
           $display("ERROR: CCE word %0d got %h expected %h", w, cce_rd_data, words[w]);
