@@ -635,6 +635,62 @@ module tb_lane_rx;
     clean = 1'b1;
     settle();
 
+    // Only the lane reset can clear the flags before the core reset ends, because the core reset holds the
+    // flush acknowledge low
+    start_case("lane flags, then both resets");
+    for (int offset = 0; offset < 4; offset++) begin
+      int samples;
+      bit overflow_left;
+      bit frame_error_left;
+
+      clean = 1'b0;
+      overflow_seen = 1'b0;
+      frame_error_seen = 1'b0;
+      pop_percent = 0;
+      u_driver.fault = 2;
+      send_symbols(1, 40);
+      repeat (20) @(posedge core_clk);
+      if (!overflow_seen || !frame_error_seen) begin
+        fail($sformatf("flags before the resets: overflow %0d, frame error %0d", overflow_seen, frame_error_seen));
+      end
+
+      samples = 0;
+      overflow_left = 1'b0;
+      frame_error_left = 1'b0;
+      fork
+        core_reset(80);
+        begin
+          @(negedge core_rst_n);
+          repeat (offset) @(posedge lane_clk);
+          #($urandom_range(27120) / 10.0);
+          lane_reset(16);
+          @(posedge lane_rst_n);
+          @(posedge core_clk);
+          while (!core_rst_n) begin
+            samples++;
+            overflow_left |= overflow;
+            frame_error_left |= frame_error;
+            @(posedge core_clk);
+          end
+        end
+      join
+      if (samples == 0) begin
+        fail("the core reset ended before the lane reset");
+      end
+      if (overflow_left) begin
+        fail("overflow not cleared by a lane reset");
+      end
+      if (frame_error_left) begin
+        fail("frame error not cleared by a lane reset");
+      end
+
+      pop_percent = 100;
+      wait_flush_end();
+      repeat (4) @(posedge core_clk);
+      clean = 1'b1;
+      settle();
+    end
+
     for (int fault = 1; fault <= 4; fault++) begin
       start_case($sformatf("frame fault %0d", fault));
       clean = 1'b0;
