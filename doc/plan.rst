@@ -93,7 +93,9 @@ pushing whatever the front end sends, and the core discards it.
 The lane sets a sticky frame error (cleared by a flush) when the frame rises on a falling edge, falls before the
 first RE ends, or stays high past it. A symbol start that comes while an RE is part-way drops the partial RE and
 realigns without an error, because the gap between symbols may have any length. A truncated RE inside a symbol
-still shows, as a short symbol in the RE buffer. A full FIFO drops the RE and sets a sticky overflow flag.
+still shows, as a short symbol in the RE buffer. A full FIFO drops the RE and sets a sticky overflow flag. Both
+flags are held in the lane domain and cleared by the lane's flush request, by the flush acknowledge and by a lane
+reset, so a lane reset clears them even while the core is held in reset and cannot acknowledge.
 
 The FIFO holds 16 entries of ``{first, I, Q}`` in flip-flops, written in the lane domain and read through a
 multiplexer into an output register in the core domain, with 5-bit Gray pointers through two-flop synchronizers.
