@@ -3,8 +3,8 @@ Using the repository
 ======================
 
 The block is built, checked and handed off with make from a checkout of this repository and the installed tools.
-Release 1.0 is built from rtl/ and tb/ as they stand. Release 1.1 is built from a copy of them with the patches in
-eco/ applied, and its layout is an ECO on the final layout of release 1.0.
+Release 2.0 is built from rtl/ and tb/ as they stand. Releases 1.0 and 1.1 are rebuilt from their own commits
+(runs/releases.rst).
 
 Required tools
 ==============
@@ -30,8 +30,7 @@ folder ``signoff lock`` prints LOCK N/A and exits 0, and the limits are then not
 Order of a new checkout
 =======================
 
-A new checkout goes through ``make layout``, ``make eco-layout``, ``make -k test``, ``make signoff`` and ``make
-handoff``. The own checks, the scan shift, the hold report and the tests on bad inputs read build/ and do not build
+A new checkout goes through ``make layout``, ``make -k test``, ``make signoff`` and ``make handoff``. The own checks, the scan shift, the hold report and the tests on bad inputs read build/ and do not build
 it, so ``make layout`` comes first.
 
 Commands
@@ -44,54 +43,33 @@ Commands
      - what it does
    * - ``make -k test``
      - The test command, which CI runs through ``.ci/run`` (``make ci``, which first installs make, python3, bc and
-       py3gpp where they are missing). It runs four streams side by side: sign-off's lock, design, bench, coverage
-       and mutant checks on release 1.0; the same checks on the patched sources of release 1.1 (``make
-       bench-eco``); the flow through global placement with its equivalence proof, the early sign-off run and the
-       floorplan check; the model's cross-checks, the unit benches, the bench in the four-state simulator and the
-       reset check with its bad input. Each step's output appears when it ends. The three sign-off runs write
-       build/signoff/bench, build/signoff/bench-eco and build/signoff/early and end in SIGNOFF PARTIAL, their pass,
-       since they leave the other checks out. Before ``bench-eco`` joined, the other three streams ran on up to 15
-       threads in about 10 minutes.
+       py3gpp where they are missing). It runs three streams side by side: sign-off's lock, design, bench, coverage
+       and mutant checks; the flow through global placement with its equivalence proof, the early sign-off run and
+       the floorplan check; the model's cross-checks, the unit benches, the bench in the four-state simulator and
+       the reset check with its bad input. Each step's output appears when it ends. The two sign-off runs write
+       build/signoff/bench and build/signoff/early and end in SIGNOFF PARTIAL, their pass, since they leave the
+       other checks out.
    * - ``make bench``, ``make early``, ``make units``, ``make model``, ``make xcheck``, ``make bench-four-state``
-     - the parts of ``make -k test`` for release 1.0, each alone
-   * - ``make bench-eco``
-     - sign-off's lock, design, bench, coverage and mutant checks on the patched sources of release 1.1
-       (signoff/wus_eco.toml), in build/signoff/bench-eco
-   * - ``make xcheck-eco``
-     - the four-state reset check on the patched sources of release 1.1, in build/eco11/xcheck
+     - the parts of ``make -k test``, each alone
    * - ``make layout``
-     - The whole flow from synthesis to the final DEF, netlist and GDS of release 1.0 in build/final, in about five
-       minutes. Each stage's log is build/STAGE/STAGE.log. Synthesis prints its cell count, which includes the eight
+     - The whole flow from synthesis to the final DEF, netlist and GDS in build/final, in about five minutes on an
+       idle machine. Each stage's log is build/STAGE/STAGE.log. Synthesis prints its cell count, which includes the eight
        macros.
-   * - ``make eco-layout``
-     - The release 1.1 ECO on the released final layout, into build/eco11/final, in about a minute after ``make
-       layout``. It patches a copy of the sources in build/eco11/src, synthesizes the logic that the ECO adds, and
-       places and routes it on the final database of release 1.0.
-   * - ``make eco-synth``
-     - synthesis of the patched RTL of release 1.1 in build/eco11/synth, the netlist that equivalence compares with
-       the final one
    * - ``make signoff``
-     - ``make layout`` and ``make eco-layout``, then both releases side by side, each on ``SIGNOFF_THREADS`` (7)
-       threads. Release 1.0 gets the whole sign-off run of signoff/wus.toml (report in
-       build/signoff/wus/report.json) and release 1.1 that of signoff/wus_eco.toml (report in
-       build/signoff/wus-eco/report.json), each in both modes at every corner with its SIGNOFF line before the own
-       checks. The own checks, the scan shift and the four-state reset check then run on each layout, each ending
-       with its own PASS or FAIL line. Every step runs, and the target fails if any of them does. The closing run of
-       release 1.0 alone, on 10 threads, took 105 minutes (runs/closure.rst). Without ``SIGNOFF_ARGS=--record``,
-       which renews runs/signoff.csv, the record check fails a main figure more than 2% from runs/signoff.csv.
+     - ``make layout``, then the whole sign-off run of signoff/wus.toml on ``SIGNOFF_THREADS`` (14) threads, in
+       both modes at every corner (report in build/signoff/wus/report.json), with its SIGNOFF line before the own
+       checks. The own checks, the scan shift and the four-state reset check then run on the layout, each ending
+       with its own PASS or FAIL line. Every step runs, and the target fails if any of them does. Without
+       ``SIGNOFF_ARGS=--record``, which renews runs/signoff.csv, the record check fails a main figure more than 2%
+       from runs/signoff.csv.
    * - ``make handoff``
-     - Every hand-off view of release 1.0 in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF,
+     - Every hand-off view in build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF,
        SDC for both modes), each read back by the tool that uses it with its own PASS or FAIL line, the timing
        models compared with the block's timing (build/handoff/compare.txt), and doc/pins.rst, in about three
        minutes.
-   * - ``make handoff-eco``
-     - The same views of release 1.1 in build/eco11/handoff, each read back, with its pin table and lane table
-       checked equal to doc/pins.rst and doc/lane_report.rst but for the layout's hash. The lane table needs the
-       own checks of ``make signoff`` on the ECO layout first.
    * - ``make own-checks``, ``make scan-shift``
      - Utilization and SLVT share, core clock skew, the lane report (build/checks), and the scan shift simulation
-       on the final layout, in about 11 and 3 minutes. ``make signoff`` runs them on the release 1.1 layout too,
-       into build/eco11/checks and build/eco11/scan-shift.
+       on the final layout, in about 11 and 3 minutes.
    * - ``make lane-table``
      - doc/lane_report.rst from the lane report that ``make own-checks`` or ``make signoff`` wrote
    * - ``make own-checks-test``, ``make scan-shift-test``, ``make handoff-test``, ``make xcheck-test``
@@ -115,7 +93,7 @@ Build folder
 
 build/ holds every result but the generated files that are committed (doc/pins.rst, doc/lane_report.rst,
 doc/placed.png, runs/layout.png, runs/signoff.csv with ``--record``, and tests/cases/), which come out unchanged
-for the layout of this commit. Release 1.1 is built in build/eco11. A stage runs again only when the content of its
+for the layout of this commit. A stage runs again only when the content of its
 inputs changes. build/ takes about 1.6 GB after the layout and the hand-off views, and can be a link to a scratch
 disk.
 
@@ -128,8 +106,8 @@ Repository layout
    * - folder
      - contents
    * - rtl/
-     - the SystemVerilog RTL, one module per file; rtl/lib holds the synchronizer, reset and SRAM wrappers,
-       rtl/models the macros' simulation models
+     - the SystemVerilog RTL, one module per file; rtl/lib holds the synchronizer, reset, clock gate and SRAM
+       wrappers, rtl/models the simulation models of the macros and of the library's clock gate
    * - tb/
      - the top-level self-checking testbench
    * - model/
@@ -143,9 +121,6 @@ Repository layout
    * - flow/
      - the layout scripts, one a stage, the hand-off view and read-back scripts, the floorplan check and the
        picture script
-   * - eco/
-     - the release 1.1 patches to the RTL and bench, the logic that the ECO adds (arm_refusal.sv), and its scripts
-       for the patched copy's design file and the added cells
    * - checks/
      - the project's own checks: utilization, clock skew, lane report and its table, pin order, timing model
        against the block, GDS read-back
@@ -153,8 +128,7 @@ Repository layout
      - everything that names the tools: make includes, synthesis script, equivalence script, GDS and abstract
        writers, read-back runner
    * - signoff/
-     - the sign-off configurations of both releases (wus.toml, wus_eco.toml), the locked limits and the pending
-       list
+     - the sign-off configuration (wus.toml), the locked limits and the pending list
    * - doc/
      - plan.rst (the specification), interface.rst, integration.rst, design_review.rst, this usage note, the
        generated pins.rst and lane_report.rst
