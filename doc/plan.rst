@@ -509,7 +509,8 @@ stitched after placement: five in the core, one in APB and one per lane, on ``sc
 their tree, so that most hops join two flops under one leaf buffer or clock gate and see the same clock edge, and
 shift-mode hold needs few buffers. No chain ends on a synchronizer's first stage. ``scan_mode`` holds every reset synchronizer's
 output inactive during shift and capture. Clock gates are inferred by synthesis from register enables, one level,
-with their test enable tied to ``scan_en``.
+and the SRAMs' gates are instantiated in their wrappers. The scan step ties every gate's test enable to
+``scan_en``, so every register and SRAM is clocked in each shift cycle.
 
 Each lane chain holds three falling-edge capture flops. A rising-edge flop that feeds a falling-edge flop in a
 chain would hand the same bit to both within one shift cycle, and putting the falling-edge flops first fails
@@ -602,14 +603,14 @@ Clock trees
 
 The core tree runs from ``core_clk`` at the centre of the south edge, on M4 and above with LVT buffers, for 80 ps
 of skew and 350 ps of insertion. The tree builder places it, balanced over its leaves and the clock gates. Clock
-gates are inferred by synthesis, one level. The SRAM clock pins share the 80 ps skew budget with the registers and
+gates are inferred by synthesis, one level, apart from the SRAMs' gates below. The SRAM clock pins share the 80 ps skew budget with the registers and
 may come at most 40 ps early. Each SRAM is clocked through a clock gate of its own, enabled by its chip enable
 (Power). The gates are taken off the tree before it is built, since the tree builder would give them and the SRAMs a
 macro tree of their own far ahead of the registers. Each SRAM's clock pin is at the macro's north corner, about
 45 um from the logic band, and it is a heavy load. Afterwards each SRAM therefore gets a branch: its clock gate,
 placed beside a tree buffer, drives the long wire into a pin buffer at the macro's corner, which drives the pin.
-The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow corner, among the
-tree buffers within 40 um of the chip enable's driver. The SRAMs need 50 ps of hold on every input, and a read
+The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow corner, and the
+clock stage stops if a pin ends later than the mean or more than 40 ps before it. The SRAMs need 50 ps of hold on every input, and a read
 launched 20 ps early meets setup more easily, so the early clock rather than buffers meets most of that hold. In
 release 1.1, whose branches had a plain launch buffer where the gate now sits, the SRAM pins were clocked 9 to 26 ps
 before the registers' mean at SS, inside the 40 ps.
@@ -691,9 +692,12 @@ every SRAM is clocked in scan shift as before.
 
 The gate takes the place of the launch buffer of the SRAM's clock branch (Clock trees). The launch buffer, the 45 um
 wire and the pin buffer then switch only in cycles that access the SRAM, as the macro's clock pin does. The gate's
-clock comes from a tree buffer about 60 ps ahead of the registers' mean, so its enable has about that much less of
-the period than a register input. The chip enables come from registers or a few gates after them, and the tree
-buffer is chosen within 40 um of the enable's driver to keep the wire short.
+clock comes from a tree buffer about 85 ps ahead of the registers' mean (20 ps of target, then the gate, the wire
+and the pin buffer), and the gate needs about 96 ps of setup at SS against 25 ps for a scan flop. Its enable
+therefore has about 155 ps less of the period than a register input. The chip enables are decoded from the units'
+state, so they take 400 to 700 ps after their launch edge, and the tap is chosen for the pin's arrival alone, which
+can put the gate 100 um or more from the enable's driver. The clock stage therefore reports each enable's setup
+slack after timing repair and stops below 50 ps.
 
 The workload's activity in release 1.1 gives the share of cycles in which each chip enable is high, and from it the
 clock-pin power that is left after gating.
@@ -756,6 +760,62 @@ The eight branches took 0.205 mW in release 1.1 (launch buffers, pin buffers and
 is the block's own switching power, not an estimate of the SRAM model. Gated, they switch in about 3.5% of the
 cycles, and each gate's clock pin costs about 5 uW (2.6 fJ in a cycle while disabled and 5.8 fF of input), so we
 expect about 0.05 mW for the eight branches and their gates.
+
+The rest by class
+-----------------
+
+Outside the macros, release 1.1 spent 6.45 mW on the workload. We sorted every instance of its power report by
+class, traced from the clock pins through the netlist.
+
+.. list-table:: Release 1.1 outside the macros (sign-off power report, classes from the netlist)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - mW
+   * - core tree above the inferred clock gates
+     - 276
+     - 3.02
+   * - core tree below them
+     - 1,133
+     - 0.24
+   * - inferred clock gates
+     - 1,283
+     - 0.56
+   * - SRAM branches
+     - 16
+     - 0.20
+   * - lane and APB trees
+     - 57
+     - 0.22
+   * - registers
+     - 10,064
+     - 1.58
+   * - combinational logic and hold cells
+     - 49,760
+     - 0.63
+
+The tree above the gates switches in every cycle, and half of what it feeds belongs to the decoder: 95 buffers that
+feed only the decoder take 1.09 mW, and its 423 inferred gates another 0.29 mW, while the decoder works in 12% of
+the workload's cycles. A leaf buffer that feeds 14 of the decoder's gates shows it
+(``clkbuf_leaf_90_core_clk``, 21.8 uW at 900 MHz). The decoder therefore gets a clock gate of its own, open from
+``start`` to the edge after ``FINISH`` and through its synchronous reset. Its SRAMs stay on the free clock, each
+behind its own gate. We expect 1.2 to 1.5 mW from it, which is not yet in the table below.
+
+In the frequency loop of the pilot estimator the two 42-bit correlation sums were cleared in every idle cycle,
+so their inferred gate was open 99.97% of the workload (``clockgate$_43``, 2.1 uW, against 0.37 uW for a closed
+gate, and 1.1 uW for each of the 84 flops behind it). They are now cleared only when a symbol's loop starts, and they are read only inside the loop, so we expect about
+0.19 mW with no cell added.
+
+The other causes were left as they are, because each needs a gate on a crossing or on a unit that shares its
+SRAMs, and so its own check of the crossing or the SRAM ports, for a smaller figure:
+
+- a gate on the pilot estimator and the demodulator, 0.55 to 1.0 mW, but rate recovery reads the CCE buffer
+  inside the demodulator;
+- gates on the configuration and result copies in occasion control (330 flops that cross from APB and back, and
+  which synthesis leaves ungated because their enables sit on constrained crossings), 0.36 to 0.52 mW;
+- a gate on rate recovery, 0.29 to 0.56 mW, whose channel SRAM the decoder reads;
+- gates on the lane FIFO entries (2 x 400 flops, each written in 1% of the lane cycles), 0.33 to 0.41 mW.
 
 Expected figures
 ----------------
