@@ -45,7 +45,28 @@ module polar_decoder #(
   logic        channel_bank;
   logic [15:0] cycle_count;
 
+  // UNIT CLOCK GATE
+  // The SRAM wrappers stay on clk, because each one hangs its own clock gate on the core tree.
+  logic unit_enable;
+  logic unit_clk;
+  logic settle;
+
+  // The edge after FINISH drops done, and the edge after a reset clears what every idle cycle clears.
   always_ff @(posedge clk) begin
+    settle <= !rst_n || (state == FINISH);
+  end
+
+  assign unit_enable = !rst_n || start || (state != IDLE) || settle;
+
+  // Scan insertion moves the test enable to scan_en, as for the gates that synthesis infers
+  wus_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (1'b0),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       channel_bank <= 1'b0;
     end else if (start) begin
@@ -251,7 +272,7 @@ module polar_decoder #(
     order_word = order[0] ? 6'((level_words >> 1) + 6'(order >> 1)) : 6'(order >> 1);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start || state != OPERATE || last) begin
       count <= '0;
       phase <= '0;
@@ -332,7 +353,7 @@ module polar_decoder #(
   logic [8:0]       query_index;
 
   decoder_selector u_selector (
-    .clk           (clk),
+    .clk           (unit_clk),
     .metric_enable (state == METRIC),
     .select_enable (state == SELECT),
     .leaf_alpha    (leaf_alpha),
@@ -344,7 +365,7 @@ module polar_decoder #(
   );
 
   decoder_crc_feed u_crc_feed (
-    .clk           (clk),
+    .clk           (unit_clk),
     .rst_n         (rst_n),
     .start         (start),
     .k             (cfg.payload_size + 8'd24),
@@ -356,7 +377,7 @@ module polar_decoder #(
   );
 
   decoder_frozen_mask u_frozen_mask (
-    .clk             (clk),
+    .clk             (unit_clk),
     .rst_n           (rst_n),
     .start           (start),
     .k               (cfg.payload_size + 8'd24),
@@ -513,7 +534,7 @@ module polar_decoder #(
   // a word is written in the cycle its last read returns, or at once from the flops at 32 bits
   assign combine_write = (state == COMBINE) && (sigma == 4'd5 || (combine_started && combine_level == sigma - 4'd1));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state != COMBINE || combine_write) begin
       combine_started <= 1'b0;
       combine_level <= 4'd4;
@@ -584,7 +605,7 @@ module polar_decoder #(
   logic [63:0]  channel_low;
   logic [127:0] channel_pair;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       ch_rd_en <= 1'b0;
       ch_rd_addr <= '0;
@@ -668,7 +689,7 @@ module polar_decoder #(
   decoder_pe_array #(
     .PES (P)
   ) u_pe_array (
-    .clk          (clk),
+    .clk          (unit_clk),
     .source_low   (source_low),
     .source_high  (source_high),
     .pointer      (source_pointer),
@@ -684,7 +705,7 @@ module polar_decoder #(
   );
 
   // ELEMENT OUTPUTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (element_enable) begin
       for (int p = 0; p < 8; p++) begin
         for (int q = 0; q < P; q++) begin
@@ -697,7 +718,7 @@ module polar_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (element_enable && !rate0 && level_hot[3]) begin
       for (int p = 0; p < 8; p++) begin
         for (int q = 0; q < P; q++) begin
@@ -758,7 +779,7 @@ module polar_decoder #(
   logic [2:0] best_path;
   logic [15:0] best_metric;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       done <= 1'b0;
@@ -848,7 +869,7 @@ module polar_decoder #(
   end
 
   // FINAL PATH CHOICE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (state != CHOOSE) begin
       choose_path <= '0;
       found <= (state == FINISH) ? found : 1'b0;
@@ -884,7 +905,7 @@ module polar_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start || (last && !(operation == SKIP || operation == STORED_PENALTY || operation == FLOPS_PENALTY))) begin
       for (int p = 0; p < 8; p++) begin
         source_pointer[3 * p +: 3] <= 3'(p);
@@ -946,7 +967,7 @@ module polar_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start) begin
       for (int p = 0; p < 8; p++) begin
         metric[p] <= '0;

@@ -1,6 +1,6 @@
 // Checkers bound into the original polar decoder, one for each decoder mutant.
 
-// polar_decoder.sv:172, the stored operations' hold load inverted. The mutant's hold register is kept beside the
+// polar_decoder.sv:193, the stored operations' hold load inverted. The mutant's hold register is kept beside the
 // original one, and the two must agree whenever bank B takes it.
 module decoder_hold_check (
   input logic         clk,
@@ -47,7 +47,7 @@ module decoder_hold_check (
 
 endmodule
 
-// polar_decoder.sv:721, the leaf LLR also written at frozen leaves. The selector reads it only in METRIC.
+// polar_decoder.sv:742, the leaf LLR also written at frozen leaves. The selector reads it only in METRIC.
 module decoder_leaf_check (
   input logic         clk,
   input logic         rst_n,
@@ -160,7 +160,7 @@ bind polar_decoder decoder_query_check u_query_check (.clk(clk), .rst_n(rst_n), 
   .level_hot(level_hot), .right_child(right_child), .count(count), .query_load(query_load));
 `endif
 
-// polar_decoder.sv:182, the root operation's write also in its first five cycles. A watched word that such a
+// polar_decoder.sv:203, the root operation's write also in its first five cycles. A watched word that such a
 // write reaches must be written again before it is read. An extra access also loads the macro's read register,
 // so the elements must see a fresh read first.
 module decoder_root_check (
