@@ -222,8 +222,9 @@ module estimator_frequency (
     imag_next = imag_subtract ? imag_base - imag_operand : imag_base + imag_operand;
   end
 
+  // Cleared only as a symbol's loop starts, so that the sums' clock gate stays shut between symbols
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (state == IDLE && symbol_end) begin
       real_part <= '0;
       imag_part <= '0;
     end else if (state == CORRELATE || state == ROTATE) begin
