@@ -603,14 +603,17 @@ Clock trees
 
 The core tree runs from ``core_clk`` at the centre of the south edge, on M4 and above with LVT buffers, for 80 ps
 of skew and 350 ps of insertion. The tree builder places it, balanced over its leaves and the clock gates. Clock
-gates are inferred by synthesis, one level, apart from the SRAMs' gates below. The SRAM clock pins share the 80 ps skew budget with the registers and
+gates are inferred by synthesis, one level, apart from the SRAMs' gates below and the decoder's unit gate (Power),
+which is a second level in front of the decoder's inferred gates. The SRAM clock pins share the 80 ps skew budget with the registers and
 may come at most 40 ps early. Each SRAM is clocked through a clock gate of its own, enabled by its chip enable
 (Power). The gates are taken off the tree before it is built, since the tree builder would give them and the SRAMs a
 macro tree of their own far ahead of the registers. Each SRAM's clock pin is at the macro's north corner, about
 45 um from the logic band, and it is a heavy load. Afterwards each SRAM therefore gets a branch: its clock gate,
 placed beside a tree buffer, drives the long wire into a pin buffer at the macro's corner, which drives the pin.
 The tree buffer is chosen so that the pin is clocked 20 ps before the registers' mean at the slow corner, and the
-clock stage stops if a pin ends later than the mean or more than 40 ps before it. The SRAMs need 50 ps of hold on every input, and a read
+clock stage stops if a pin ends later than the mean or more than 40 ps before it. The decoder's three SRAMs are
+accessed only while the decoder works, so their gates follow the decoder's unit gate and take their tree buffer
+from the tree below it. The SRAMs need 50 ps of hold on every input, and a read
 launched 20 ps early meets setup more easily, so the early clock rather than buffers meets most of that hold. In
 release 1.1, whose branches had a plain launch buffer where the gate now sits, the SRAM pins were clocked 9 to 26 ps
 before the registers' mean at SS, inside the 40 ps.
@@ -799,8 +802,9 @@ The tree above the gates switches in every cycle, and half of what it feeds belo
 feed only the decoder take 1.09 mW, and its 423 inferred gates another 0.29 mW, while the decoder works in 12% of
 the workload's cycles. A leaf buffer that feeds 14 of the decoder's gates shows it
 (``clkbuf_leaf_90_core_clk``, 21.8 uW at 900 MHz). The decoder therefore gets a clock gate of its own, open from
-``start`` to the edge after ``FINISH`` and through its synchronous reset. Its SRAMs stay on the free clock, each
-behind its own gate. We expect 1.2 to 1.5 mW from it, which is not yet in the table below.
+``start`` to the edge after ``FINISH`` and through its synchronous reset. Its SRAMs stay behind their own gates,
+each of which hangs on the tree below the unit gate, since the decoder reaches its SRAMs only in
+``OPERATE`` and ``COMBINE``. We expect 1.2 to 1.5 mW from it.
 
 In the frequency loop of the pilot estimator the two 42-bit correlation sums were cleared in every idle cycle,
 so their inferred gate was open 99.97% of the workload (``clockgate$_43``, 2.1 uW, against 0.37 uW for a closed

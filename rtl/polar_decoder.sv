@@ -46,7 +46,7 @@ module polar_decoder #(
   logic [15:0] cycle_count;
 
   // UNIT CLOCK GATE
-  // The SRAM wrappers stay on clk, because each one hangs its own clock gate on the core tree.
+  // The SRAMs are accessed only in OPERATE and COMBINE, so their own gates can follow this one.
   logic unit_enable;
   logic unit_clk;
   logic settle;
@@ -445,7 +445,7 @@ module polar_decoder #(
   end
 
   sram_64x256 u_bank_a (
-    .clk   (clk),
+    .clk   (unit_clk),
     .ce    (bank_a_ce),
     .we    (bank_a_we),
     .addr  (bank_a_addr),
@@ -454,7 +454,7 @@ module polar_decoder #(
   );
 
   sram_64x256 u_bank_b (
-    .clk   (clk),
+    .clk   (unit_clk),
     .ce    (bank_b_ce),
     .we    (bank_b_we),
     .addr  (bank_b_addr),
@@ -593,7 +593,7 @@ module polar_decoder #(
   end
 
   sram_64x256 u_sums (
-    .clk   (clk),
+    .clk   (unit_clk),
     .ce    (sums_ce),
     .we    (sums_we),
     .addr  (sums_addr),
