@@ -7,6 +7,8 @@ finding below comes with the case that fails, and the plan was changed. A second
 S1 to S6, and writing the specification added rows P1 to P6. The last column names the test or run that covers
 the row; where that test does not exist yet, it says so. The arm check of release 1.1 changed the interface, and
 one more reading of the requirements, the plan and the changed interface gave rows A1 to A9 (Release 1.1 below).
+The clock gating of release 2.0 was read the same way, against the requirements, the plan and the change, and gave
+rows G1 to G6 (Release 2.0 below).
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,67 @@ changed" stay open as written.
      - minor
      - ``bundle6`` is read only when the CORESET is interleaved; otherwise bundles are 6 REGs
      - arm_check shows such an arm accepted; no case decodes it yet
+
+Release 2.0
+===========
+
+The change gates each SRAM's clock by its chip enable, with the gate in place of the branch's launch buffer, and
+adds the decoder's unit gate and the estimator's sums clear (plan, Power). The first layout of the change, with the
+tap chosen among tree buffers within 40 um of the chip enable's driver, gave the figures of G1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - With the tap kept within 40 um of the enable's driver, no early tree buffer was near enough: the SRAM pins
+       came 228 to 280 ps against a register mean of 266 ps, one 14 ps after the mean, and the clock stage went on
+       without an error. A read register at the mean then misses the late macro's 50 ps hold by 5 to 10 ps, and
+       hold repair put 711 cells at SRAM inputs (808 in all, against 689 in release 1.1).
+     - serious
+     - the tap is chosen for the pin's arrival alone, and the clock stage stops if a pin is later than the
+       registers' mean or more than 40 ps before it. Putting the gate at the pin instead was not taken, because
+       the launch buffer and the long wire would then switch in every cycle.
+     - the clock stage's SRAM lines, the own clock skew check (SRAMs within 40 ps before the mean), the hold
+       report, sign-off hold at SS and FF
+   * - G2
+     - The plan kept the gate within 40 um of the enable's driver, the script chose by arrival alone, and
+       nothing checked the enable. A tap 200 um from the pin can win by 68 ps of arrival, which comes out of the
+       enable's window, and an unrepaired wire of that length adds about 110 ps.
+     - serious
+     - one rule in plan and script (arrival alone), and the clock stage reports every gate's enable slack at SS
+       after repair and stops below 50 ps
+     - the clock stage's enable lines; sign-off setup in the functional mode; the stage stopped when run once
+       with the bound raised above every enable's slack
+   * - G3
+     - The plan gave the gate's clock as 60 ps early and left out its 96 ps setup at SS, so it understated the
+       enable's loss (about 155 ps against a register input), and it said the enables come from registers or a
+       few gates when they take 400 to 700 ps.
+     - minor
+     - the Power section gives the budget and the enables' depth, and the 50 ps bound of G2
+     - text; the clock stage's enable lines
+   * - G4
+     - ``wus_clock_gate`` has no procedure, so coverage judges its toggles, and its test enable is tied low in
+       all eight instances.
+     - minor
+     - none: sign-off's coverage counts the lines and branches of the whole RTL, and held toggles only where no
+       RTL has a procedure, so the wrapper's test enable is not judged (95.9% of lines and 93.0% of branches with
+       the change)
+     - sign-off coverage
+   * - G5
+     - Test mode and Clock trees in the plan and the tools notes still said that every clock gate is inferred
+       by synthesis.
+     - minor
+     - the texts name the instantiated gates and how their test enables reach ``scan_en``
+     - text; the floorplan check fails any gate whose test enable is not on ``scan_en``
+   * - G6
+     - A comment in the clock stage quoted trial figures without naming their run.
+     - minor
+     - the comment gives the rule, and the figures stand here and in the run record
+     - text
+

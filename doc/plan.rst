@@ -824,33 +824,39 @@ SRAMs, and so its own check of the crossing or the SRAM ports, for a smaller fig
 Expected figures
 ----------------
 
-.. list-table:: Expected power on the workload after gating
+.. list-table:: Expected power on the workload
    :header-rows: 1
 
    * - figure
      - release 1.1
-     - expected
+     - SRAMs gated
+     - with the decoder gate and the sums clear
      - goal
    * - ``macro_power_mw`` (estimate)
      - 32.43
+     - 13.67
      - 13.67
      - at most 14.4
    * - ``clock_power_mw``
      - 4.24
      - 4.08
+     - 2.6 to 2.9
      -
    * - ``power_mw``
      - 38.88
      - 19.96
-     - at most 21.0
+     - 18.25 to 18.52
+     - at most 19.5
    * - ``workload_energy_nj``
      - 6,181
      - 3,173
+     - 2,900 to 2,945
      - recorded
 
 The macro figure is 12.0 mW of the specification, 1.03 mW of leakage, 0.62 mW of gated clock pins and 0.02 mW of
-output switching. The goals leave 5% above the expected figures for the resynthesized logic and the new layout,
-whose clock tree and repair differ from release 1.1's.
+output switching. The decoder gate takes 1.25 to 1.52 mW off the tree and the inferred gates, and the sums clear
+0.19 mW off the estimator's flops. The goals leave 5% above the expected figures for the resynthesized logic and the
+new layout, whose clock tree and repair differ from release 1.1's.
 
 Size
 ====

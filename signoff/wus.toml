@@ -83,3 +83,16 @@ scheme = "qualified"
 from = ["u_occasion_control.result"]
 reason = "the result is held by the core while the synchronized result request is high, and APB takes it then"
 
+
+# POWER ON THE WORKLOAD
+# The plan's expected figures (Power), with 5% above them for the new layout
+[[goal]]
+figure = "macro_power_mw"
+max = 14.4
+
+[[goal]]
+figure = "power_mw"
+max = 19.5
+
+[[goal]]
+figure = "workload_energy_nj"
