@@ -64,8 +64,13 @@ module scan_shift_tb;
     end
 
     // SHIFT
-    // The clock starts high and falls after 1 ns, so that the latches of the clock gates open before the first
-    // rising edge. Gated flops would miss that edge otherwise.
+    // The clock starts high and pulses once before the first pattern bit. The latches of the clock gates open at
+    // its falling edges, and a gate behind another gate sees a falling edge only after the pulse. Gated flops would
+    // miss the first shifting edge otherwise.
+    #1ns;
+    clock = 1'b0;
+    #1ns;
+    clock = 1'b1;
     #1ns;
     clock = 1'b0;
     #(INPUT_DELAY);
