@@ -2,32 +2,16 @@ name,figure,value
 wus,bench_candidate_cycles,1912
 wus,bench_cycles,142607
 wus,bench_wake_latency_cycles,4107
-wus,cell_area_um2,9631.01
+wus,cell_area_um2,9680.83
 wus,core_area_um2,30917.1
 wus,die_area_um2,31941.5
 wus,excepted_endpoints,1834
 wus,exceptions,36
-wus,hold_slack_ns,0.0084
+wus,hold_slack_ns,0.010712
 wus,max_delays_ns,18.823
 wus,period_ns,1.111
-wus,power_mw,38.8794
-wus,setup_slack_ns,0.048726
-wus,synth_cells,56658
-wus,timed_endpoints,45067
-wus,wire_length_um,478634
-wus-eco,bench_candidate_cycles,1912
-wus-eco,bench_cycles,142607
-wus-eco,bench_wake_latency_cycles,4107
-wus-eco,cell_area_um2,9646.7
-wus-eco,core_area_um2,30917.1
-wus-eco,die_area_um2,31941.5
-wus-eco,excepted_endpoints,1834
-wus-eco,exceptions,36
-wus-eco,hold_slack_ns,0.008577
-wus-eco,max_delays_ns,18.823
-wus-eco,period_ns,1.111
-wus-eco,power_mw,38.8798
-wus-eco,setup_slack_ns,0.048726
-wus-eco,synth_cells,56916
-wus-eco,timed_endpoints,45067
-wus-eco,wire_length_um,479581
+wus,power_mw,18.2602
+wus,setup_slack_ns,0.046951
+wus,synth_cells,56984
+wus,timed_endpoints,45089
+wus,wire_length_um,500079
