@@ -12,7 +12,7 @@ verilator --binary --timing -j 4 -Wall -Wno-fatal --x-assign unique --x-initial 
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --top-module tb_control -Mdir "$BUILD_DIR/obj" -o tb_control \
   "$RTL_DIR/wus_pkg.sv" "$RTL_DIR/lib/wus_sync.sv" "$RTL_DIR/lib/wus_reset_sync.sv" \
-  "$RTL_DIR/apb_regs.sv" "$RTL_DIR/occasion_control.sv" "$RTL_DIR/field_extract.sv" \
+  "$RTL_DIR/apb_arm_check.sv" "$RTL_DIR/apb_regs.sv" "$RTL_DIR/occasion_control.sv" "$RTL_DIR/field_extract.sv" \
   "$HERE/tb_control.sv" > "$BUILD_DIR/build.log" 2>&1 || { tail -40 "$BUILD_DIR/build.log"; exit 1; }
 
 failed=0

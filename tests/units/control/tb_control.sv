@@ -717,8 +717,9 @@ module tb_control;
     table_entry[c].cce = 4'(cce);
   endtask
 
+  // A CORESET of 32 RBs holds 16 CCEs, so that every candidate of the tests lies inside it and the arm is taken
   task automatic basic_config(input logic default_wake, input int dormancy_width);
-    write_expect(CORESET, 32'h0000_0010, 1'b0);
+    write_expect(CORESET, 32'h0000_0020, 1'b0);
     write_expect(DCI, {7'b0, default_wake, 5'b0, 3'(dormancy_width), 8'd20, 8'd60}, 1'b0);
   endtask
 
@@ -1118,7 +1119,7 @@ module tb_control;
     read_expect(STATUS, 32'h1, 1'b0);
     write_expect(ERRORS, 32'h7F, 1'b0);
     wait_idle(2000);
-    read_expect(CORESET, 32'h0000_0010, 1'b0);
+    read_expect(CORESET, 32'h0000_0020, 1'b0);
     read_expect(CAND, 32'h0000_0003, 1'b0);
     if (apb_config.fir_coef[4] !== 12'h855) begin
       fail("FIR write while busy was applied");
