@@ -5,8 +5,9 @@ Runs
 One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
-signoff.csv holds the main figures of the last whole sign-off run of each configuration, as ``SIGNOFF_ARGS=--record``
-writes them: release 1.0's (``wus``) at commit ef965c0 and release 1.1's (``wus-eco``) at 23cac28. Sign-off's record check fails a later run whose main figures lie more than 2% from it.
+signoff.csv holds the main figures of the last record run, as ``--record`` writes them: release 2.0's, from the run
+on the layout of commit 863fa1d. Sign-off's record check fails a later run whose main figures lie more than 2% from
+it.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,42 @@ writes them: release 1.0's (``wus``) at commit ef965c0 and release 1.1's (``wus-
      - clean, LVS clean
      - the same layouts (0e99e3c37dbd, 82b8d0e565ee)
      - release-1.1.rst
+   * - release 2.0, first layout: SRAM gates, tap within 40 um of the chip enable's driver
+     - 24fa37c
+     - GDS, own checks, hold report
+     - +37.9 at CTS (estimate)
+     - 0
+     - +7.2 at CTS; 808 hold cells, 711 at SRAM inputs
+     -
+     - router 0
+     - SRAM pins 228 to 280 ps against a mean of 266 at CTS; review rows G1, G2
+     - release-2.0.rst
+   * - release 2.0, second layout: tap for arrival alone; all checks but drc, lvs, mutants, coverage
+     - 24fa37c with the tap rule of 21dede5
+     - GDS, sign-off run stopped during gatesim
+     - met (sign-off slack passed)
+     - 0
+     - met
+     -
+     - router 0
+     - 20.07 mW on the workload (plan 19.96)
+     - release-2.0.rst
+   * - release 2.0, decoder gate: the clock stage stops on bank B's pin 24 ps after the mean
+     - b492267
+     - clock stage
+     -
+     -
+     -
+     -
+     -
+     - decoder SRAM gates moved below the unit gate (21dede5)
+     - release-2.0.rst
+   * - release 2.0 record run, every check but drc and lvs, --record
+     - 863fa1d (layout of 21dede5's flow)
+     - GDS, 26 checks passed, own checks, scan shift, reset check
+     - +47.0 (sign-off, SS)
+     - 0
+     - +10.7 (FF)
+     - router 0, drc not run
+     - 9,681 cell area, 56,984 synthesized cells (final DEF sha256 2ca698594ff7)
+     - release-2.0.rst, signoff.csv

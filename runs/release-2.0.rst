@@ -1,0 +1,168 @@
+===========
+Release 2.0
+===========
+
+Release 2.0 recovers the power that release 1.1 spent on clocks that ran for nothing, and takes the arm check of
+release 1.1 into the RTL. It is laid out again from synthesis in the same outline, with the same ports, pin
+placement and pin order. Figures of release 1.1 come from its record run (commit 23cac28, configuration
+``wus-eco``). Figures of release 2.0 come from the run ``signoff run signoff/wus.toml --record`` with every check but
+drc and lvs, on the layout of commit 21dede5 (final DEF sha256 2ca698594ff7), and from the own checks on the same
+layout, unless a line names another run.
+
+Cause
+=====
+
+Release 1.1 burned 38.9 mW on the workload, 32.4 mW of it in the eight SRAMs. Sign-off adds 12.0 mW of it, the
+specification's 1.5 mW a macro. The other 20.4 mW was almost all the macros' clock-pin energy (1.345 pJ an edge in
+their Liberty views), charged in every core cycle, because no SRAM wrapper gated its clock and synthesis infers gates
+only from register enables. The chip enables were high in 0.7% to 6.0% of the workload's cycles. The power report
+showed the same thing at the macros and at their branch buffers::
+
+   u_re_buffer.g_macro[0].u_ram.u_macro   fakeram_256x64       2.553 mW   (chip enable high in 6.0% of cycles)
+   sram_clock_buffer_1                    BUFx12f_ASAP7_75t_L  0.020 mW
+   sram_clock_pin_buffer_1                BUFx6f_ASAP7_75t_L   0.015 mW
+
+Outside the macros the largest class was the core tree above the inferred clock gates, 3.02 mW in every cycle,
+1.09 mW of which fed only the decoder, which works in 12% of the workload's cycles::
+
+   clkbuf_leaf_90_core_clk                BUFx12f_ASAP7_75t_L  21.8 uW   (feeds 14 of the decoder's gates)
+   clockgate$_43                          ICGx1_ASAP7_75t_L     2.1 uW   (open in 99.97% of cycles)
+
+Fixes
+=====
+
+- Each SRAM wrapper clocks its macro through the library's clock gate, enabled by its chip enable (24fa37c). The
+  gate stands in place of the branch's launch buffer, so the long branch wire and the pin buffer are gated too.
+- The decoder has one clock gate for the whole unit, open from ``start`` to the edge after ``FINISH`` and through
+  reset (b492267). Its three SRAMs' gates hang below it (21dede5).
+- The frequency loop clears its two 42-bit correlation sums only when a symbol's loop starts (e64bdb6), so their
+  inferred gate closes between symbols.
+- The clock stage chooses each SRAM gate's tree buffer for the pin's arrival alone, among the buffers of the tree
+  that feeds the gate, keeps the nearest of eight tries, and stops on a pin outside the 40 ps window or on an
+  enable with less than 50 ps of setup (21dede5).
+
+Runs
+====
+
+The first layout of the change (SRAM gates only, commit 24fa37c, with the tap kept within 40 um of the chip
+enable's driver) clocked the SRAM pins 228 to 280 ps against a register mean of 266 ps at CTS and needed 808 hold
+cells, 711 of them at SRAM inputs. The design review (G1, G2) traced both to the tap rule. With the tap chosen for
+arrival alone, the second layout of the same RTL clocked the SRAMs 0.1 to 27.5 ps before the registers' mean at
+SS, and a sign-off run of all checks but drc, lvs, mutants and coverage on it gave 20.07 mW, against the plan's
+19.96 mW. Its gate-level runs were stopped unfinished when the decoder gate came, so that run decided only the
+power.
+
+With the decoder's unit gate, the clock stage first stopped on its own bound: bank B's pin came 24 ps after the
+registers' mean, because the decoder's flops now hang below the unit gate and few free tree buffers were left
+near the decoder's SRAMs. The decoder reaches its SRAMs only in ``OPERATE`` and ``COMBINE``, so their gates now hang
+below the unit gate, and the stage keeps the nearest of eight tries. The clock stage's report of that layout::
+
+   clock: u_polar_decoder.u_bank_b.u_macro through u_polar_decoder.u_bank_b.u_clock_gate.u_gate
+          from clkbuf_2_4__f__011154_, 262.3 ps against 280.6 for the registers, enable 69.3 um away
+   clock: enable of u_polar_decoder.u_bank_a.u_clock_gate.u_gate, setup slack 124.8 ps
+   clock: enable of u_demodulator.u_packer.u_cce_buffer.u_clock_gate.u_gate, setup slack 434.6 ps
+
+The record run on that layout gave 26 checks passed, antenna and record not applicable, drc and lvs not run::
+
+   PASS  slack        36 of 36 items passed, 414 s
+   PASS  power        6 of 6 items passed, 2135 s
+   PASS  gatesim      24 of 24 items passed, 3976 s
+   PASS  goals        6 of 6 items passed, 0 s
+           note: workload_energy_nj = 2902.8, with no bound
+
+Before and after
+================
+
+Release 1.1 is its record run of 23cac28; release 2.0 is the record run above. Power is at TT on the workload
+(158,966 ns), and the macro rows rest on the abstract SRAM model, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - ``power_mw``
+     - 38.88
+     - 18.26
+   * - ``macro_power_mw`` (estimate)
+     - 32.43
+     - 13.68
+   * - ``clock_power_mw``
+     - 4.24
+     - 2.49
+   * - ``sequential_power_mw``
+     - 1.58
+     - 1.45
+   * - ``combinational_power_mw``
+     - 0.63
+     - 0.64
+   * - ``leakage_power_mw``
+     - 1.13
+     - 1.13
+   * - ``workload_energy_nj``
+     - 6,181
+     - 2,903
+   * - each macro, Liberty share (estimate)
+     - 2.55 to 2.56 mW
+     - 0.15 (partial sums) to 0.28 (RE buffer 0) mW
+   * - SRAM branches: launch or gate, pin buffer and wires
+     - 0.205 mW
+     - 0.009 mW
+   * - core tree buffers, inferred gates (by instance name)
+     - 3.47, 0.56 mW
+     - 2.15, 0.33 mW
+   * - synthesized cells
+     - 56,916
+     - 56,984
+   * - placed standard cells, hold cells
+     - 62,593, 689
+     - 62,948, 490
+   * - setup slack SS / TT / FF
+     - +48.7 / +280.5 / +345.4 ps
+     - +47.0 / +234.6 / +303.4 ps
+   * - hold slack SS / TT / FF (both modes)
+     - +27.0 / +16.8 / +8.6 ps
+     - +28.4 / +18.7 / +10.7 ps (shift FF +10.7, func FF +11.0)
+   * - shift setup at SS
+     - +4,021 ps
+     - +4,073 ps
+   * - core skew SS / TT / FF (own check, registers and SRAMs)
+     - 44.0 / 28.9 / 24.8 ps
+     - 59.1 / 43.3 / 36.3 ps
+   * - core insertion, largest at SS
+     - 247 ps
+     - 266 ps
+   * - SRAM clock pins before the registers' mean at SS
+     - 9 to 26 ps
+     - 7 to 33 ps
+   * - lane bits, worst setup / hold
+     - +357.3 / +405.3 ps
+     - +353.7 / +396.3 ps
+   * - lane capture insertion, spread
+     - 17.4 to 38.8 ps, at most 1.2 ps
+     - 17.6 to 43.4 ps, at most 1.2 ps
+   * - static IR drop (estimate)
+     - 0.91% (6.34 mV)
+     - 0.37% (2.62 mV)
+   * - wire length
+     - 479,581 um
+     - 500,079 um
+
+The core skew grew by 15 ps at SS, since the decoder's flops sit one gate deeper than the rest, and it stays
+within the 80 ps limit. The SRAMs' 50 ps hold is still met by the early clock: hold cells at SRAM data inputs fell
+from 602 to 412.
+
+What failed or went unchecked
+=============================
+
+- drc and lvs ran only in the release run (below), not in the record run.
+- The decoder gate's enable is covered by the lockstep probe against the ungated decoder (1.15 million cycles,
+  every port and SRAM pin equal, and failing without the ``FINISH`` or reset term), the unit bench and the locked
+  bench. No sign-off mutant landed on it, and no proof covers it.
+- The decoder proofs of tests/mutants read the gates as a pass-through, because the solver takes no derived clock.
+- The estimator unit bench drove its CCE buffer reads at the rising edge, which the simulator lets the gated SRAM
+  clock miss; it now drives them at the falling edge. The scan shift harness needed a clock pulse before the first
+  bit for gates behind the unit gate. Neither is a design change.
+- The control unit bench armed outside its CORESET, which the interface refuses since release 1.1. It had run only
+  on release 1.0's RTL, and it now arms inside the CORESET.
