@@ -693,8 +693,8 @@ the same signal changes no cycle. The gate's latch is open while the clock is lo
 registers set up in the cycle before, as the macro's own chip-enable pin does. The test enable is on ``scan_en``, so
 every SRAM is clocked in scan shift as before.
 
-The gate takes the place of the launch buffer of the SRAM's clock branch (Clock trees). The launch buffer, the 45 um
-wire and the pin buffer then switch only in cycles that access the SRAM, as the macro's clock pin does. The gate's
+The gate takes the place of the launch buffer of the SRAM's clock branch (Clock trees). The 45 um wire and the pin
+buffer then switch only in cycles that access the SRAM, as the macro's clock pin does. The gate's
 clock comes from a tree buffer about 85 ps ahead of the registers' mean (20 ps of target, then the gate, the wire
 and the pin buffer), and the gate needs about 96 ps of setup at SS against 25 ps for a scan flop. Its enable
 therefore has about 155 ps less of the period than a register input. The chip enables are decoded from the units'
