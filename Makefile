@@ -91,7 +91,7 @@ endef
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call hash_inputs,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(RTL))
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/floorplan.tcl constraints/func.sdc)
+	$(call hash_inputs,$< flow/setup.tcl flow/floorplan.tcl constraints/func.sdc doc/pins.rst)
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/pdn.tcl)
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE

@@ -586,7 +586,10 @@ Pins
 The lane pins sit on M5 on the north edge, at the west end, 2.016 um apart, in the order ``lane0_data[0]``,
 ``lane0_data[1]``, ``lane0_clk``, ``lane0_frame``, ``lane0_rst_n``, then the same for lane 1. Each lane's six
 capture flops are placed within 10 um of their pins. ``core_clk`` and ``core_rst_n`` sit at the centre of the south
-edge, the L1 pins on its east half near field extraction, and the APB and scan pins on its west half.
+edge, the L1 pins on its east half near field extraction, and the APB and scan pins on its west half. The first
+layout's pin placer chose each south-edge pin's place in its span, and the modem's floorplan follows those places.
+The floorplan therefore places every south-edge pin where the pin table (doc/pins.rst) gives it, since a new netlist
+would lead the pin placer elsewhere.
 
 Power grid
 ----------

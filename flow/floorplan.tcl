@@ -112,11 +112,18 @@ foreach lane {lane0 lane1} {
 }
 if {$lane_x > min($row_start - 2, $core_left + $core_width / 3)} { error "the lane pins reach past the first macro" }
 
-# L1 on the south edge's east half, APB and scan on its west half, the core clock and reset at its centre
-set centre [expr {($core_left + $core_right) / 2}]
-set_io_pin_constraint -region bottom:[expr {$centre - 3}]-[expr {$centre + 3}] -pin_names {core_clk core_rst_n} -group -order
-set_io_pin_constraint -region bottom:[expr {$centre + 5}]-[expr {$core_right - 2}] -pin_names [get_ports l1_*]
-set_io_pin_constraint -region bottom:[expr {$core_left + 2}]-[expr {$centre - 5}] -pin_names [get_ports {apb_* scan_*}]
-place_pins -hor_layers M4 -ver_layers M5
+# L1 on the south edge's east half, APB and scan on its west half, the core clock and reset at its centre. The modem's
+# floorplan has these pins where the first layout put them, so each is placed again at its position in the pin table
+# (doc/pins.rst, generated from that layout), on M5 with the pin placer's shape.
+set south_pins 0
+set pin_table [open doc/pins.rst]
+while {[gets $pin_table line] >= 0} {
+  if {![regexp {^(\S+)\s+(input|output)\s+south\s+(M5)\s+([0-9.]+)\s+([0-9.]+)\s} $line -> pin direction layer x y]} continue
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size {0.024 0.084}
+  incr south_pins
+}
+close $pin_table
+set signal_pins [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] { $term getSigType }] {POWER|GROUND}]]
+if {$south_pins != $signal_pins - 10} { error "the pin table places $south_pins of [expr {$signal_pins - 10}] south pins" }
 
 write_db $build/floorplan/$top.odb
