@@ -168,6 +168,28 @@ it.
      - +47.0 (sign-off, SS)
      - 0
      - +10.7 (FF)
-     - router 0, drc not run
+     - router 0 violations
+     - not run
      - 9,681 cell area, 56,984 synthesized cells (final DEF sha256 2ca698594ff7)
      - release-2.0.rst, signoff.csv
+   * - release 2.0 candidate, make signoff SIGNOFF_ARGS=--release and make handoff on a clean checkout
+     - f566874
+     - GDS, whole sign-off with nothing open, own checks, hand-off views read back
+     - +47.0 (sign-off, SS)
+     - 0
+     - +10.7 (FF)
+     - router 0 violations
+     - clean (44,947 stock markers), LVS clean
+     - final DEF sha256 2ca698594ff7; 90 south pins moved from doc/pins.rst, so not released
+     - release-2.0.rst
+   * - pins at their table positions: layout and sign-off checks but power, gatesim, routing, drc, lvs
+     - d92abc7
+     - GDS, 13 checks passed, own checks
+     - +32.2 (sign-off, SS)
+     - 0
+     - +10.6 (FF)
+     - router 0 violations
+     - not run
+     - 123 of 123 pins at doc/pins.rst (final DEF sha256 a0397927330b), 264 hold cells
+     - release-2.0.rst
+

@@ -166,3 +166,55 @@ What failed or went unchecked
   bit for gates behind the unit gate. Neither is a design change.
 - The control unit bench armed outside its CORESET, which the interface refuses since release 1.1. It had run only
   on release 1.0's RTL, and it now arms inside the CORESET.
+
+Release run
+===========
+
+On a clean checkout of commit f566874 with an empty build folder, ``make signoff SIGNOFF_ARGS=--release`` took 79
+minutes and gave the same final DEF (sha256 2ca698594ff7) as the record run::
+
+   PASS  drc          3 of 3 items passed, 3172 s
+   PASS  gatesim      24 of 24 items passed, 3615 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wus: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The deck found no violation, with 44,947 markers in the 15 rules that stock blocks break too, and LVS was clean.
+The utilization, clock skew and lane report checks, the scan shift (eight chains from eight start states) and the
+four-state reset check (16 starts) passed in the same run. ``make handoff`` then built every view in 3 minutes and
+read each one back (``GDS READ BACK PASS``, ``MODEL COMPARE PASS: 606 figures, 0 hiding more than 1 ps``, ``PIN
+ORDER PASS``).
+
+The pin table that ``make handoff`` wrote, however, differed from doc/pins.rst in 90 of the 113 south-edge pins:
+all APB pins but the lowest two address bits, ``scan_mode`` and the eight ``scan_out`` pins, moved by up to 58.6 um
+within their spans. The floorplan placed these pins with the router's pin placer inside a span for each group, and
+the placer follows the netlist's connections, which release 2.0 changed. The pin order check passed because it
+judges only the spans. The modem's floorplan follows doc/pins.rst, so f566874 is not released.
+
+Pins in place
+=============
+
+The floorplan now places every south-edge pin at its position in doc/pins.rst (d92abc7). The layout of that commit
+(final DEF sha256 a0397927330b) has all 123 pins at their table positions, and the clock stage gave::
+
+   clock: u_re_buffer.g_macro\[1\].u_ram.u_macro through u_re_buffer.g_macro\[1\].u_ram.u_clock_gate.u_gate
+          from clkbuf_2_0_0_core_clk, 258.4 ps against 278.5 for the registers, enable 92.0 um away
+   clock: enable of u_re_buffer.g_macro\[1\].u_ram.u_clock_gate.u_gate, setup slack 139.3 ps
+
+A sign-off run of the layout's checks, without power, gate-level runs, routing, drc and lvs, passed all 13 that it
+ran (lock, size, structure, placement, equiv, parasitics, electrical, slack, corners, clocks, constrained,
+exceptions, sdc). Setup slack was +32.2 ps at SS, +280.5 at TT and +334.9 at FF, and hold +28.8, +17.7 and +10.6 ps,
+in both modes; shift setup was +4,075 ps. The figures lie within the record check's 2% of the period from
+runs/signoff.csv.
+
+The own checks passed on it: SLVT and utilization, core skew 43.9 ps at SS with the SRAMs 10 to 30 ps before the
+registers' mean, insertion at most 255 ps, and the lane report. Hold repair left 264 cells. Its whole release run,
+with power, gate-level runs, drc and lvs, and ``make handoff`` have not been run yet, so the figures above the
+release run section stay those of f566874.
+
+CI
+==
+
+A dry run of .ci/run on a fresh clone of c56ee86 with an empty HOME failed on the control unit bench, which armed
+outside its CORESET (b821fa0 mends the bench). On a fresh clone of 0d5d761 it gave CI PASS in 10 minutes 29
+seconds.
+

@@ -104,6 +104,25 @@ models without the optimism that those of 26e0ac9 had; every other view is the s
 Release 1.1
 ===========
 
-Release 1.1 adds the arm check as an ECO on the routed layout of release 1.0 (eco/, and doc/plan.rst, Release 1.1
-ECO). It is commit d94a969, signed off with ``--release`` on a clean checkout together with release 1.0, and its
+Release 1.1 adds the arm check as an ECO on the routed layout of release 1.0 (eco/ and doc/plan.rst at that commit).
+It is commit d94a969, signed off with ``--release`` on a clean checkout together with release 1.0, and its
 hand-off views are read back (runs/release-1.1.rst).
+
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+Both are rebuilt from a checkout of their own commit, with an empty build folder. On a checkout of d94a969, ``make
+layout`` gives release 1.0's final DEF (sha256 0e99e3c37dbd), ``make eco-layout`` the release 1.1 ECO on it (sha256
+82b8d0e565ee), ``make signoff`` signs both off, and ``make handoff`` and ``make handoff-eco`` write their hand-off
+views. A checkout of 26e0ac9 gives release 1.0 alone.
+
+Release 2.0
+===========
+
+Release 2.0 takes the arm check into the RTL, gates each SRAM's clock by its chip enable and the decoder's by its
+activity, and is laid out again from synthesis in the same outline, with the same pins and pin order
+(runs/release-2.0.rst). Its candidate, commit f566874, gave SIGNOFF PASS with ``--release`` on a clean checkout
+and passed every own check and hand-off read-back, but the pin placer moved 90 south-edge pins away from
+doc/pins.rst, which the modem's floorplan follows. Commit d92abc7 places every pin at its table position again.
+Release 2.0 is the commit whose release run and hand-off pass with those pins; that run has not been made yet.
+
