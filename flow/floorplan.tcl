@@ -123,7 +123,8 @@ while {[gets $pin_table line] >= 0} {
   incr south_pins
 }
 close $pin_table
-set signal_pins [llength [lsearch -all -not -regexp [lmap term [$block getBTerms] { $term getSigType }] {POWER|GROUND}]]
+# Before the grid, every port of the netlist is a signal pin
+set signal_pins [llength [get_ports *]]
 if {$south_pins != $signal_pins - 10} { error "the pin table places $south_pins of [expr {$signal_pins - 10}] south pins" }
 
 write_db $build/floorplan/$top.odb

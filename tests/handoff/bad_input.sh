@@ -108,7 +108,7 @@ else
 fi
 
 # PINS OFF THEIR INTENT
-# Copies of the layout up to its pins: l1_valid on the north edge, apb_psel on M4 and l1_wake in the west half
+# Copies of the layout up to its pins: l1_valid on the north edge, apb_psel on M4 and l1_wake moved off its point
 if [ -f "$layout" ] && [ -f "$handoff/${top}_func.sdc" ]; then
   python3 - "$layout" "$scratch" <<'EDIT' || echo "FAIL pins: the bad layouts could not be made" >> "$results"
 import pathlib, re, sys
@@ -129,9 +129,9 @@ def edit(pin, change):
     return text[:block.start()] + change(block[0]) + text[block.end():]
 
 cases = {
-    "wrong_side": edit("l1_valid", lambda block: re.sub(r"(PLACED \( \d+) \d+ \) N", rf"\1 {die_top - 42} ) S", block)),
+    "wrong_side": edit("l1_valid", lambda block: re.sub(r"((?:PLACED|FIXED) \( \d+) \d+ \) N", rf"\1 {die_top - 42} ) S", block)),
     "wrong_layer": edit("apb_psel", lambda block: block.replace("LAYER M5", "LAYER M4")),
-    "out_of_span": edit("l1_wake", lambda block: re.sub(r"PLACED \( \d+ ", "PLACED ( 150000 ", block)),
+    "off_point": edit("l1_wake", lambda block: re.sub(r"(PLACED|FIXED) \( \d+ ", r"\1 ( 150000 ", block)),
 }
 for name, changed in cases.items():
     if changed == text:
@@ -142,8 +142,8 @@ EDIT
     checks/pin_order "$scratch/wrong_side.def" --sdc "$handoff/${top}_func.sdc" --table "$scratch/pins.rst" >> "$results"
   run_case pin-wrong-layer "^fail apb_psel: on M4, M5 intended" \
     checks/pin_order "$scratch/wrong_layer.def" --sdc "$handoff/${top}_func.sdc" --table "$scratch/pins.rst" >> "$results"
-  run_case pin-out-of-span "^fail l1_wake: at 150.000 um, outside its span" \
-    checks/pin_order "$scratch/out_of_span.def" --sdc "$handoff/${top}_func.sdc" --table "$scratch/pins.rst" >> "$results"
+  run_case pin-off-point "^fail l1_wake: at 150.000 um, [0-9.]+ intended" \
+    checks/pin_order "$scratch/off_point.def" --sdc "$handoff/${top}_func.sdc" --table "$scratch/pins.rst" >> "$results"
   if [ -f "$scratch/pins.rst" ]; then
     echo "FAIL pins: a failing check wrote its table" >> "$results"
   fi
