@@ -90,8 +90,10 @@ endef
 
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call hash_inputs,$(RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(RTL))
+# The floorplan reads the pin table's rows; its heading names the layout that wrote it and moves no pin
+PIN_ROWS = $(shell awk '/^=+ +=/ { rows = 1 } rows' doc/pins.rst | sha256sum)
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/floorplan.tcl constraints/func.sdc doc/pins.rst)
+	$(call hash_inputs,$< flow/setup.tcl flow/floorplan.tcl constraints/func.sdc,pin rows $(PIN_ROWS))
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/pdn.tcl)
 $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
