@@ -192,4 +192,14 @@ it.
      - not run
      - 123 of 123 pins at doc/pins.rst (final DEF sha256 a0397927330b), 264 hold cells
      - release-2.0.rst
+   * - release 2.0, make signoff SIGNOFF_ARGS=--release, make handoff and make handoff-test on a clean checkout
+     - 526ec44
+     - GDS, whole sign-off with nothing open, own checks, hand-off views read back
+     - +32.2 (sign-off, SS)
+     - 0
+     - +10.6 (FF)
+     - router 0 violations
+     - clean (47,144 stock markers), LVS clean
+     - 9,662 cell area, 18.30 mW; the layout of d92abc7 (final DEF sha256 a0397927330b), pin table unchanged; released
+     - release-2.0.rst
 

@@ -121,8 +121,8 @@ Release 2.0
 
 Release 2.0 takes the arm check into the RTL, gates each SRAM's clock by its chip enable and the decoder's by its
 activity, and is laid out again from synthesis in the same outline, with the same pins and pin order
-(runs/release-2.0.rst). Its candidate, commit f566874, gave SIGNOFF PASS with ``--release`` on a clean checkout
-and passed every own check and hand-off read-back, but the pin placer moved 90 south-edge pins away from
-doc/pins.rst, which the modem's floorplan follows. Commit d92abc7 places every pin at its table position again.
-Release 2.0 is the commit whose release run and hand-off pass with those pins; that run has not been made yet.
-
+(runs/release-2.0.rst). It is commit 526ec44. On a clean checkout of that commit ``make signoff
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with nothing open (final DEF sha256 a0397927330b), every own check passed,
+and ``make handoff`` read back every view, with a pin table equal to doc/pins.rst. Its candidate, commit f566874,
+passed the same way, but the pin placer had moved 90 south-edge pins away from doc/pins.rst, which the modem's
+floorplan follows, so it is not released; commit d92abc7 places every pin at its table position again.

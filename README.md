@@ -9,35 +9,34 @@ cycles that access it, and the decoder only while it decodes.
 
 ![Routed layout: SRAMs along the north edge, logic along the south edge, lanes at the west end](runs/layout.png)
 
-The picture is the routed layout of the release 2.0 candidate (final DEF sha256 2ca698594ff7), supply straps left
-out.
+The picture is the routed layout of release 2.0 (final DEF sha256 a0397927330b), supply straps left out.
 
 ## Targets and results
 
-The figures are those of the release 2.0 candidate, from its release run: `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout of commit f566874 ([runs/release-2.0.rst](runs/release-2.0.rst)). Sign-off figures come from its
-sign-off run in both modes at every corner, the others from the own checks on the same layout (final DEF sha256
-2ca698594ff7). The layout of this commit differs from it only in the places of 90 south-edge pins (below).
+The figures are those of release 2.0, from its release run: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of commit 526ec44 ([runs/release-2.0.rst](runs/release-2.0.rst)). Sign-off figures come from its sign-off
+run in both modes at every corner, the others from the own checks in the same run (final DEF sha256 a0397927330b).
+Later commits change no input of the layout.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz (1111 ps) at SS, 5% OCV | setup +47.0 ps at SS, +234.6 at TT, +303.4 at FF | sign-off slack |
-| lane and APB clocks | 2712 ps, 5000 ps | every lane bit: setup at least +353.7 ps, hold at least +396.3 ps on both edges at every corner | lane report, sign-off slack |
-| hold at every corner | met | +28.4 ps at SS, +18.7 at TT, +10.7 at FF | sign-off slack |
-| shift mode | 100 MHz | setup +4,073 ps, hold +10.7 ps | sign-off slack |
+| core clock | 900 MHz (1111 ps) at SS, 5% OCV | setup +32.2 ps at SS, +280.5 at TT, +334.9 at FF | sign-off slack |
+| lane and APB clocks | 2712 ps, 5000 ps | every lane bit: setup at least +352.0 ps, hold at least +396.4 ps on both edges at every corner | lane report, sign-off slack |
+| hold at every corner | met | +28.8 ps at SS, +17.7 at TT, +10.6 at FF | sign-off slack |
+| shift mode | 100 MHz | setup +4,075 ps, hold +10.6 ps | sign-off slack |
 | wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 (worst case: eight AL 16 candidates, K = 164, none passing) | sign-off goals, the bench's worst run |
 | cycles a candidate | at most 2,100 | 1,912 | sign-off goals |
-| power on the workload | plan: at most 19.5 mW, macros at most 14.4 mW | 18.26 mW, 13.68 of it in the macros (release 1.1: 38.88 and 32.43); 2,903 nJ a workload | sign-off power, goals |
-| cells | about 50,000 planned, 100,000 ceiling | 56,984 synthesized; 62,948 standard cells and 3,915 taps in the routed layout, 490 of them hold cells | sign-off size, placement |
-| SLVT share | at most 32% of cells | 10.9% | own utilization check |
+| power on the workload | plan: at most 19.5 mW, macros at most 14.4 mW | 18.30 mW, 13.68 of it in the macros (release 1.1: 38.88 and 32.43); 2,909 nJ a workload | sign-off power, goals |
+| cells | about 50,000 planned, 100,000 ceiling | 56,984 synthesized; 62,502 standard cells and 3,915 taps in the routed layout, 264 of them hold cells | sign-off size, placement |
+| SLVT share | at most 32% of cells | 5.5% | own utilization check |
 | starting utilization | 52% | 52% of the frozen netlist sets the outline; 57.0% routed | floorplan, own utilization check |
 | outline | 5:1 strip, die at most 31,942 um2 | core 393.5 x 78.6 um (30,917 um2), die 395.7 x 80.7 um (31,941 um2) | sign-off placement, goals |
 | macro area | at least 7,838 um2 | 7,838 um2 (eight macros) | sign-off goals |
-| core clock skew and insertion | 80 ps, 350 ps | skew 59.1 ps at SS, 43.3 at TT, 36.3 at FF over registers and SRAM pins; insertion at most 266 ps | own clock skew check |
-| SRAM clock arrival | at most 40 ps before the registers | 7 to 33 ps before the registers' mean at SS | own clock skew check |
-| lane insertion and spread | 150 ps, 20 ps | insertion 17.6 to 43.4 ps, spread at most 1.2 ps, at every corner | own lane report |
+| core clock skew and insertion | 80 ps, 350 ps | skew 43.9 ps at SS, 30.2 at TT, 23.5 at FF over registers and SRAM pins; insertion at most 255 ps | own clock skew check |
+| SRAM clock arrival | at most 40 ps before the registers | 10 to 30 ps before the registers' mean at SS | own clock skew check |
+| lane insertion and spread | 150 ps, 20 ps | insertion 16.9 to 43.4 ps, spread at most 1.2 ps, at every corner | own lane report |
 | static IR drop | 3% a rail at 1.5 mW a macro | 0.37% (2.62 mV), fed at the block's pins (estimate) | sign-off ir |
-| DRC and LVS | clean | no violation (44,947 markers of the 15 rules that stock blocks break, not judged), LVS clean, router 0 violations | sign-off drc, lvs, routing |
+| DRC and LVS | clean | no violation (47,144 markers of the 15 rules that stock blocks break, not judged), LVS clean, router 0 violations | sign-off drc, lvs, routing |
 | gate-level bench | every run from four starts on both netlists | 24 of 24 | sign-off gatesim |
 | coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 95.9% lines, 93.0% branches; 27 of 30 and 16 of 20 caught | sign-off coverage, mutants |
 | scan | eight chains, each shifting its pattern | 4 x 1,750, 1,746, 383, 2 x 468 flops; all pass from eight start states | own scan shift simulation |
@@ -48,16 +47,10 @@ and hold slack at the SRAM pins, which the worst slacks above include, and the p
 
 ## What is closed and what is open
 
-The release 2.0 candidate, commit f566874, is signed off in both modes at every corner, with every own check passed
-and its hand-off views read back. It gates each SRAM's clock by its chip enable and the decoder's by its activity,
-and holds the arm check of release 1.1 in the RTL (doc/plan.rst, Power; doc/interface.rst, APB). signoff/pending is
-empty.
-
-Release 2.0 is not released yet. Its pin table differs from doc/pins.rst, which the modem's floorplan follows: the
-router's pin placer put 90 of the 113 south-edge pins (APB and scan) at other places in their span, up to 58.6 um
-away, because the netlist changed. The floorplan now places every south-edge pin at its position in doc/pins.rst.
-The layout of this commit (final DEF sha256 a0397927330b) has all 123 pins there and passed the sign-off checks
-named in runs/release-2.0.rst, but its whole release run is still to be made. Known weaknesses:
+Release 2.0, commit 526ec44, is signed off in both modes at every corner, with every own check passed and its
+hand-off views read back; its pins, pin order and outline equal those of releases 1.0 and 1.1 (doc/pins.rst). It
+gates each SRAM's clock by its chip enable and the decoder's by its activity, and holds the arm check of release 1.1
+in the RTL (doc/plan.rst, Power; doc/interface.rst, APB). signoff/pending is empty. Known weaknesses:
 
 - The decoder gate's enable rests on a lockstep probe and the benches, with no proof (runs/release-2.0.rst).
 - Four smaller power savings were left, each with its figure (doc/plan.rst, Power).
@@ -75,9 +68,10 @@ named in runs/release-2.0.rst, but its whole release run is still to be made. Kn
 
 - Release 1.0 is commit 26e0ac9 and release 1.1 commit d94a969, each rebuilt by `make signoff` and `make handoff`
   (`make handoff-eco` for 1.1) on a checkout of its own commit ([runs/releases.rst](runs/releases.rst)).
-- Release 2.0: the candidate f566874 gave SIGNOFF PASS with `--release` and nothing open (29 passed, record 18 of
-  18), every own check passed, and `make handoff` read back every view, but its pins moved (above). The release
-  waits for the release run of the layout with the pins in place ([runs/release-2.0.rst](runs/release-2.0.rst)).
+- Release 2.0 is commit 526ec44: SIGNOFF PASS with `--release` and nothing open (29 passed, record 18 of 18) on a
+  clean checkout, every own check passed, and `make handoff` read back every view with the pin table unchanged
+  ([runs/release-2.0.rst](runs/release-2.0.rst)). Its candidate f566874 passed the same way but is not released,
+  since the router's pin placer had moved 90 south-edge pins.
 
 ## Use
 
