@@ -6,8 +6,8 @@ One row a run that decided something, newest last. Slack is at the slow corner w
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
 signoff.csv holds the main figures of the last record run, as ``--record`` writes them: release 2.0's, from the run
-on the layout of commit 863fa1d. Sign-off's record check fails a later run whose main figures lie more than 2% from
-it.
+with ``--only`` of the eight checks that give them, on the release layout of commit 526ec44. Sign-off's record check
+fails a later run whose main figures lie more than 2% from it.
 
 .. list-table::
    :header-rows: 1
@@ -202,4 +202,14 @@ it.
      - clean (47,144 stock markers), LVS clean
      - 9,662 cell area, 18.30 mW; the layout of d92abc7 (final DEF sha256 a0397927330b), pin table unchanged; released
      - release-2.0.rst
+   * - release 2.0 record run: --record --only bench, size, placement, exceptions, constrained, slack, power, routing
+     - 526ec44
+     - 8 checks passed on the release layout, 16 figures written
+     - +32.2 (sign-off, SS)
+     - 0
+     - +10.6 (FF)
+     - router 0 violations
+     - not run
+     - the release run's figures to the last digit (final DEF sha256 a0397927330b)
+     - release-2.0.rst, signoff.csv
 

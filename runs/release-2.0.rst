@@ -265,7 +265,9 @@ router left no violation. The gate-level bench passed 24 of 24 runs, coverage wa
 branches, and the mutants 27 of 30 and 16 of 20, with the same seven survivors as releases 1.0 and 1.1. The
 utilization check (SLVT 5.5% of the cells), the clock skew check, the lane report, the scan shift of the final
 netlist (eight chains, from eight start states each) and the four-state reset check (16 starts) passed in the same
-run. The record check compared the run with the candidate's runs/signoff.csv.
+run. The record check compared the run with the candidate's runs/signoff.csv. A run of the eight checks that give
+the recorded figures (bench, size, placement, exceptions, constrained, slack, power, routing) with ``--record`` then
+wrote release 2.0's figures to runs/signoff.csv in 34 minutes, each equal to the release run's.
 
 ``make handoff`` then built every view in 3 minutes 32 seconds and read each one back (``GDS READ BACK PASS``,
 ``MODEL COMPARE PASS: 606 figures, 0 hiding more than 1 ps``, ``PIN ORDER PASS``, 123 of 123 signal pins at their
