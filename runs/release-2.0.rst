@@ -280,5 +280,6 @@ CI
 A dry run of .ci/run on a fresh clone of c56ee86 with an empty HOME failed on the control unit bench, which armed
 outside its CORESET (b821fa0 mends the bench). On a fresh clone of 0d5d761 it gave CI PASS in 10 minutes 29
 seconds, and on one of 5e2463c, with the pins in place, CI PASS in 10 minutes 48 seconds. CI ran on the landing
-of 9574fba in 627 seconds.
+of 9574fba in 627 seconds. On a fresh clone of 123b2fa, the release's records, a dry run gave CI PASS in 14 minutes
+36 seconds, while the record run above shared the machine.
 
