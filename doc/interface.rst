@@ -188,15 +188,100 @@ writes are unchanged. The ``arm`` is refused when any of these holds:
 
 A refused ``arm`` is treated exactly like an ``arm`` while busy: it gets ``apb_pslverr``, no register changes, no
 occasion starts and no lane is flushed. An ``arm`` refused both because the block is busy and because of its
-configuration gets the same single response. Every ``arm`` is judged alone when its transfer completes, and a
-refused one is not kept: it never starts an occasion later, for example when a reset handshake completes.
-Software that gets ``apb_pslverr`` on an ``arm`` reads ``STATUS``: with ``busy`` at 0 the configuration was refused.
+configuration gets the same single response. Every ``arm`` is judged alone on the edge that registers its response,
+at the end of the setup phase, and a refused one is not kept: it never starts an occasion later, for example when a
+reset handshake completes. An ``arm`` accepted on that edge starts the occasion when its transfer completes, unless
+the APB side has seen a core reset in between. It then has no effect, as if the core reset had come during the
+occasion: no result comes, and ``busy`` stays 1 until the reset handshake completes.
+Release 2.1 records why an ``arm`` was refused in ``ARM_REFUSAL`` (Refusal cause below).
 
 An ``arm`` with no candidate enabled needs only an ``n_rb`` in range. It runs an occasion as before: the lanes are
 flushed, the three symbols are received, the estimator and the frequency loop run and ``FREQUENCY_OUT`` is
 updated, nothing is decoded, and the result is ``detected`` 0, ``wake`` equal to ``default_wake``, ``dormancy`` 0
 and ``CANDIDATE_CYCLES`` 0. Release 1.0 makes none of these checks, and the result of an
 occasion armed with such a configuration is not defined there.
+
+Releases
+--------
+
+``ID`` [31:8] reads 0x575553 ("WUS") in every release. From release 2.1 on, [7:4] is the major and [3:0] the minor
+release number, and every later change to a register or port, an ECO included, changes them. The value 0x01 stands
+for any of 1.0, 1.1 and 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - software may rely on
+   * - 1.0
+     - 0x5755_5301
+     - range checks on writes, an ``arm`` refused while busy
+   * - 1.1
+     - 0x5755_5301
+     - as 1.0, and the arm check on the held configuration
+   * - 2.0
+     - 0x5755_5301
+     - as 1.1 (the clock gating changes no register or port)
+   * - 2.1
+     - 0x5755_5321
+     - as 2.0, and the refusal cause in ``ARM_REFUSAL``
+
+Releases 1.0, 1.1 and 2.0 read the same ``ID``, and no register tells them apart without arming. Software that
+reads 0x5755_5301 must therefore assume release 1.0: it checks every held field against the arm rules above before
+it writes ``arm``, so that no ``arm`` is refused for its configuration, and it writes a refused ``arm`` again once
+``STATUS.busy`` reads 0. It cannot learn why an ``arm`` was refused, because ``busy`` can fall between the refusal and
+the read of ``STATUS``, for example when a core reset's handshake ends. ``ARM_REFUSAL`` exists in every release whose
+``ID`` [7:0] is 0x21 or above. A read of 0x03C is also a safe test for it, since 1.0 to 2.0 answer with 0 and
+``apb_pslverr``.
+
+Refusal cause
+-------------
+
+Release 2.1 keeps the causes of the last refused ``arm`` in ``ARM_REFUSAL``. The register is loaded when a refused
+``arm`` gets its response, that is on the edge that registers ``apb_pslverr`` for it, so a read in the next
+transfer sees it. Every cause that holds on that edge is set, and the causes of an earlier refusal are replaced,
+not added to. The register clears when an ``arm`` is accepted (on the edge that completes its transfer) and in an
+APB reset. Reads change nothing, and core and lane resets leave it as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when the refused ``arm`` finds
+   * - 0
+     - ``refused``
+     - anything below; 0 means no ``arm`` was refused since the last accepted one or the APB reset
+   * - 1
+     - ``occasion``
+     - an occasion active: an ``arm`` not yet acknowledged by the core, or the core still running the occasion,
+       which lasts until L1 has taken its result
+   * - 2
+     - ``handshake``
+     - a reset handshake with the core pending, after an APB reset or a core reset
+   * - 3
+     - ``no_coreset``
+     - ``n_rb`` = 0
+   * - 4
+     - ``no_dci``
+     - a candidate enabled and ``payload_size`` = 0
+   * - 5
+     - ``outside``
+     - an enabled candidate with start CCE + AL > ``n_rb / 2``
+   * - 6
+     - ``columns``
+     - a candidate enabled, the CORESET interleaved, and its bundle count not a multiple of R
+
+Bits 1 and 2 are the two parts of ``STATUS.busy`` as the APB side sees them, through synchronizers from the core,
+and bits 3 to 6 are the four rules of the arm check, each judged on its own. For two APB cycles after the core ends
+an occasion or enters a reset, ``occasion`` and ``handshake`` may each read either value, since their
+synchronizers can resolve a cycle apart. An ``arm`` that is both busy and badly configured therefore sets bits of both kinds, and one
+with ``n_rb`` = 0 and an enabled candidate sets ``no_coreset`` and ``outside`` together. An ``arm`` in
+the first transfer after an APB reset, or one that waited through the reset in its access phase, finds the handshake
+pending and the reset values, so it sets ``refused``, ``handshake`` and ``no_coreset``, with ``occasion`` as well
+while the core still runs the occasion that the reset aborted. With the core clock running, the handshake ends a
+few APB cycles after the reset, and a later ``arm`` sets only ``refused`` and ``no_coreset``.
 
 Registers
 =========
@@ -211,7 +296,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5755_5301
+     - 0x5755_5321 in release 2.1, 0x5755_5301 before (Releases above)
    * - 0x004
      - ``CTRL``
      - WO
@@ -271,6 +356,11 @@ Registers
      - RW
      - a write moves ``fir_coef[t+1]`` to ``fir_coef[t]`` for t = 0 to 3 and puts [11:0] in ``fir_coef[4]``;
        a read returns ``fir_coef[4]``
+   * - 0x03C
+     - ``ARM_REFUSAL``
+     - RO
+     - release 2.1: [0] ``refused``, [1] ``occasion``, [2] ``handshake``, [3] ``no_coreset``, [4] ``no_dci``,
+       [5] ``outside``, [6] ``columns`` (Refusal cause above); unmapped before 2.1
    * - 0x040 + 4c
      - ``CAND0`` to ``CAND7``
      - RW
@@ -335,6 +425,23 @@ Requests that meet
    * - ``arm`` while a reset handshake is pending, with any configuration
      - refused with ``apb_pslverr`` and not kept: no occasion starts when the handshake completes. A later arm is
        judged on the configuration then held
+   * - ``arm`` accepted on its response edge, with a core reset seen on the APB side before its transfer completes
+     - no occasion starts and no result comes; ``busy`` stays 1 until the reset handshake completes, and in release
+       2.1 ``ARM_REFUSAL`` clears as for any accepted ``arm``
+   * - release 2.1: an ``arm`` refused, then ``ARM_REFUSAL`` read
+     - the read returns ``refused`` with every cause that held when the ``arm`` got its response
+   * - release 2.1: two refused ``arm`` writes in a row
+     - ``ARM_REFUSAL`` holds the second one's causes only
+   * - release 2.1: an ``arm`` refused while busy, then a good ``arm`` in the next access once ``busy`` has fallen
+     - the second ``arm`` starts the occasion and ``ARM_REFUSAL`` reads 0 from the access after it
+   * - release 2.1: an ``arm`` refused during a pending APB or core reset handshake
+     - ``handshake`` is set with the configuration's causes; the handshake's end changes nothing in
+       ``ARM_REFUSAL``
+   * - release 2.1: an APB reset with a cause held
+     - ``ARM_REFUSAL`` reads 0 after the reset, unless an ``arm`` waited through the reset in its access phase: that
+       ``arm`` is refused and loads its causes
+   * - release 2.1: a core or lane reset with a cause held
+     - ``ARM_REFUSAL`` keeps its value
    * - ``l1_ready`` low when the result is ready
      - the result waits on the L1 port, ``STATUS.busy`` stays 1, a new arm is refused
    * - ``RESULT`` read in the same cycle as a new result arrives from the core
@@ -359,4 +466,5 @@ Requests that meet
    * - APB reset during an occasion
      - the registers reset and the occasion aborts: L1 gets an error result (``l1_error`` = 1), ``RESULT`` is not
        loaded and no ``ERRORS`` bit is set; the APB side never takes a result that the core offered before or
-       during the reset
+       during the reset. Until L1 has taken the error result the occasion is still active, so configuration writes
+       and arms are refused until then

@@ -477,6 +477,71 @@ def check_arm_rule():
     return f"{len(table)} table entries, {count} held configurations against Config.check, every case accepted"
 
 
+def refusal_table():
+    al4 = (1, 1, 0)
+    names = wus_model.ARM_REFUSAL_BITS
+    value = lambda *bits: sum(1 << names.index(bit) for bit in bits)
+    return [
+        ("accepted arm", held(candidates=[al4]), {}, 0),
+        ("everything at reset", wus_model.reset_config(), {}, value("refused", "no_coreset")),
+        ("reset values, handshake pending", wus_model.reset_config(), {"handshake": True},
+         value("refused", "handshake", "no_coreset")),
+        ("n_rb 0 with a candidate", held(n_rb=0, candidates=[al4]), {}, value("refused", "no_coreset", "outside")),
+        ("payload_size 0, AL 4 enabled", held(payload_size=0, candidates=[al4]), {}, value("refused", "no_dci")),
+        ("AL 4 at CCE 0, n_rb 6", held(n_rb=6, candidates=[al4]), {}, value("refused", "outside")),
+        ("R 3, bundle 3, 8 bundles", held(n_rb=8, interleaved=1, r_index=1, candidates=[al4]), {},
+         value("refused", "columns")),
+        ("good configuration, occasion active", held(candidates=[al4]), {"occasion": True},
+         value("refused", "occasion")),
+        ("occasion and handshake, AL 4 past the CORESET", held(n_rb=6, candidates=[al4]),
+         {"occasion": True, "handshake": True}, value("refused", "occasion", "handshake", "outside")),
+    ]
+
+
+def check_refusal_rule():
+    table = refusal_table()
+    wrong = lambda rows: [name for name, config, state, expected in rows
+                          if wus_model.arm_refusal(config, **state) != expected]
+    require(not wrong(table), f"refusal causes differ from the table: {wrong(table)}")
+    require(wrong([(name, config, state, expected ^ 1) for name, config, state, expected in table[:1]]),
+            "a wrong refusal value was not seen")
+    agree = lambda config: (wus_model.arm_refusal(config) != 0) != wus_model.arm_refused(config)
+    require(not [name for name, config, _ in arm_table() if agree(config)], "refusal causes and arm verdict differ")
+    count = sweep_agrees(lambda config: wus_model.arm_refusal(config) != 0)
+    events = check_refusal_events(table)
+    return f"{len(table)} table entries, {count} held configurations agree with the arm verdict, {events} event rows"
+
+
+# The rows of the interface's requests table that concern ARM_REFUSAL, as event sequences
+def check_refusal_events(table):
+    _, good, _, _ = table[0]
+    _, reset_values, _, reset_causes = table[1]
+    _, narrow, _, narrow_causes = table[5]
+    rows = 0
+
+    def expect(register, value, row):
+        nonlocal rows
+        require(register.read() == value, f"{row}: ARM_REFUSAL {register.read():#04x}, expected {value:#04x}")
+        rows += 1
+
+    register = wus_model.RefusalRegister()
+    register.arm(narrow)
+    expect(register, narrow_causes, "refused arm, then a read")
+    expect(register, narrow_causes, "a second read")
+    register.arm(reset_values)
+    expect(register, reset_causes, "two refused arms in a row")
+    require(register.arm(good), "good arm refused")
+    expect(register, 0, "a good arm after a refused one")
+    register.arm(narrow, handshake=True)
+    expect(register, narrow_causes | 4, "refused during a reset handshake")
+    for domain in ("core", "lane0", "lane1"):
+        register.reset(domain)
+        expect(register, narrow_causes | 4, f"{domain} reset with a cause held")
+    register.reset("apb")
+    expect(register, 0, "APB reset with a cause held")
+    return rows
+
+
 # GENERATED CASES
 def check_cases():
     if not (make_cases.CASES / "README.rst").is_file():
@@ -514,6 +579,7 @@ def main():
         ("reference SCL against a naive SCL", lambda: check_scl_naive(rng)),
         ("SCL decoders compared", lambda: compare_decoders(rng, 60)),
         ("arm check of release 1.1", check_arm_rule),
+        ("refusal cause of release 2.1", check_refusal_rule),
         ("generated cases current", check_cases),
         ("case files read back", check_case_files),
     ]

@@ -81,6 +81,48 @@ def arm_refused(config):
     return bool(enabled and config.interleaved and bundles % coreset.INTERLEAVER_SIZES[config.interleaver_r])
 
 
+# REFUSAL CAUSE
+# Release 2.1's ARM_REFUSAL after an arm that finds the given state: every rule is judged on its own, and an
+# accepted arm reads 0.
+ARM_REFUSAL_BITS = ("refused", "occasion", "handshake", "no_coreset", "no_dci", "outside", "columns")
+
+
+def arm_refusal(config, occasion=False, handshake=False):
+    enabled = [(code, start) for enable, code, start in config.candidate_table() if enable]
+    bundles = 3 * config.n_rb // config.bundle_size
+    causes = {
+        "occasion": occasion,
+        "handshake": handshake,
+        "no_coreset": config.n_rb == 0,
+        "no_dci": bool(enabled) and config.payload_size == 0,
+        "outside": any(start + nr_coding.aggregation(code) > config.n_rb // 2 for code, start in enabled),
+        "columns": bool(enabled and config.interleaved and bundles % coreset.INTERLEAVER_SIZES[config.interleaver_r]),
+    }
+    causes["refused"] = any(causes.values())
+    return sum(1 << ARM_REFUSAL_BITS.index(name) for name, held in causes.items() if held)
+
+
+# ARM_REFUSAL over a sequence of events: a refused arm loads its causes in place of the old ones, an accepted arm
+# and an APB reset clear the register, and reads and the other resets leave it
+class RefusalRegister:
+    def __init__(self):
+        self.value = 0
+
+    def arm(self, config, occasion=False, handshake=False):
+        causes = arm_refusal(config, occasion, handshake)
+        self.value = causes
+        return causes == 0
+
+    def reset(self, domain):
+        if domain not in ("apb", "core", "lane0", "lane1"):
+            raise ValueError(f"no reset {domain}")
+        if domain == "apb":
+            self.value = 0
+
+    def read(self):
+        return self.value
+
+
 # CASE FOLDER
 def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
