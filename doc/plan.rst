@@ -913,3 +913,51 @@ Release 1.0 (commit 26e0ac9) is the first signed-off layout. Release 1.1 (commit
 the interface document (APB) to that layout as a functional ECO, 153 cells in front of ``apb_pslverr``, with the
 RTL change kept as a patch. Release 2.0 takes the arm check into the RTL, gates the SRAM clocks (Power) and is laid
 out again from synthesis in the same outline, with the same ports, pin placement and pin order.
+
+Release 2.1 ECO
+---------------
+
+Release 2.1 makes ``ID`` name the release and adds ``ARM_REFUSAL`` (interface, APB), as a functional ECO on the
+routed layout of release 2.0. The RTL change, a patch in eco/, splits the arm check's verdict into its four causes
+and adds a seven-bit register in ``apb_regs`` that is loaded with a refused arm's response and cleared by an
+accepted arm. In the netlist it changes the next state of eight response flops and adds seven flops:
+
+- ``apb_prdata[6:0]`` take the register at 0x03C, and ``apb_prdata[5]`` also the new 1 in ``ID``. In release 2.0
+  both addresses read 0 in these bits, so the new terms are ORed into the old next state.
+- ``apb_pslverr`` loses the error of a read at 0x03C, which release 2.0 gives as unmapped. A write there keeps it.
+- ``arm_refusal[6:0]`` are new. Each takes the arm's response terms, the busy flops and its cause.
+
+The added logic (eco/refusal_eco.sv) holds a second copy of ``apb_arm_check`` with its causes brought out, the
+register and the read terms. It reads 74 configuration flops, the seven flops behind ``busy``, the APB reset
+synchronizer, ``scan_mode``, the APB request ports, the ready and error flops and the eight old D nets. Tapping
+the released arm check instead would save about 130 cells, but its causes are merged by synthesis and have no nets
+of their own. The patch's synthesis gives the size that we expect:
+
+.. list-table:: Expected size of the release 2.1 ECO
+   :header-rows: 1
+
+   * - figure
+     - expected
+     - derivation
+   * - cells added
+     - 212, up to 240
+     - the patch's synthesis (205 gates and 7 flops), and a few repair cells if a new path misses hold on
+       extracted wires
+   * - cells removed, moved or resized
+     - 0
+     - released cells are locked while the new ones are legalized, and repair finds no released path to mend
+   * - nets routed again
+     - about 320, up to 450
+     - about 205 new nets, and about 110 released nets that gain a pin: the configuration and busy flops, the bus
+       inputs, the eight old D nets, the clock leaf, the scan enable and the chain's old end
+
+The new cells are placed at the mean position of what they join and legalized into the fill gaps beside it, with
+the fill cleared only within a micrometre of each, and every released cell is locked meanwhile. The new flops take
+their clock from the leaf of the APB tree that clocks ``apb_pslverr``, without a new buffer or a moved one. The
+leaf then drives seven more sinks a few micrometres from its others, which adds about a picosecond at that leaf;
+the own clock check reports their arrival against the APB registers' mean. The flops are scan flops like every
+other, on ``scan_en``, and join the APB chain (chain 5) at its end, ahead of the buffers to ``scan_out[5]``, which
+lengthens that chain from 383 to 390 flops. The new paths run in the APB domain, with the 5 ns period, and their
+setup and hold are judged and repaired on the extracted wires. The ``[frozen]`` table of the release's sign-off
+configuration keeps ports, pins, pin order, outline, placement and the clock tree, except the seven new sinks, and
+its goals bound the figures above.
