@@ -167,3 +167,42 @@ scan-shift-test:
 .PHONY: xcheck-test
 xcheck-test:
 	bash tests/xcheck/bad_input.sh $(BUILD)/xcheck-test
+
+# RELEASE 2.1
+# The release in ID and the refusal cause, as an ECO on the routed release 2.0 layout. eco/ holds the RTL and bench
+# change as patches, which are applied to a copy of the sources; rtl/ and tb/ stay those of release 2.0.
+ECO := $(BUILD)/eco21
+ECO_SOURCES := $(ECO)/src
+# The RTL patch comes before the bench patch, as their names sort
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-synth eco-layout bench-eco xcheck-eco
+eco-sources: $(ECO)/design.json
+eco-synth: $(ECO)/synth/$(TOP).v
+eco-layout: $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).gds
+
+# The patched copy, and its design file with paths from the project's root for sign-off
+$(ECO)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb design.json $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 eco/design_paths.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) > $@
+
+ECO_RTL = $(shell test -f $(ECO)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
+
+$(ECO)/synth/inputs.sha: $(ECO)/design.json FORCE
+	$(call hash_inputs,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(ECO_RTL))
+$(ECO)/patch/inputs.sha: $(ECO)/design.json FORCE
+	$(call hash_inputs,$(ECO_SOURCES)/rtl/wus_pkg.sv $(ECO_SOURCES)/rtl/apb_arm_check.sv eco/refusal_eco.sv tools/synth.tcl tools/tools.mk)
+$(ECO)/patch/cells.tcl: $(ECO)/patch/refusal_eco.v eco/netlist_cells.py
+	python3 eco/netlist_cells.py $< $@
+$(ECO)/final/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl FORCE
+	$(call hash_inputs,$(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl flow/setup.tcl flow/functional_eco.tcl constraints/func.sdc constraints/shift.sdc)
+$(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
+
+# Sign-off's checks of the sources on the patched copy, as make bench does for release 2.0
+bench-eco: $(ECO)/design.json
+	signoff run signoff/wus_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench-eco
+
+include tools/eco.mk
