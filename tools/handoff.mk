@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Every view of the block from the final layout, each read back by the tool that uses it. HANDOFF_SOURCE names the
-# build folder whose final/ holds the layout.
+# build folder whose final/ holds the layout: build/ for release 2.0, build/eco21 for release 2.1.
 HANDOFF_SOURCE ?= $(BUILD)
 HANDOFF := $(HANDOFF_SOURCE)/handoff
 HANDOFF_CORNERS := SS TT FF
