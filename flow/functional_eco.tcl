@@ -285,7 +285,15 @@ if {$status != 0} {
 puts "eco: [llength $added] cells added, $fill_removed fill cells cleared within $margin_um um of them"
 
 # ROUTES
-# A net at a new, moved or resized cell loses its wire and is routed again
+# A net at a new, moved or resized cell loses its wire and is routed again, as does any net that repair left unwired
+proc unwired_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend found $net }
+  }
+  return $found
+}
 proc reroute_changed {released} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -304,6 +312,9 @@ proc reroute_changed {released} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  }
+  foreach net [unwired_nets] {
+    dict set nets [$net getName] $net
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD_DIR)/final/violations.rpt -verbose 1
@@ -349,8 +360,15 @@ if {[llength $repaired] > 0} {
     error "eco: repair cells do not fit: $message"
   }
   set rerouted [lsort -unique [concat $rerouted [reroute_changed $before_repair]]]
+} elseif {[llength [unwired_nets]]} {
+  # Hold repair can drop the wire of a net that it pads without adding a cell
+  puts "eco: repair left [llength [unwired_nets]] nets unwired"
+  set rerouted [lsort -unique [concat $rerouted [reroute_changed $before_repair]]]
 } else {
   global_route -end_incremental
+}
+if {[llength [unwired_nets]]} {
+  error "eco: [llength [unwired_nets]] nets have no wire, such as [[lindex [unwired_nets] 0] getName]"
 }
 
 # FILL AND VIEWS
