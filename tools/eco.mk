@@ -22,4 +22,4 @@ $(ECO)/final/$(TOP).gds: $(ECO)/final/$(TOP).odb tools/stream.tcl
 
 # Reset check on the patched sources
 xcheck-eco: $(ECO)/design.json
-	tools/xcheck.sh $(ECO)/xcheck $(ECO_SOURCES)
+	XCHECK_PLUSARGS=+id=57555321 tools/xcheck.sh $(ECO)/xcheck $(ECO_SOURCES)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/xcheck.sh BUILD_DIR [SOURCE_ROOT]
+# usage: [XCHECK_PLUSARGS=...] tools/xcheck.sh BUILD_DIR [SOURCE_ROOT]
 # Simulates wus_top from reset and fails if an L1, APB or scan output is unknown after reset. The runs start
 # from every flop and memory word unknown, then from random two-state values. SOURCE_ROOT supplies rtl/, and its
 # design.json the file list where it has one (a patched copy).
@@ -29,7 +29,7 @@ run() {
   local name=$1
   shift
   local log=$build/$name.log
-  timeout 20 "$poppy" sim -f "$build/files.f" --timescale 1ps/1ps --top wus_xcheck_tb --threads 4 "$@" > "$log" 2>&1
+  timeout 20 "$poppy" sim -f "$build/files.f" --timescale 1ps/1ps --top wus_xcheck_tb --threads 4 "$@" ${XCHECK_PLUSARGS:-} > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -q "^XCHECK PASS" "$log"; then
     echo "pass $name: $(grep -m1 '^checked' "$log")"
