@@ -3,7 +3,7 @@ module wus_xcheck_tb;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 16;
   localparam int REPORT_LIMIT = 20;
-  localparam logic [31:0] ID_VALUE = 32'h5755_5301;
+  logic [31:0] id_value = 32'h5755_5301;    // +id=HEX for a release that reads another
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -256,11 +256,12 @@ module wus_xcheck_tb;
   int          polls;
 
   initial begin
+    void'($value$plusargs("id=%h", id_value));
     wait (core_checking && apb_checking && lane0_released && lane1_released);
     repeat (4) @(negedge apb_clk);
 
     // Reads after reset
-    expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_read(ADDR_ID, 32'hFFFF_FFFF, id_value);
     read(ADDR_STATUS, data);
     expect_read(ADDR_RESULT, 32'h0000_0001, 32'h0);
     expect_read(ADDR_ERRORS, 32'h0000_007F, 32'h0);
@@ -275,8 +276,9 @@ module wus_xcheck_tb;
 
     // Every register holds its reset value (FIR_COEF reads the last tap, which resets to 0)
     for (int address = 'h000; address <= 'h064; address += 4) begin
-      if ((address == 'h03C) || ((address > 'h05C) && (address < 'h060))) continue;
-      expect_read(12'(address), 32'hFFFF_FFFF, (address == 'h000) ? ID_VALUE : 32'h0);
+      // ARM_REFUSAL exists from release 2.1 on, whose ID ends in 0x21 or above
+      if (((address == 'h03C) && (id_value[7:0] < 8'h21)) || ((address > 'h05C) && (address < 'h060))) continue;
+      expect_read(12'(address), 32'hFFFF_FFFF, (address == 'h000) ? id_value : 32'h0);
     end
 
     // Configuration
