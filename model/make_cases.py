@@ -261,6 +261,17 @@ def case_list():
             config=dict(n_rb=n_rb, payload_size=20 + al, ue_position=al, dormancy_width=al % 5, candidates=table,
                         **interleaving(3, 0, shift)),
             transmit_al=al, transmit_cce=0, wake=int(al > 4), dormancy=0b10101, expect_candidate=entry))
+
+    # bundle6 is read only when interleaved. At this seed and SNR smoothing over one RB loses the DCI as well as
+    # smoothing over the whole CORESET, so only bundles of 6 REGs decode it.
+    cases.append(Case(
+        name="non_interleaved_bundle6_clear", seed=401,
+        description="non-interleaved with bundle6 clear, per-bundle smoothing over 6 REGs at -1 dB, detected",
+        config=dict(n_rb=16, payload_size=140, ue_position=100, dormancy_width=2, per_bundle=1,
+                    fir_coef=[205, 205, 204, 205, 205], candidates=[candidate(4, 0)],
+                    **dict(NON_INTERLEAVED, bundle6=0)),
+        transmit_al=4, transmit_cce=0, dormancy=0b01, snr_db=-1.0, bundle_phases=True, expect_candidate=0,
+        check_per_bundle=True))
     return cases
 
 
