@@ -8,7 +8,7 @@ S1 to S6, and writing the specification added rows P1 to P6. The last column nam
 the row; where that test does not exist yet, it says so. The arm check of release 1.1 changed the interface, and
 one more reading of the requirements, the plan and the changed interface gave rows A1 to A9 (Release 1.1 below).
 The clock gating of release 2.0 was read the same way, against the requirements, the plan and the change, and gave
-rows G1 to G6 (Release 2.0 below).
+rows G1 to G6 (Release 2.0 below), and the interface change of release 2.1 gave rows E1 to E9 (Release 2.1 below).
 
 .. list-table::
    :header-rows: 1
@@ -213,18 +213,20 @@ changed" stay open as written.
    * - A7
      - Software cannot tell release 1.0 from 1.1 by ``ID``, so it cannot know whether a bad arm is refused.
      - minor
-     - not changed: the ECO is kept to the arm check, and the release is named in the hand-off
-     - none
+     - not changed in 1.1 or 2.0; release 2.1 reads 0x5755_5321, and the interface gives the releases' values
+       and what software of the older ones can do
+     - release 2.1 bench, test registers
    * - A8
      - A refused arm does not say whether the block was busy or the configuration was refused.
      - minor
-     - not changed in hardware; the text tells software to read ``STATUS.busy`` after the refusal
-     - none
+     - not changed in 1.1 or 2.0; release 2.1 keeps every cause of the last refused arm in ``ARM_REFUSAL``
+     - release 2.1 bench, test arm_refusal and the refusals of arm_check, arm_edges and arm_smallest
    * - A9
      - The bundle size of a non-interleaved CORESET with ``bundle6`` clear was not stated.
      - minor
      - ``bundle6`` is read only when the CORESET is interleaved; otherwise bundles are 6 REGs
-     - arm_check shows such an arm accepted; no case decodes it yet
+     - arm_check shows such an arm accepted; the case non_interleaved_bundle6_clear decodes it in the release
+       2.1 bench (run al_plain), and fails when the estimator takes ``bundle6`` as read
 
 Release 2.0
 ===========
@@ -289,3 +291,79 @@ tap chosen among tree buffers within 40 um of the chip enable's driver, gave the
      - the comment gives the rule, and the figures stand here and in the run record
      - text
 
+Release 2.1
+===========
+
+Release 2.1 makes ``ID`` name the release and adds ``ARM_REFUSAL`` (interface, APB). A fresh reading of the
+requirements, the plan and the changed interface gave rows E1 to E9, and A7 and A8 above are answered by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The text judged an arm when its transfer completes, the RTL on the edge that registers its response. A core
+       reset seen by the APB side between the two edges gives an ``arm`` with no error that starts nothing, where
+       the text promised a refusal that cannot be given from a flop.
+     - serious
+     - the text judges every arm on its response edge, and a row gives the arm that a core reset meets before
+       completion: no occasion, no result, ``busy`` until the handshake ends
+     - bench test reset_sweep_arm in the release 2.1 bench (66 arms around a core reset: a refused one reads 0x05, an accepted one 0)
+   * - E2
+     - ``occasion`` and ``handshake`` come through separate synchronizers from one core edge, so an arm shortly
+       after a core reset can read either of them, and ``busy`` can read 0 for one APB cycle.
+     - serious
+     - the text gives a two-cycle window in which either bit may read either value; the dip in ``busy`` is in the
+       released core and APB logic and stays (README, weaknesses), and an arm accepted in it has the outcome of
+       E1
+     - reset_sweep_arm requires ``handshake`` in any refusal near the reset; the two-cycle window itself is not driven (README, weaknesses)
+   * - E3
+     - After an APB reset during an occasion with L1 holding ``l1_ready`` low, a ``CORESET`` write is refused,
+       since the core still runs the aborted occasion, while the text said configuration is accepted during the
+       handshake.
+     - serious
+     - the row for an APB reset during an occasion says that writes and arms are refused until L1 has taken the
+       error result
+     - bench test arm_refusal (APB reset during an occasion with L1 holding the error result: 0x0F, then 0x0B after a refused configuration write)
+   * - E4
+     - The advice to read ``STATUS.busy`` after a refused arm to learn its cause fails when a reset handshake ends
+       in between.
+     - serious
+     - software of 1.0 to 2.0 checks the configuration before arming and repeats a refused arm once ``busy`` is 0;
+       the cause is only known from ``ARM_REFUSAL``
+     - text
+   * - E5
+     - 0x21 read as major and minor numbers, but the older releases read 0x01, and no rule was given for later
+       releases.
+     - minor
+     - [7:4] and [3:0] are the major and minor numbers from 2.1 on, any later register change moves them, and a
+       read of 0x03C is a safe test for the register
+     - bench test registers in the release 2.1 bench (``ID``, 0x03C read without error, a write refused)
+   * - E6
+     - An ``arm`` held in its access phase through an APB reset is answered after the reset and refused, so
+       ``ARM_REFUSAL`` is not 0 after that reset.
+     - minor
+     - the APB reset row names the exception, and the example covers the first transfer after a reset
+     - bench test arm_refusal (an arm held through an APB reset reads 0x0D and starts nothing)
+   * - E7
+     - A good arm right after a configuration refusal needs a write in between, so the row could only be met after
+       a refusal for busy.
+     - minor
+     - the row says "refused while busy" and "once busy has fallen"
+     - bench test arm_refusal (the arm in the access after ``busy`` reads 0 is accepted and clears the register)
+   * - E8
+     - The model gave the causes of one arm but not the register's state over events.
+     - minor
+     - a register model follows the requests rows (a refusal replaces, an accepted arm and an APB reset clear,
+       reads and the other resets keep)
+     - model self-test, refusal cause of release 2.1
+   * - E9
+     - The plan's releases ended at 2.0, and A7 and A8 still read "not changed".
+     - minor
+     - the plan has the release 2.1 ECO, and A7 and A8 name the fix
+     - text
