@@ -27,10 +27,12 @@ equivalence: $(BUILD)/equivalence/pass
 picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=doc/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# The routed picture is cut to 1,000 pixels and 48 colours, about 80 KB, for the README
-layout-picture: $(BUILD)/final/$(TOP).def
-	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/final/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	convert $(BUILD)/final/layout.png -resize 1000x -colors 48 -define png:exclude-chunks=date,time PNG8:runs/layout.png
+# The routed picture is cut to 1,000 pixels and 48 colours, about 80 KB, for the README. PICTURE_LAYOUT names the
+# final DEF: build/final for release 2.0, build/eco21/final for release 2.1.
+PICTURE_LAYOUT ?= $(BUILD)/final/$(TOP).def
+layout-picture: $(PICTURE_LAYOUT)
+	PICTURE_DEF=$< PICTURE_PNG=$(<D)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	convert $(<D)/layout.png -resize 1000x -colors 48 -define png:exclude-chunks=date,time PNG8:runs/layout.png
 
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/wus.toml --early $< --out $(BUILD)/signoff/early
