@@ -240,3 +240,14 @@ handoff-eco:
 	done; \
 	if [ $$status = 0 ]; then echo "TABLES EQUAL TO RELEASE 2.0"; else echo "TABLES DIFFER FROM RELEASE 2.0"; fi; \
 	exit $$status
+
+# DECODER GATE PROOF
+# The registers behind the decoder's unit clock gate against the ungated reading of the decoder, in about five
+# minutes, and the same proof on three bad copies of the RTL, in about ten. The proof is left out of the test command
+# while one of its invariants stays undecided (signoff/pending).
+.PHONY: proof-decoder-gate proof-decoder-gate-test
+proof-decoder-gate:
+	bash proofs/decoder_gate/run.sh $(BUILD)/proof/decoder_gate
+
+proof-decoder-gate-test:
+	bash proofs/decoder_gate/bad_input.sh $(BUILD)/proof/decoder_gate_test
