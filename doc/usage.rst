@@ -26,8 +26,9 @@ The ASAP7 platform is read from ``FLOW_HOME`` (/opt/orfs/flow by default).
 Locked limits
 =============
 
-Sign-off compares signoff/wus.limits.toml with the locked copy in ../shared/lock, beside the checkout. Without that
-folder ``signoff lock`` prints LOCK N/A and exits 0, and the limits are then not compared.
+Sign-off compares signoff/wus.limits.toml, the testbench's pending list and the locked case folders with the
+locked copies that the ``signoff`` command finds beside the checkout. Without them ``signoff lock`` prints LOCK N/A
+and exits 0, and nothing is then compared.
 
 Order of a new checkout
 =======================
@@ -131,7 +132,7 @@ Repository layout
    * - tb/
      - the top-level self-checking testbench
    * - eco/
-     - release 2.1: the RTL and bench patches, the logic that the ECO adds and its helper scripts
+     - release 2.1: the RTL and bench patches, the logic that the ECO adds and the scripts that read them
    * - proofs/
      - the decoder gate's proof
    * - model/
