@@ -5,8 +5,9 @@ Runs
 One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
-signoff.csv holds the main figures of the last record run, as ``--record`` writes them: release 2.0's, from the run
-with ``--only`` of the eight checks that give them, on the release layout of commit 526ec44. Sign-off's record check
+signoff.csv holds the main figures of the last record run of each configuration, as ``--record`` writes them, each
+from the run with ``--only`` of the eight checks that give them: release 2.0's (``wus``) on the release layout of
+commit 526ec44, and release 2.1's (``wus-eco``) on its ECO layout. Sign-off's record check
 fails a later run whose main figures lie more than 2% from it.
 
 .. list-table::
@@ -212,4 +213,56 @@ fails a later run whose main figures lie more than 2% from it.
      - not run
      - the release run's figures to the last digit (final DEF sha256 a0397927330b)
      - release-2.0.rst, signoff.csv
-
+   * - release 2.1 ECO, first stage run: sign-off --only logic, timing, layout, goals
+     - the tree of 2559218
+     - ECO on the 2.0 database; 18 checks passed, routing and parasitics failed on one net that hold repair left
+       unwired
+     - +32.2 (sign-off, SS)
+     - 0
+     - +8.7 (FF)
+     - 1 open net
+     - not run
+     - 212 cells added, none removed, moved or resized; frozen 7 of 7, equivalence and RTL check passed
+     - release-2.1.rst
+   * - release 2.1 ECO after the unwired-net fix: sign-off --only routing, parasitics, frozen, slack, goals
+     - e2059b4
+     - 4 checks passed (goals without the unmeasured figures)
+     - +32.2 (sign-off, SS)
+     - 0
+     - +9.0 (FF)
+     - router 0 violations
+     - not run
+     - 384 nets rerouted; final DEF sha256 8cde344059ad
+     - release-2.1.rst
+   * - release 2.1 record run: --record --only bench, size, placement, exceptions, constrained, slack, power, routing
+     - e641afa (the tree of b9f7f13)
+     - 8 checks passed on the ECO layout, 16 figures written
+     - +32.2 (sign-off, SS)
+     - 0
+     - +9.0 (FF)
+     - router 0 violations
+     - not run
+     - 9,684 cell area, 18.30 mW (final DEF sha256 8cde344059ad)
+     - release-2.1.rst, signoff.csv
+   * - release 2.1, make signoff SIGNOFF_ARGS=--release (releases 2.0 and 2.1 side by side) and make handoff-eco on a
+       clean checkout
+     - e641afa
+     - GDS of both releases, two whole sign-off runs with nothing open, own checks on both layouts, ECO views read
+       back
+     - +32.2 (sign-off, SS, both)
+     - 0
+     - +10.6 (2.0), +9.0 (2.1), FF
+     - router 0 violations
+     - clean (47,144 and 47,204 stock markers), LVS clean
+     - the layouts of 526ec44 and e2059b4 (final DEFs a0397927330b and 8cde344059ad); released as 2.1
+     - release-2.1.rst
+   * - decoder gate proof, make proof-decoder-gate
+     - 294105a
+     - proof on rtl/ of release 2.0
+     -
+     -
+     -
+     -
+     -
+     - undecided in queue_filled (335 s); proved with it assumed, 2-step k-induction
+     - release-2.1.rst, proofs/decoder_gate/README.rst

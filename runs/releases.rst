@@ -126,3 +126,16 @@ SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with nothing open (final DEF sha256 a
 and ``make handoff`` read back every view, with a pin table equal to doc/pins.rst. Its candidate, commit f566874,
 passed the same way, but the pin placer had moved 90 south-edge pins away from doc/pins.rst, which the modem's
 floorplan follows, so it is not released; commit d92abc7 places every pin at its table position again.
+
+Release 2.1
+===========
+
+Release 2.1 makes ``ID`` name the release and keeps the causes of a refused arm in ``ARM_REFUSAL``, as an ECO on the
+routed layout of release 2.0 (eco/, doc/plan.rst, Release 2.1 ECO). It is commit e641afa, signed off with
+``--release`` on a clean checkout together with release 2.0, and the hand-off views of its layout are read back
+(runs/release-2.1.rst). On a checkout of e641afa ``make layout`` gives release 2.0's final DEF (sha256
+a0397927330b), ``make eco-layout`` the release 2.1 ECO on it (sha256 8cde344059ad), ``make signoff`` signs both off,
+and ``make handoff`` and ``make handoff-eco`` write their hand-off views. The commits after e641afa add the decoder
+gate's proof and its make rules, the mutant probe of the new logic, the routed picture of 2.1, and documents and
+records. None changes an input of either layout or a sign-off configuration. signoff/pending gains one row, under
+the project's own key for the proof.
