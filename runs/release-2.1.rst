@@ -227,3 +227,10 @@ Open
 - The decoder gate's proof is undecided in ``queue_filled`` and stands in signoff/pending.
 - The plan's expected size of the ECO (ebdd3c7) is derived from the patch's synthesis alone, but it was committed
   after the stage's first trial run, not before it.
+
+CI
+==
+
+``make -k test`` runs sign-off's bench, coverage and mutant checks on the patched sources too (``make bench-eco``),
+in a fourth stream. The decoder gate's proof stays out of it while it is undecided. A dry run of .ci/run on a fresh
+clone of 7b4f515 with an empty HOME and an empty build folder gave CI PASS in 12 minutes 33 seconds.
