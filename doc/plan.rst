@@ -810,7 +810,8 @@ each of which hangs on the tree below the unit gate, since the decoder reaches i
 ``OPERATE`` and ``COMBINE``. We expect 1.2 to 1.5 mW from it. The gate must change no port, and most registers
 behind it would keep their value anyway while it is closed. Two registers of the CRC feed, ``steps`` and
 ``remainder``, are not reset and step toward ``payload_size + 24`` even while the decoder is idle, so the gate does
-stop them; every start clears both before anything reads them (proofs/decoder_gate/README.rst).
+stop them. Every start clears both before anything reads them, which the gate proof shows with one invariant of
+the CRC feed's queue still undecided (proofs/decoder_gate/README.rst).
 
 In the frequency loop of the pilot estimator the two 42-bit correlation sums were cleared in every idle cycle,
 so their inferred gate was open 99.97% of the workload (``clockgate$_43``, 2.1 uW, against 0.37 uW for a closed

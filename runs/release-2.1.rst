@@ -172,7 +172,7 @@ gating its clock by that enable removes only edges on which it does nothing.
 The proof also shows that the simpler property, that every register behind the gate keeps its value while the
 enable is low, is false. ``u_crc_feed.steps`` and ``remainder`` are not reset and step toward ``payload_size + 24``
 while the decoder is idle, so without the gate they would change; with it they hold. Every start clears them before
-anything reads them, which the proof checks, and the plan (Power) now says so.
+anything reads them, which the proof shows with ``queue_filled`` assumed, and the plan (Power) now says so.
 
 ::
 

@@ -61,7 +61,8 @@ Open:
 
 - The decoder gate's proof is undecided in one invariant, `queue_filled`, and is listed in signoff/pending. The
   literal hold property is false for two CRC-feed registers, which drift while the decoder is idle and are cleared
-  by every start; the proof shows that no port sees them (proofs/decoder_gate/README.rst).
+  by every start; with `queue_filled` assumed, the proof shows that no port sees them
+  (proofs/decoder_gate/README.rst).
 - `STATUS.busy` can read 0 for one APB cycle when a core reset meets a running occasion, and an arm in that cycle
   starts nothing (doc/design_review.rst, E2).
 - Four smaller power savings were left, each with its figure (doc/plan.rst, Power).
