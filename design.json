@@ -101,7 +101,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=registers,reset_apb,reset_core,arm_check",
+      "+test=registers,reset_apb,reset_core,arm_check,arm_refusal",
       "+test=al_plain",
       "+test=al_interleaved",
       "+test=al_interleaved_payloads,worst_case,arm_smallest",

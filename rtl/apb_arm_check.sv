@@ -2,8 +2,9 @@
 module apb_arm_check
   import wus_pkg::*;
 (
-  input  config_t settings,
-  output logic    arm_bad
+  input  config_t    settings,
+  output logic       arm_bad,
+  output arm_cause_t arm_causes
 );
 
   // HELD FIELDS AT THEIR RESET VALUE
@@ -55,6 +56,10 @@ module apb_arm_check
   end
 
   // VERDICT
-  assign arm_bad = n_rb_unset || (any_enabled && (payload_unset || (settings.interleaved && columns_bad))) || (|outside);
+  assign arm_causes.no_coreset = n_rb_unset;
+  assign arm_causes.no_dci = any_enabled && payload_unset;
+  assign arm_causes.outside = |outside;
+  assign arm_causes.columns = any_enabled && settings.interleaved && columns_bad;
+  assign arm_bad = |arm_causes;
 
 endmodule

@@ -26,7 +26,7 @@ module apb_regs
   output logic        core_clear_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_5301;
+  localparam logic [31:0] ID_VALUE = 32'h5755_5321;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
@@ -43,6 +43,7 @@ module apb_regs
   localparam logic [9:0] ADDR_FREQUENCY_OUT = 10'h00C;
   localparam logic [9:0] ADDR_DEMOD = 10'h00D;
   localparam logic [9:0] ADDR_FIR_COEF = 10'h00E;
+  localparam logic [9:0] ADDR_ARM_REFUSAL = 10'h00F;
   localparam logic [9:0] ADDR_RESULT = 10'h018;
   localparam logic [9:0] ADDR_CANDIDATE_CYCLES = 10'h019;
 
@@ -135,8 +136,8 @@ module apb_regs
 
   assign candidate_address = (word_address[9:3] == 7'h02);
   assign config_address = (word_address >= ADDR_CORESET) && (word_address <= ADDR_FIR_COEF) || candidate_address;
-  assign read_only_address = (word_address == ADDR_ID) || (word_address == ADDR_STATUS) || (word_address == ADDR_FREQUENCY_OUT) || (word_address == ADDR_RESULT) || (word_address == ADDR_CANDIDATE_CYCLES);
-  assign mapped = (word_address <= ADDR_FIR_COEF) || candidate_address || (word_address == ADDR_RESULT) || (word_address == ADDR_CANDIDATE_CYCLES);
+  assign read_only_address = (word_address == ADDR_ID) || (word_address == ADDR_STATUS) || (word_address == ADDR_FREQUENCY_OUT) || (word_address == ADDR_RESULT) || (word_address == ADDR_CANDIDATE_CYCLES) || (word_address == ADDR_ARM_REFUSAL);
+  assign mapped = (word_address <= ADDR_ARM_REFUSAL) || candidate_address || (word_address == ADDR_RESULT) || (word_address == ADDR_CANDIDATE_CYCLES);
 
   // RANGE CHECKS
   logic [5:0] n_rb_value;
@@ -189,12 +190,14 @@ module apb_regs
   end
 
   // ARM CHECK
-  config_t settings;
-  logic    arm_bad;
+  config_t    settings;
+  logic       arm_bad;
+  arm_cause_t arm_causes;
 
   apb_arm_check u_arm_check (
-    .settings (settings),
-    .arm_bad  (arm_bad)
+    .settings   (settings),
+    .arm_bad    (arm_bad),
+    .arm_causes (arm_causes)
   );
 
   // ACCESS ERRORS
@@ -288,6 +291,26 @@ module apb_regs
       arm_req <= 1'b1;
     end else if (arm_ack_sync && !apb_clear_pending) begin
       arm_req <= 1'b0;
+    end
+  end
+
+  // REFUSAL CAUSE
+  // Loaded with the response of a refused arm, so it carries the same verdict as apb_pslverr
+  arm_refusal_t arm_refusal;
+  logic         arm_refused;
+
+  assign arm_refused = respond && apb_pwrite && arm_write && (busy || arm_bad);
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      arm_refusal <= '0;
+    end else if (arm_refused) begin
+      arm_refusal.refused <= 1'b1;
+      arm_refusal.occasion <= occasion_active;
+      arm_refusal.handshake <= core_clear_pending | apb_clear_pending;
+      arm_refusal.causes <= arm_causes;
+    end else if (write_strobe && arm_write) begin
+      arm_refusal <= '0;
     end
   end
 
@@ -451,6 +474,9 @@ module apb_regs
       end
       ADDR_FIR_COEF: begin
         read_data[11:0] = settings.fir_coef[4];
+      end
+      ADDR_ARM_REFUSAL: begin
+        read_data[6:0] = arm_refusal;
       end
       ADDR_RESULT: begin
         read_data[0] = result_valid;

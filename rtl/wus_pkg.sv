@@ -1,6 +1,9 @@
 // Shared configuration and result types of the wake-up signal detector.
 package wus_pkg;
 
+  // Processing elements of the decoder; the testbench takes its latency bounds from this value
+  localparam int DECODER_PES = 4;
+
   typedef struct packed {
     logic [5:0]       n_rb;
     logic             interleaved;
@@ -50,5 +53,19 @@ package wus_pkg;
     logic [15:0] frequency_out;
     logic [15:0] candidate_cycles;
   } result_t;
+
+  typedef struct packed {
+    logic columns;
+    logic outside;
+    logic no_dci;
+    logic no_coreset;
+  } arm_cause_t;
+
+  typedef struct packed {
+    arm_cause_t causes;
+    logic       handshake;
+    logic       occasion;
+    logic       refused;
+  } arm_refusal_t;
 
 endpackage

@@ -1,6 +1,6 @@
 // Wake-up signal (DCI format 2_6) detector, flat top level.
 module wus_top #(
-  parameter int DECODER_PES = 4
+  parameter int DECODER_PES = wus_pkg::DECODER_PES
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -14,6 +14,7 @@ module wus_apb_master (
   import wus_tb_pkg::*;
 
   int      timeout_cycles = 64;
+  bit      hold_in_reset;   // keep a transfer going through an APB reset instead of abandoning it
   int      wait_states;
   realtime returned_at = -1.0;
 
@@ -43,7 +44,7 @@ module wus_apb_master (
     apb_paddr = address;
     apb_pwdata = write ? write_data : $urandom;
     #1ps;
-    if (!apb_rst_n) begin
+    if (!apb_rst_n && !hold_in_reset) begin
       status = APB_ABANDONED;
       idle();
       return;
@@ -54,7 +55,7 @@ module wus_apb_master (
     apb_penable = 1'b1;
     forever begin
       #1ps;
-      if (!apb_rst_n) begin
+      if (!apb_rst_n && !hold_in_reset) begin
         status = APB_ABANDONED;
         idle();
         return;

@@ -16,11 +16,12 @@ package wus_tb_pkg;
   localparam logic [11:0] FREQUENCY_OUT_ADDRESS = 12'h030;
   localparam logic [11:0] DEMOD_ADDRESS = 12'h034;
   localparam logic [11:0] FIR_COEF_ADDRESS = 12'h038;
+  localparam logic [11:0] ARM_REFUSAL_ADDRESS = 12'h03C;
   localparam logic [11:0] CAND_ADDRESS = 12'h040;
   localparam logic [11:0] RESULT_ADDRESS = 12'h060;
   localparam logic [11:0] CANDIDATE_CYCLES_ADDRESS = 12'h064;
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_5301;
+  localparam logic [31:0] ID_VALUE = 32'h5755_5321;
 
   // ERRORS bits
   localparam int LANE0_OVERFLOW = 0;
@@ -31,14 +32,45 @@ package wus_tb_pkg;
   localparam int OUT_OF_STEP = 5;
   localparam int BUFFER_OVERRUN = 6;
 
+  // ARM_REFUSAL bits
+  localparam int REFUSED = 0;
+  localparam int REFUSED_OCCASION = 1;
+  localparam int REFUSED_HANDSHAKE = 2;
+  localparam int NO_CORESET = 3;
+  localparam int NO_DCI = 4;
+  localparam int OUTSIDE = 5;
+  localparam int COLUMNS = 6;
+
   // APB TRANSFER OUTCOMES
   localparam int APB_DONE = 0;
   localparam int APB_ABANDONED = 1;
   localparam int APB_TIMED_OUT = 2;
 
   // BOUNDS
-  localparam int WAKE_LATENCY_BOUND = 17500;
-  localparam int CANDIDATE_CYCLES_BOUND = 2100;
+  // The latency bounds follow the decoder's processing elements. Any other count stops the build, because a
+  // constant function cannot be evaluated through $fatal.
+  function automatic int candidate_cycles_bound(input int pes);
+    case (pes)
+      2: return 2900;
+      4: return 2100;
+      8: return 1600;
+      default: $fatal(1, "no CANDIDATE_CYCLES bound for %0d decoder processing elements", pes);
+    endcase
+    return 0;
+  endfunction
+
+  function automatic int wake_latency_bound(input int pes);
+    case (pes)
+      2: return 24000;
+      4: return 17500;
+      8: return 13500;
+      default: $fatal(1, "no wake latency bound for %0d decoder processing elements", pes);
+    endcase
+    return 0;
+  endfunction
+
+  localparam int WAKE_LATENCY_BOUND = wake_latency_bound(wus_pkg::DECODER_PES);
+  localparam int CANDIDATE_CYCLES_BOUND = candidate_cycles_bound(wus_pkg::DECODER_PES);
   localparam int MINIMUM_RESET_CYCLES = 16;
 
   // Bits that a read-write register keeps; zero for every other address
@@ -67,10 +99,7 @@ package wus_tb_pkg;
   function automatic bit is_mapped(input logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    if (word <= DEMOD_ADDRESS) begin
-      return 1;
-    end
-    if (word == FIR_COEF_ADDRESS) begin
+    if (word <= ARM_REFUSAL_ADDRESS) begin
       return 1;
     end
     if (word >= CAND_ADDRESS && word <= CANDIDATE_CYCLES_ADDRESS) begin
@@ -117,6 +146,41 @@ package wus_tb_pkg;
 
   function automatic logic [11:0] cand_address(input int index);
     return CAND_ADDRESS + 12'(4 * index);
+  endfunction
+
+  // ARM_REFUSAL after an arm on the held CORESET, DCI and candidate words, each rule judged on its own
+  function automatic logic [6:0] arm_refusal(input logic [31:0] coreset, input logic [31:0] dci,
+                                             input logic [31:0] candidates[8], input bit occasion, input bit handshake);
+    int         n_rb;
+    int         bundle_size;
+    int         bundles;
+    int         r_size;
+    int         al_size;
+    bit         enabled;
+    bit         outside;
+    logic [6:0] value;
+    n_rb = int'(coreset[5:0]);
+    bundle_size = (coreset[9] || !coreset[8]) ? 6 : 3;
+    bundles = 3 * n_rb / bundle_size;
+    r_size = coreset[11:10] == 2'd0 ? 2 : coreset[11:10] == 2'd1 ? 3 : 6;
+    enabled = 0;
+    outside = 0;
+    foreach (candidates[c]) begin
+      if (candidates[c][0]) begin
+        enabled = 1;
+        al_size = candidates[c][2:1] == 2'd0 ? 0 : 4 << (candidates[c][2:1] - 1);
+        outside |= int'(candidates[c][7:4]) + al_size > n_rb / 2;
+      end
+    end
+    value = '0;
+    value[REFUSED_OCCASION] = occasion;
+    value[REFUSED_HANDSHAKE] = handshake;
+    value[NO_CORESET] = (n_rb == 0);
+    value[NO_DCI] = enabled && dci[7:0] == 8'd0;
+    value[OUTSIDE] = outside;
+    value[COLUMNS] = enabled && coreset[8] && (bundles % r_size != 0);
+    value[REFUSED] = |value[6:1];
+    return value;
   endfunction
 
   // One expected or observed L1 result
