@@ -28,7 +28,7 @@ picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=doc/placed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # The routed picture is cut to 1,000 pixels and 48 colours, about 80 KB, for the README. PICTURE_LAYOUT names the
-# final DEF: build/final for release 2.0, build/eco21/final for release 2.1.
+# final DEF.
 PICTURE_LAYOUT ?= $(BUILD)/final/$(TOP).def
 layout-picture: $(PICTURE_LAYOUT)
 	PICTURE_DEF=$< PICTURE_PNG=$(<D)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
@@ -50,18 +50,16 @@ unit-estimator unit-control:
 	mkdir -p $(BUILD)/units/$(@:unit-%=%)
 	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
-# The test command: lock, design, bench, coverage and mutants by sign-off, for release 2.0 and for the patched
-# sources of release 2.1; the flow through global placement with its equivalence proof, the early sign-off run and
-# the floorplan check; the bench in the four-state simulator, the model, the unit benches and the reset check with
-# its bad input. The four streams run side by side. The flow to GDS, the
+# The test command: lock, design, bench, coverage and mutants by sign-off; the flow through global placement with
+# its equivalence proof, the early sign-off run and the floorplan check; the bench in the four-state simulator, the
+# model, the unit benches and the reset check with its bad input. The three streams run side by side. The flow to GDS, the
 # own checks on the final layout and the scan shift belong to 'make signoff'. Run as 'make -k test' so that every
 # step runs when one fails.
 test:
-	$(MAKE) -k -j 4 -Otarget test-signoff test-signoff-eco test-flow test-benches
+	$(MAKE) -k -j 3 -Otarget test-signoff test-flow test-benches
 
-.PHONY: test-signoff test-signoff-eco test-flow test-benches
+.PHONY: test-signoff test-flow test-benches
 test-signoff: lock bench
-test-signoff-eco: bench-eco
 test-flow: place equivalence early check
 test-benches: bench-four-state model units xcheck xcheck-test
 
@@ -75,26 +73,13 @@ ci:
 	.ci/run
 
 # SIGN-OFF
-# Releases 2.0 and 2.1 side by side, each a whole sign-off run on its final layout in both modes followed by the
-# project's own checks on that layout; every step runs, and the target fails if any of them does.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_THREADS ?= 7
-.PHONY: signoff-release20 signoff-release21
-signoff: layout eco-synth eco-layout
-	$(MAKE) -k -j 2 -Otarget signoff-release20 signoff-release21
-
-signoff-release20:
+# A whole sign-off run on the final layout in both modes, then the project's own checks on that layout; every step
+# runs, and the target fails if any of them does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS ?= 14
+signoff: layout
 	@status=0; \
 	signoff run signoff/wus.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks scan-shift xcheck || status=1; \
-	exit $$status
-
-signoff-release21:
-	@status=0; \
-	signoff run signoff/wus_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks CHECKS_DEF=$(ECO)/final/$(TOP).def CHECKS_REPORT=$(ECO)/checks || status=1; \
-	$(MAKE) -k scan-shift NETLIST=$(ECO)/final/$(TOP).v SCAN_SHIFT_BUILD=$(ECO)/scan-shift || status=1; \
-	$(MAKE) -k xcheck-eco || status=1; \
 	exit $$status
 
 # INPUT HASHES
@@ -184,62 +169,6 @@ scan-shift-test:
 .PHONY: xcheck-test
 xcheck-test:
 	bash tests/xcheck/bad_input.sh $(BUILD)/xcheck-test
-
-# RELEASE 2.1
-# The release in ID and the refusal cause, as an ECO on the routed release 2.0 layout. eco/ holds the RTL and bench
-# change as patches, which are applied to a copy of the sources; rtl/ and tb/ stay those of release 2.0.
-ECO := $(BUILD)/eco21
-ECO_SOURCES := $(ECO)/src
-# The RTL patch comes before the bench patch, as their names sort
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources eco-synth eco-layout bench-eco xcheck-eco
-eco-sources: $(ECO)/design.json
-eco-synth: $(ECO)/synth/$(TOP).v
-eco-layout: $(ECO)/final/$(TOP).def $(ECO)/final/$(TOP).gds
-
-# The patched copy, and its design file with paths from the project's root for sign-off
-$(ECO)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 eco/design_paths.py $(ECO_SOURCES)/design.json $(ECO_SOURCES) > $@
-
-ECO_RTL = $(shell test -f $(ECO)/design.json && python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')
-
-$(ECO)/synth/inputs.sha: $(ECO)/design.json FORCE
-	$(call hash_inputs,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/func.sdc,$(TOP) $(ECO_RTL))
-$(ECO)/patch/inputs.sha: $(ECO)/design.json FORCE
-	$(call hash_inputs,$(ECO_SOURCES)/rtl/wus_pkg.sv $(ECO_SOURCES)/rtl/apb_arm_check.sv eco/refusal_eco.sv tools/synth.tcl tools/tools.mk)
-$(ECO)/patch/cells.tcl: $(ECO)/patch/refusal_eco.v eco/netlist_cells.py
-	python3 eco/netlist_cells.py $< $@
-$(ECO)/final/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl FORCE
-	$(call hash_inputs,$(BUILD)/final/$(TOP).odb $(ECO)/patch/cells.tcl flow/setup.tcl flow/functional_eco.tcl constraints/func.sdc constraints/shift.sdc)
-$(ECO)/final/$(TOP).def: $(ECO)/final/$(TOP).odb
-
-# Sign-off's checks of the sources on the patched copy, as make bench does for release 2.0
-bench-eco: $(ECO)/design.json
-	signoff run signoff/wus_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench-eco
-
-include tools/eco.mk
-
-# Hand-off views of the ECO layout in build/eco21/handoff, read back as release 2.0's are. The ECO keeps every pin
-# and lane path, so its pin table and lane table must equal doc/pins.rst and doc/lane_report.rst but for the layout's
-# hash. The lane table needs the lane report of the own checks on the ECO layout (make signoff).
-.PHONY: handoff-eco
-handoff-eco:
-	$(MAKE) handoff HANDOFF_SOURCE=$(ECO) PINS_TABLE=$(ECO)/handoff/pins.rst
-	$(MAKE) lane-table CHECKS_DEF=$(ECO)/final/$(TOP).def CHECKS_REPORT=$(ECO)/checks LANE_TABLE=$(ECO)/handoff/lane_report.rst
-	@status=0; \
-	for table in pins lane_report; do \
-	  grep -v sha256 doc/$$table.rst > $(ECO)/handoff/$${table}_release20.txt; \
-	  grep -v sha256 $(ECO)/handoff/$$table.rst > $(ECO)/handoff/$${table}_release21.txt; \
-	  if diff $(ECO)/handoff/$${table}_release20.txt $(ECO)/handoff/$${table}_release21.txt; then \
-	    echo "pass $$table: equal to release 2.0"; else echo "fail $$table: differs from release 2.0"; status=1; fi; \
-	done; \
-	if [ $$status = 0 ]; then echo "TABLES EQUAL TO RELEASE 2.0"; else echo "TABLES DIFFER FROM RELEASE 2.0"; fi; \
-	exit $$status
 
 # DECODER GATE PROOF
 # The registers behind the decoder's unit clock gate against the ungated reading of the decoder, in about five
