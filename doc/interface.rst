@@ -164,7 +164,9 @@ An occasion is active from the cycle after an ``arm`` write completes until L1 h
 result has reached ``RESULT``. While it is active, a write to any configuration register (0x010 to 0x05C) gets
 ``apb_pslverr`` and changes nothing. ``STATUS.busy`` is 1 while an occasion is active and also while a reset
 handshake with the core is pending: after an APB reset until the running core has acknowledged it, and after a
-core reset until the APB side has acknowledged it. An ``arm`` while busy gets ``apb_pslverr``. Configuration
+core reset until the APB side has acknowledged it. From release 3.0 it never reads 0 between the two, so it stays 1
+without a gap from an occasion into the handshake of a core reset that ends it. An ``arm`` while busy gets
+``apb_pslverr``. Configuration
 writes are accepted during a pending reset handshake, so software can configure the block during sleep after an
 APB reset. A write with a field out of range gets ``apb_pslverr`` and changes nothing. A write to a read-only
 register gets ``apb_pslverr``.
@@ -190,10 +192,11 @@ A refused ``arm`` is treated exactly like an ``arm`` while busy: it gets ``apb_p
 occasion starts and no lane is flushed. An ``arm`` refused both because the block is busy and because of its
 configuration gets the same single response. Every ``arm`` is judged alone on the edge that registers its response,
 at the end of the setup phase, and a refused one is not kept: it never starts an occasion later, for example when a
-reset handshake completes. An ``arm`` accepted on that edge starts the occasion when its transfer completes, unless
-the APB side has seen a core reset in between. It then has no effect, as if the core reset had come during the
-occasion: no result comes, and ``busy`` stays 1 until the reset handshake completes.
-Release 2.1 records why an ``arm`` was refused in ``ARM_REFUSAL`` (Refusal cause below).
+reset handshake completes. An ``arm`` accepted on that edge starts the occasion when its transfer completes.
+Release 2.1 records why an ``arm`` was refused in ``ARM_REFUSAL`` (Refusal cause below). From release 3.0 an
+``arm`` either is refused, with its causes in ``ARM_REFUSAL``, or is accepted and ends in a result or in an abort
+that ``RESULT`` and ``ERRORS`` show. A core reset that meets an accepted ``arm`` ends it as an abort, whether the
+core had started the occasion or not (Core reset below).
 
 An ``arm`` with no candidate enabled needs only an ``n_rb`` in range. It runs an occasion as before: the lanes are
 flushed, the three symbols are received, the estimator and the frequency loop run and ``FREQUENCY_OUT`` is
@@ -226,6 +229,10 @@ for any of 1.0, 1.1 and 2.0.
    * - 2.1
      - 0x5755_5321
      - as 2.0, and the refusal cause in ``ARM_REFUSAL``
+   * - 3.0
+     - 0x5755_5330
+     - as 2.1, and an accepted ``arm`` that a core reset meets ends as an abort in ``RESULT`` with ``ERRORS`` [7];
+       ``STATUS.busy`` has no gap between an occasion and a core reset's handshake
 
 Releases 1.0, 1.1 and 2.0 read the same ``ID``, and no register tells them apart without arming. Software that
 reads 0x5755_5301 must therefore assume release 1.0: it checks every held field against the arm rules above before
@@ -273,15 +280,66 @@ APB reset. Reads change nothing, and core and lane resets leave it as it is.
      - ``columns``
      - a candidate enabled, the CORESET interleaved, and its bundle count not a multiple of R
 
-Bits 1 and 2 are the two parts of ``STATUS.busy`` as the APB side sees them, through synchronizers from the core,
-and bits 3 to 6 are the four rules of the arm check, each judged on its own. For two APB cycles after the core ends
-an occasion or enters a reset, ``occasion`` and ``handshake`` may each read either value, since their
-synchronizers can resolve a cycle apart. An ``arm`` that is both busy and badly configured therefore sets bits of both kinds, and one
+Bits 1 and 2 are the two parts of ``STATUS.busy`` as the APB side sees them, through a synchronizer from the core,
+and bits 3 to 6 are the four rules of the arm check, each judged on its own. When a core reset meets an occasion, an
+``arm`` refused in the two APB cycles around the moment the APB side sees the reset may find ``occasion`` alone,
+both, or ``handshake`` alone, but from release 3.0 never neither. An ``arm`` that is both busy and badly configured
+therefore sets bits of both kinds, and one
 with ``n_rb`` = 0 and an enabled candidate sets ``no_coreset`` and ``outside`` together. An ``arm`` in
 the first transfer after an APB reset, or one that waited through the reset in its access phase, finds the handshake
 pending and the reset values, so it sets ``refused``, ``handshake`` and ``no_coreset``, with ``occasion`` as well
 while the core still runs the occasion that the reset aborted. With the core clock running, the handshake ends a
 few APB cycles after the reset, and a later ``arm`` sets only ``refused`` and ``no_coreset``.
+
+Core reset
+----------
+
+The APB side sees a core reset through the same synchronizer as the rest of the core's status, in the first APB
+cycle in which the handshake reads 1 (cycle H below). That is two or three APB cycles after the first core edge
+that resets the core's registers, which itself comes two or three core cycles after ``core_rst_n`` falls. Until H
+an idle core still reads as idle. From H, ``busy`` reads 1 until the handshake ends after ``core_rst_n`` has risen
+again: the core drops its request on its first edge out of reset, the APB side sees that in cycle E, and ``busy``
+reads 0 from cycle E + 1 unless something else holds it.
+
+An ``arm`` is judged in its setup cycle and completes in the access cycle after it, with the outcomes below. An
+abort sets ``RESULT`` to valid, ``detected`` 0, ``wake`` equal to ``default_wake``, ``dormancy`` 0, ``candidate`` 0
+and ``error`` 1, ``CANDIDATE_CYCLES`` to 0 and ``ERRORS`` [7], and keeps ``FREQUENCY_OUT``. L1 gets nothing for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup cycle of the ``arm``
+     - outcome
+   * - H - 2 or earlier
+     - accepted; the occasion, started or not, ends as an abort at the end of cycle H, readable from H + 1
+   * - H - 1
+     - accepted (no ``apb_pslverr``); the core never sees it, and the abort is loaded at the end of H + 1,
+       readable from H + 2
+   * - H to E
+     - refused with ``apb_pslverr``; ``ARM_REFUSAL`` reads ``refused`` and ``handshake`` with the configuration's
+       causes, and ``occasion`` too while the ended occasion is still seen
+   * - E + 1 or later
+     - judged as usual; an accepted one starts its occasion as soon as the core has seen the handshake end
+
+An accepted ``arm`` whose result has already reached ``RESULT`` when the core reset comes, for example one whose
+result waits for ``l1_ready``, keeps that result and sets no abort. Each reset alone acts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - running occasion
+     - registers
+   * - core
+     - ends at once; L1 gets nothing, and an ``l1_valid`` still high falls. ``RESULT`` gets the abort unless the
+       occasion's result was already there
+     - configuration, ``ARM_REFUSAL`` and ``FREQUENCY_OUT`` are kept; ``ERRORS`` [7] is set with an abort
+   * - APB
+     - aborts with an error result to L1 (``l1_error`` = 1); ``busy`` reads 1 until L1 has taken it
+     - every register resets; ``RESULT`` is not loaded for the aborted occasion
+   * - lane 0 or 1
+     - the lane stops delivering, and the occasion aborts with an error result and its ``ERRORS`` cause
+     - kept, apart from the ``ERRORS`` cause and ``RESULT``
 
 Registers
 =========
@@ -296,7 +354,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5755_5321 in release 2.1, 0x5755_5301 before (Releases above)
+     - 0x5755_5330 in release 3.0, 0x5755_5321 in 2.1, 0x5755_5301 before (Releases above)
    * - 0x004
      - ``CTRL``
      - WO
@@ -309,7 +367,7 @@ Registers
      - ``ERRORS``
      - RW1C
      - [0] lane 0 overflow, [1] lane 1 overflow, [2] lane 0 frame error, [3] lane 1 frame error,
-       [4] short symbol, [5] lanes out of step, [6] buffer overrun
+       [4] short symbol, [5] lanes out of step, [6] buffer overrun, [7] core reset abort (release 3.0)
    * - 0x010
      - ``CORESET``
      - RW
@@ -369,7 +427,7 @@ Registers
      - ``RESULT``
      - RO
      - [0] valid, [1] detected, [2] wake, [7:3] dormancy, [10:8] candidate (0 when nothing passed), [11] error;
-       a read clears valid
+       a read clears valid. An abort after a core reset loads it too (Core reset above)
    * - 0x064
      - ``CANDIDATE_CYCLES``
      - RO
@@ -426,8 +484,8 @@ Requests that meet
      - refused with ``apb_pslverr`` and not kept: no occasion starts when the handshake completes. A later arm is
        judged on the configuration then held
    * - ``arm`` accepted on its response edge, with a core reset seen on the APB side before its transfer completes
-     - no occasion starts and no result comes; ``busy`` stays 1 until the reset handshake completes, and in release
-       2.1 ``ARM_REFUSAL`` clears as for any accepted ``arm``
+     - release 3.0: the ``arm`` ends as an abort (Core reset above); ``ARM_REFUSAL`` clears as for any accepted
+       ``arm``. Before 3.0 no occasion started and no result came
    * - release 2.1: an ``arm`` refused, then ``ARM_REFUSAL`` read
      - the read returns ``refused`` with every cause that held when the ``arm`` got its response
    * - release 2.1: two refused ``arm`` writes in a row
@@ -450,7 +508,8 @@ Requests that meet
      - the arriving error is kept
    * - core reset during an occasion
      - the occasion ends with no L1 result; busy stays 1 until the reset handshake completes, and an arm is
-       refused until then
+       refused until then. From release 3.0 ``RESULT`` shows an abort with ``ERRORS`` [7] unless the occasion's
+       result was already there
    * - lane reset during an occasion
      - the reset lane stops delivering, so its partner's FIFO overflows or the lanes come out of step; the
        occasion aborts with an error result and ``ERRORS`` shows that cause
@@ -460,7 +519,7 @@ Requests that meet
      - the flush or the symbol never completes. ``STATUS.busy`` stays 1, ``ERRORS`` stays 0, no result comes and
        a new arm is refused. The block has no time-out of its own, because only software knows when the front
        end sends the CORESET. Software recovers with a core reset of the minimum length: the occasion ends with
-       no result, ``busy`` falls once the reset handshake completes, and the next arm flushes both lanes with
+       no L1 result (an abort in ``RESULT`` from release 3.0), ``busy`` falls once the reset handshake completes, and the next arm flushes both lanes with
        their clocks running. If the lane clock starts again before the core reset, the flush completes then and
        the occasion goes on with the symbols that follow
    * - APB reset during an occasion

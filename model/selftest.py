@@ -542,6 +542,33 @@ def check_refusal_events(table):
     return rows
 
 
+# ARM AROUND A CORE RESET
+# The interface's table, with the handshake seen in cycle 10 and ended in cycle 20
+def core_reset_table():
+    return [
+        (5, False, ("abort", 11)),
+        (8, False, ("abort", 11)),
+        (9, False, ("abort", 12)),
+        (10, False, ("refused", None)),
+        (15, False, ("refused", None)),
+        (20, False, ("refused", None)),
+        (21, False, ("judged", None)),
+        (3, True, ("result", None)),
+    ]
+
+
+def check_core_reset_rule():
+    table = core_reset_table()
+    wrong = lambda rows: [setup for setup, result_in, expected in rows
+                          if wus_model.arm_around_core_reset(setup, 10, 20, result_in) != expected]
+    require(not wrong(table), f"arm outcomes around a core reset differ from the table: setup cycles {wrong(table)}")
+    require(wrong([(setup, result_in, ("abort", 12)) for setup, result_in, _ in table[:1]]),
+            "a wrong outcome was not seen")
+    abort = wus_model.abort_result(1)
+    require(abort["valid"] and abort["error"] and abort["wake"] == 1 and not abort["detected"], "abort result")
+    return f"{len(table)} table entries"
+
+
 # GENERATED CASES
 def check_cases():
     if not (make_cases.CASES / "README.rst").is_file():
@@ -580,6 +607,7 @@ def main():
         ("SCL decoders compared", lambda: compare_decoders(rng, 60)),
         ("arm check of release 1.1", check_arm_rule),
         ("refusal cause of release 2.1", check_refusal_rule),
+        ("arm around a core reset, release 3.0", check_core_reset_rule),
         ("generated cases current", check_cases),
         ("case files read back", check_case_files),
     ]

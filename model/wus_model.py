@@ -123,6 +123,28 @@ class RefusalRegister:
         return self.value
 
 
+# ARM AROUND A CORE RESET
+# Release 3.0, in APB cycles: the handshake of a core reset reads 1 from cycle `seen` and 0 again from cycle `ended`.
+# An arm is judged in its setup cycle and completes in the next. Returns the outcome and, for an abort, the first
+# cycle in which RESULT shows it.
+def arm_around_core_reset(setup, seen, ended, result_in=False):
+    if not seen < ended:
+        raise ValueError("the handshake must end after it is seen")
+    if seen <= setup <= ended:
+        return "refused", None
+    if setup > ended:
+        return "judged", None
+    if result_in:
+        return "result", None
+    return "abort", max(setup + 2, seen) + 1
+
+
+# RESULT and ERRORS [7] after an abort: detected 0, wake as default_wake, dormancy and candidate 0, error set
+def abort_result(default_wake):
+    return {"valid": 1, "detected": 0, "wake": default_wake, "dormancy": 0, "candidate": 0, "error": 1,
+            "candidate_cycles": 0, "errors_core_reset": 1}
+
+
 # CASE FOLDER
 def read_hex(path):
     return [int(line, 16) for line in path.read_text().split()]
