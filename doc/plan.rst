@@ -418,12 +418,16 @@ estimates live in APB registers, because the core clock is stopped during sleep.
    * - lane flush
      - four-phase request and acknowledge, started by a lane reset or by the core at arm
    * - APB configuration to core
-     - arm request and acknowledge. The configuration is held still while the request is up, since
+     - arm request, acknowledged by ``running``. The configuration is held still while the request is up, since
        writes are refused while busy, and crosses as qualified data.
    * - core status to APB
-     - ``running`` as a level through a synchronizer
+     - one four-bit word through one synchronizer: ``running``, the result request, the acknowledge of an APB
+       reset and the core's clear request (Release 3.0 below)
    * - core result to APB
-     - request and acknowledge with the result held still
+     - request in the status word and acknowledge, with the result held still
+   * - APB requests to core
+     - arm request, result acknowledge, APB clear request and the acknowledge of a core reset, each through a
+       synchronizer of its own; the core reads each alone
    * - reset clearing
      - each side's reset raises a clear request held until the other side, running, acknowledges that it
        has cleared its own handshake flops
@@ -442,10 +446,11 @@ low in an APB reset, ``l1_valid`` stays low in a core reset, and a lane in reset
    * - reset
      - effect
    * - ``core_rst_n``
-     - Ends any occasion with no result. The core's FIFO read pointers step through the filled entries and
+     - Ends any occasion with no L1 result. The core's FIFO read pointers step through the filled entries and
        discard them, and no lane flag is raised. The core raises its clear request and holds it after the reset
-       until the APB side acknowledges. The APB side then drops any pending arm and result acknowledge, and
-       ``STATUS.busy`` reads 1 until the handshake ends. The configuration registers keep their values.
+       until the APB side acknowledges. The APB side then drops any pending arm and result acknowledge, loads an
+       abort into ``RESULT`` for an accepted arm whose result had not arrived, and ``STATUS.busy`` reads 1 until
+       the handshake ends. The configuration registers keep their values.
    * - ``laneN_rst_n``
      - The write pointer goes to 0 and the lane raises its flush request, which it holds after the reset until
        the core, once running, acknowledges it by loading the read pointer. The lane drops REs meanwhile and then
@@ -495,6 +500,9 @@ Errors
    * - arm with a configuration the core cannot run (release 1.1)
      - arm check on the held registers
      - the arm is refused with ``apb_pslverr`` and no occasion starts
+   * - core reset meeting an accepted arm (release 3.0)
+     - APB side, from the status word
+     - abort in ``RESULT`` with ``ERRORS`` [7]; L1 gets nothing
 
 An abort ends the occasion with an error result on L1 and in ``RESULT``, with the cause in ``ERRORS``. A missing
 frame marker within an occasion cannot be told from a gap in the traffic. The symbols are then paired with the
@@ -639,8 +647,9 @@ uncertainty this leaves the capture flops a setup and hold window that only a sh
 The L1 ports take 50% of the core period on inputs and 45% on outputs, APB 50% both ways, both against the mean
 clock arrival at the registers. An APB response that went from input to output would need 5,150 ps of a 5,000 ps
 period, so every APB output comes from a flop. Crossings and raw resets are bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``: Gray pointers by the core period, so that their bits arrive
-within one core cycle of each other, and every other crossing by its destination period.
+-ignore_clock_latency`` with ``set_false_path -hold``: Gray pointers and the core's status word by the core
+period, so that their bits arrive within one core cycle of each other, and every other crossing by its destination
+period.
 
 Setup is checked at the slow corner with 5% OCV (10% on the SRAMs, whose views are typical only) and uncertainties of
 35 ps (core), 60 ps (lanes) and 150 ps (APB). Hold is checked at the slow and fast corners with 8 ps.
@@ -965,3 +974,54 @@ lengthens that chain from 383 to 390 flops. The new paths run in the APB domain,
 setup and hold are judged and repaired on the extracted wires. The ``[frozen]`` table of the release's sign-off
 configuration keeps ports, pins, pin order, outline, placement and the clock tree, except the seven new sinks, and
 its goals bound the figures above.
+
+Release 3.0
+-----------
+
+Release 3.0 is laid out again from the RTL in the outline, pins and lane floorplan of release 2.0. It takes release
+2.1's patches into the RTL and changes the APB and core crossing, the CRC feed of the decoder and the layout's spare
+cells. Release 2.1 is rebuilt from its own commit, e641afa.
+
+APB and core crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.1 the core sent ``arm_ack``, ``running``, the result request, the acknowledge of an APB reset and its
+own clear request through five synchronizers, and the APB side ORed several of them into ``busy``. Two bits that
+change on one core edge can resolve one APB cycle apart. In a core reset ``running`` fell and the clear request rose
+on the same edge, so ``busy`` could read 0 for one APB cycle, and an arm accepted then was dropped by the clear
+without a trace (design review, E1 and E2).
+
+In release 3.0 the four bits that the APB side reads from the core cross as one word in one synchronizer, and
+``arm_ack`` is gone: ``running`` acknowledges the arm, since it rises on the accept and, at the end of an occasion,
+falls only once the core has seen the request low. The core never raises one bit of the word on the edge that lowers
+another:
+
+- in its reset the clear request rises on the first edge, and ``running``, the result request and the APB
+  acknowledge fall on the next (their reset term is their value ANDed with the inverted clear request);
+- after an APB reset the result request falls first and the acknowledge rises one edge later;
+- the clear request falls, and ``running`` falls, only while no APB clear request is seen, so neither meets a
+  rising acknowledge.
+
+A sample of the word, taken while some bits change, then reads each bit either old or new. When all changes of an
+edge go one way, every such sample lies between the two states bitwise, so the OR of the word is 0 only if one of
+the two states is 0. ``busy`` is that OR with the APB side's own flops (arm request, APB clear request, core clear
+acknowledge), which are not synchronized. The bound of a core period on every path into the word's first stage keeps
+changes one core edge apart in their order at the APB side. Other decisions of the APB side read bits of the one
+word, or its own flops, so no two bits synchronized apart are ever combined. The requests from APB to the core cross
+one bit each, and the core's logic reads each of them alone or with its own flops.
+
+The APB side keeps ``awaiting_result`` from an accepted arm until its result is loaded. When it sees the core's clear
+request with that flop set, it loads ``RESULT`` with an abort and sets ``ERRORS`` [7], so every accepted arm ends in
+a result or an abort (interface, Core reset). The change costs one flop and about 20 gates on the APB side and
+removes four synchronizer flops and ``arm_ack``. The control unit bench replaces each synchronizer by a model that
+adds a cycle at random to each bit, so that both outcomes of a real crossing occur.
+
+CRC feed while idle
+~~~~~~~~~~~~~~~~~~~
+
+The decoder gate proof of release 2.1 found that ``u_crc_feed.steps`` and ``remainder`` step on while the decoder is
+idle, after ``payload_size`` changes, and that the interleaver scan and its queue can move then too. The gated clock
+hides this, and every start clears them, but the proof then needed an invariant over a whole decode. In release 3.0
+the CRC feed takes the unit gate's enable and every one of its registers holds while the enable is low. With the
+gate, the design's behaviour is unchanged, since those edges never reach the registers; the ungated reading now
+holds every register behind the gate, which the proof checks directly.
