@@ -122,6 +122,10 @@ set_false_path -hold -to [concat [first_stages lane0_clk gray] [first_stages lan
 # Handshakes into the APB domain, as above
 set_max_delay $apb_period -to [first_stages apb_clk single] -ignore_clock_latency
 set_false_path -hold -to [first_stages apb_clk single]
+# The core's status word: bounded by the core period, so that two of its changes one core cycle apart reach APB
+# in their order
+set_max_delay $core_period -to [first_stages apb_clk gray] -ignore_clock_latency
+set_false_path -hold -to [first_stages apb_clk gray]
 
 # QUALIFIED CROSSINGS
 # FIFO words are read through the core's multiplexer only after their Gray pointer has passed a synchronizer

@@ -15,8 +15,7 @@ module apb_regs
 
   output config_t     apb_config,           // quasi-static while arm_req is high
   output logic        arm_req,
-  input  logic        arm_ack,
-  input  logic        occasion_running,
+  input  logic        occasion_running,     // also the arm's acknowledge
   input  logic        result_req,
   input  result_t     result,               // stable while result_req is high
   output logic        result_ack,
@@ -26,7 +25,7 @@ module apb_regs
   output logic        core_clear_ack
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_5321;
+  localparam logic [31:0] ID_VALUE = 32'h5755_5330;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
@@ -47,41 +46,20 @@ module apb_regs
   localparam logic [9:0] ADDR_RESULT = 10'h018;
   localparam logic [9:0] ADDR_CANDIDATE_CYCLES = 10'h019;
 
-  // CROSSINGS FROM THE CORE
-  logic arm_ack_sync;
+  // CROSSING FROM THE CORE
+  // One synchronizer for the core's status word. The core never raises one of its bits on the edge that lowers
+  // another, so each sample lies between two states that it has held, and busy cannot dip between them.
   logic running_sync;
   logic result_req_sync;
   logic apb_clear_ack_sync;
   logic core_clear_req_sync;
 
-  wus_sync u_arm_ack_sync (
+  wus_sync #(
+    .WIDTH (4)
+  ) u_core_status_sync (
     .clk (apb_clk),
-    .d   (arm_ack),
-    .q   (arm_ack_sync)
-  );
-
-  wus_sync u_running_sync (
-    .clk (apb_clk),
-    .d   (occasion_running),
-    .q   (running_sync)
-  );
-
-  wus_sync u_result_req_sync (
-    .clk (apb_clk),
-    .d   (result_req),
-    .q   (result_req_sync)
-  );
-
-  wus_sync u_apb_clear_ack_sync (
-    .clk (apb_clk),
-    .d   (apb_clear_ack),
-    .q   (apb_clear_ack_sync)
-  );
-
-  wus_sync u_core_clear_req_sync (
-    .clk (apb_clk),
-    .d   (core_clear_req),
-    .q   (core_clear_req_sync)
+    .d   ({occasion_running, result_req, apb_clear_ack, core_clear_req}),
+    .q   ({running_sync, result_req_sync, apb_clear_ack_sync, core_clear_req_sync})
   );
 
   // CLEAR HANDSHAKES
@@ -115,7 +93,7 @@ module apb_regs
 
   // Configuration writes are refused only while an occasion holds the configuration; an arm also waits for
   // both reset handshakes, so that software can configure during sleep right after an APB reset
-  assign occasion_active = arm_req | arm_ack_sync | running_sync;
+  assign occasion_active = arm_req | running_sync;
   assign busy = occasion_active | core_clear_pending | apb_clear_pending;
 
   // BUS PHASES
@@ -289,7 +267,7 @@ module apb_regs
       arm_req <= 1'b0;
     end else if (write_strobe && arm_write) begin
       arm_req <= 1'b1;
-    end else if (arm_ack_sync && !apb_clear_pending) begin
+    end else if (running_sync) begin
       arm_req <= 1'b0;
     end
   end
@@ -344,6 +322,24 @@ module apb_regs
     end
   end
 
+  // CORE RESET ABORT
+  // An accepted arm whose result has not reached RESULT when a core reset is seen ends as an abort that
+  // software can read, even when the core never saw the request
+  logic awaiting_result;
+  logic core_abort;
+
+  assign core_abort = awaiting_result && core_clear_pending;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      awaiting_result <= 1'b0;
+    end else if (write_strobe && arm_write) begin
+      awaiting_result <= 1'b1;
+    end else if (result_load || core_abort) begin
+      awaiting_result <= 1'b0;
+    end
+  end
+
   // RESULT REGISTERS
   logic        result_valid;
   logic        result_detected;
@@ -352,6 +348,7 @@ module apb_regs
   logic [2:0]  result_candidate;
   logic        result_error;
   errors_t     errors;
+  logic        error_core_reset;     // ERRORS[7], kept on the APB side
   logic [15:0] frequency_out;
   logic [15:0] candidate_cycles;
   logic        result_read;
@@ -364,7 +361,7 @@ module apb_regs
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       result_valid <= 1'b0;
-    end else if (result_load) begin
+    end else if (result_load || core_abort) begin
       result_valid <= 1'b1;
     end else if (result_read) begin
       result_valid <= 1'b0;
@@ -386,6 +383,13 @@ module apb_regs
       result_candidate <= result.candidate;
       result_error <= result.error;
       candidate_cycles <= result.candidate_cycles;
+    end else if (core_abort) begin
+      result_detected <= 1'b0;
+      result_wake <= settings.default_wake;
+      result_dormancy <= '0;
+      result_candidate <= '0;
+      result_error <= 1'b1;
+      candidate_cycles <= '0;
     end
   end
 
@@ -409,6 +413,16 @@ module apb_regs
     end
   end
 
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      error_core_reset <= 1'b0;
+    end else if (core_abort) begin
+      error_core_reset <= 1'b1;
+    end else if (errors_write && apb_pwdata[7]) begin
+      error_core_reset <= 1'b0;
+    end
+  end
+
   // READ DATA
   logic [31:0] read_data;
 
@@ -429,6 +443,7 @@ module apb_regs
       end
       ADDR_ERRORS: begin
         read_data[6:0] = errors;
+        read_data[7] = error_core_reset;
       end
       ADDR_CORESET: begin
         read_data[5:0] = settings.n_rb;

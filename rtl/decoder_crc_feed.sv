@@ -3,6 +3,7 @@ module decoder_crc_feed (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        enable,          // the unit clock's enable: nothing here moves while it is low
   input  logic [7:0]  k,
   input  logic [15:0] rnti,
   input  logic        pop,
@@ -30,7 +31,7 @@ module decoder_crc_feed (
   );
 
   // SCAN OF THE INTERLEAVER, ONE ENTRY A CYCLE
-  assign push = (entry < 8'd164) && (rom_position >= offset) && (fill < 4'(DEPTH) || pop);
+  assign push = enable && (entry < 8'd164) && (rom_position >= offset) && (fill < 4'(DEPTH) || pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -39,7 +40,7 @@ module decoder_crc_feed (
     end else if (start) begin
       entry <= '0;
       fill <= '0;
-    end else begin
+    end else if (enable) begin
       if (entry < 8'd164 && (rom_position < offset || push)) begin
         entry <= entry + 8'd1;
       end
@@ -78,7 +79,7 @@ module decoder_crc_feed (
     if (start) begin
       remainder <= '0;
       steps <= '0;
-    end else if (steps != k) begin
+    end else if (enable && steps != k) begin
       remainder <= {remainder[22:0], 1'b0} ^ (((steps < 8'd24) ^ remainder[23]) ? POLYNOMIAL[23:0] : 24'd0);
       steps <= steps + 8'd1;
     end

@@ -7,8 +7,7 @@ module occasion_control
 
   input  config_t     apb_config,
   input  logic        arm_req,
-  output logic        arm_ack,
-  output logic        occasion_running,
+  output logic        occasion_running,     // with result_req, apb_clear_ack and core_clear_req, one status word
   output logic        result_req,
   input  logic        result_ack,
   output result_t     result,
@@ -111,24 +110,31 @@ module occasion_control
   logic apb_clear_active;
   logic core_clear_pending;
 
-  // An APB reset is answered in the cycle that clears our handshake flops, so the acknowledge
+  // STATUS WORD
+  // APB reads occasion_running, result_req, apb_clear_ack and core_clear_req through one synchronizer. An edge
+  // may raise some of them or lower some, never both, so that APB sees no gap between two busy states: in our
+  // reset core_clear_req rises first and the others fall one edge later, and an APB reset takes result_req
+  // down one edge before its acknowledge rises.
+
+  // An APB reset is answered in the cycle after the one that clears our handshake flops, so the acknowledge
   // never runs ahead of them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      apb_clear_ack <= 1'b0;
+      apb_clear_ack <= apb_clear_ack & !core_clear_req;
     end else begin
-      apb_clear_ack <= apb_clear_req_sync;
+      apb_clear_ack <= apb_clear_req_sync & !result_req;
     end
   end
 
   assign apb_clear_active = apb_clear_req_sync | apb_clear_ack;
 
   // Our own reset holds core_clear_req until APB has cleared its side, and arm requests stay
-  // ignored until APB's acknowledge has fallen again
+  // ignored until APB's acknowledge has fallen again. It waits while an APB reset is being answered,
+  // so that it never falls on the edge that raises apb_clear_ack.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_clear_req <= 1'b1;
-    end else if (core_clear_ack_sync) begin
+    end else if (core_clear_ack_sync && !apb_clear_req_sync) begin
       core_clear_req <= 1'b0;
     end
   end
@@ -152,18 +158,6 @@ module occasion_control
   end
 
   assign accept = (state == IDLE) && arm_req_sync && arm_seen_low && !apb_clear_active && !core_clear_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arm_ack <= 1'b0;
-    end else if (apb_clear_req_sync) begin
-      arm_ack <= 1'b0;
-    end else if (accept) begin
-      arm_ack <= 1'b1;
-    end else if (!arm_req_sync) begin
-      arm_ack <= 1'b0;
-    end
-  end
 
   // The APB side refuses writes from arm_req until the core drops running, so the copy sees
   // settled data
@@ -414,12 +408,14 @@ module occasion_control
     end
   end
 
+  // Running is also the arm's acknowledge: it rises with the accept and falls, once the occasion has
+  // ended, only after the request has been seen low, so that APB cannot miss it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occasion_running <= 1'b0;
+      occasion_running <= occasion_running & !core_clear_req;
     end else if (accept) begin
       occasion_running <= 1'b1;
-    end else if ((state == DELIVER) && !l1_valid && !result_pending && !result_req) begin
+    end else if ((state == IDLE) && !arm_req_sync && !apb_clear_req_sync) begin
       occasion_running <= 1'b0;
     end
   end
@@ -486,7 +482,7 @@ module occasion_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_pending <= 1'b0;
-      result_req <= 1'b0;
+      result_req <= result_req & !core_clear_req;
     end else if (apb_clear_req_sync) begin
       result_pending <= 1'b0;
       result_req <= 1'b0;

@@ -368,6 +368,7 @@ module polar_decoder #(
     .clk           (unit_clk),
     .rst_n         (rst_n),
     .start         (start),
+    .enable        (unit_enable),
     .k             (cfg.payload_size + 8'd24),
     .rnti          (cfg.ps_rnti),
     .pop           (crc_pop),

@@ -308,7 +308,6 @@ module wus_top #(
 
   config_t     apb_config;
   logic        arm_req;
-  logic        arm_ack;
   logic        occasion_running;
   logic        result_req;
   logic        result_ack;
@@ -327,7 +326,6 @@ module wus_top #(
     .rst_n             (core_reset_n),
     .apb_config        (apb_config),
     .arm_req           (arm_req),
-    .arm_ack           (arm_ack),
     .occasion_running  (occasion_running),
     .result_req        (result_req),
     .result_ack        (result_ack),
@@ -406,7 +404,6 @@ module wus_top #(
     .apb_pslverr      (apb_pslverr),
     .apb_config       (apb_config),
     .arm_req          (arm_req),
-    .arm_ack          (arm_ack),
     .occasion_running (occasion_running),
     .result_req       (result_req),
     .result           (result),

@@ -65,8 +65,13 @@ reason = "four-phase flush handshake between each lane and the core, and the lan
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.arm_req", "u_apb_regs.result_ack", "u_apb_regs.apb_clear_req", "u_apb_regs.core_clear_ack", "u_occasion_control.arm_ack", "u_occasion_control.result_req", "u_occasion_control.core_clear_req", "u_occasion_control.apb_clear_ack", "u_occasion_control.occasion_running"]
-reason = "arm and result handshakes between the APB and core domains, their clear requests after a reset, and the running level"
+from = ["u_apb_regs.arm_req", "u_apb_regs.result_ack", "u_apb_regs.apb_clear_req", "u_apb_regs.core_clear_ack"]
+reason = "arm and result handshakes and the clear request after an APB reset, from the APB domain into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_occasion_control.occasion_running", "u_occasion_control.result_req", "u_occasion_control.apb_clear_ack", "u_occasion_control.core_clear_req"]
+reason = "the core's status word into APB, through one four-bit synchronizer: no edge raises one bit and lowers another (bench: the control unit run with random synchronizer delays)"
 
 [[crossing]]
 scheme = "qualified"

@@ -78,7 +78,6 @@ module tb_control;
   config_t     apb_config;
   config_t     cfg;
   logic        arm_req;
-  logic        arm_ack;
   logic        occasion_running;
   logic        result_req;
   logic        result_ack;
@@ -139,7 +138,6 @@ module tb_control;
     .apb_pslverr      (pslverr),
     .apb_config       (apb_config),
     .arm_req          (arm_req),
-    .arm_ack          (arm_ack),
     .occasion_running (occasion_running),
     .result_req       (result_req),
     .result           (result),
@@ -155,7 +153,6 @@ module tb_control;
     .rst_n             (core_rst_n),
     .apb_config        (apb_config),
     .arm_req           (arm_req),
-    .arm_ack           (arm_ack),
     .occasion_running  (occasion_running),
     .result_req        (result_req),
     .result_ack        (result_ack),
