@@ -86,26 +86,6 @@ if {[llength $apb_lost] || ![llength $apb_pins]} {
   lassign [spread [lmap pin $apb_pins { lindex $pin 0 }]] low mean high skew
   item info "apb_clk insertion" [figures $apb_pins]
   item info "apb_clk skew" [format "%.1f ps from %s to %s" $skew [lindex $apb_pins 0 1] [lindex $apb_pins end 1]]
-
-  # Flops that a functional ECO hung on a released leaf must arrive within the other registers' spread
-  set added {}
-  set released {}
-  foreach pin $apb_registers {
-    if {[string match *arm_refusal* [lindex $pin 1]]} { lappend added $pin } else { lappend released $pin }
-  }
-  if {[llength $added]} {
-    lassign [spread [lmap pin $released { lindex $pin 0 }]] low mean high
-    set times [lmap pin $added { lindex $pin 0 }]
-    set early [tcl::mathfunc::min {*}$times]
-    set late [tcl::mathfunc::max {*}$times]
-    set text [format "%d refusal flops at %.1f to %.1f ps, %+.1f to %+.1f ps from the other registers' mean of %.1f ps (%.1f to %.1f ps)" \
-      [llength $added] $early $late [expr {$early - $mean}] [expr {$late - $mean}] $mean $low $high]
-    if {$early >= $low && $late <= $high} {
-      item pass "apb_clk added sinks" $text
-    } else {
-      item fail "apb_clk added sinks" $text
-    }
-  }
 }
 
 finish

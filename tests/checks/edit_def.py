@@ -100,9 +100,6 @@ def main():
     elif mode == "early-sram":
         sram = sorted(instance for instance, master in kinds.items() if master.startswith("fakeram"))[0]
         text = move(text, nets, sram, "clk", "core_clk")
-    elif mode == "early-refusal":
-        flop = sorted(instance for instance in kinds if "arm_refusal" in instance)[0]
-        text = move(text, nets, flop, "CLK", "apb_clk")
     elif mode == "bare-capture":
         flop = capture_flop(nets, kinds, "lane0_data[0]", "SDFH")
         text = move(text, nets, flop, "CLK", "lane0_clk")

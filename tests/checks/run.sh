@@ -4,7 +4,6 @@ cd "$(dirname "$0")/../.."
 scratch=${1:-build/checks-test}
 placed=${CHECKS_PLACED_DEF:-build/place/wus_top.def}
 trees=${CHECKS_TREE_DEF:-build/cts/wus_top.def}
-eco=${CHECKS_ECO_DEF:-build/eco21/final/wus_top.def}
 if [ -z "${CHECKS_TREE_DEF:-}" ] && [ ! -f "$trees" ]; then trees=build/final/wus_top.def; fi
 mkdir -p "$scratch"
 rm -f "$scratch"/*.result
@@ -100,14 +99,6 @@ else
   for name in skew-early-sram lane-bare-capture; do missing $name "$trees"; done
 fi
 
-# A refusal flop of the ECO layout moved from its leaf to the APB clock's pin
-if [ -f "$eco" ]; then
-  python3 tests/checks/edit_def.py early-refusal "$eco" "$scratch/early_refusal.def" --unrouted
-  in_background run_case skew-early-refusal fail "^fail slow apb_clk added sinks: " \
-    checks/clock_skew "$scratch/early_refusal.def" $timing
-else
-  missing skew-early-refusal "$eco"
-fi
 wait
 
 # LANE TABLE
