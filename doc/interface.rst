@@ -195,7 +195,7 @@ at the end of the setup phase, and a refused one is not kept: it never starts an
 reset handshake completes. An ``arm`` accepted on that edge starts the occasion when its transfer completes.
 Release 2.1 records why an ``arm`` was refused in ``ARM_REFUSAL`` (Refusal cause below). From release 3.0 an
 ``arm`` either is refused, with its causes in ``ARM_REFUSAL``, or is accepted and ends in a result or in an abort
-that ``RESULT`` and ``ERRORS`` show. A core reset that meets an accepted ``arm`` ends it as an abort, whether the
+that ``RESULT`` and ``ERRORS`` show, unless an APB reset clears the registers first. A core reset that meets an accepted ``arm`` ends it as an abort, whether the
 core had started the occasion or not (Core reset below).
 
 An ``arm`` with no candidate enabled needs only an ``n_rb`` in range. It runs an occasion as before: the lanes are
@@ -297,21 +297,34 @@ Core reset
 The APB side sees a core reset through the same synchronizer as the rest of the core's status, in the first APB
 cycle in which the handshake reads 1 (cycle H below). That is two or three APB cycles after the first core edge
 that resets the core's registers, which itself comes two or three core cycles after ``core_rst_n`` falls. Until H
-an idle core still reads as idle. From H, ``busy`` reads 1 until the handshake ends after ``core_rst_n`` has risen
-again: the core drops its request on its first edge out of reset, the APB side sees that in cycle E, and ``busy``
-reads 0 from cycle E + 1 unless something else holds it.
+an idle core still reads as idle, and an ``arm`` accepted then never reaches the core but ends as an abort (below).
+From H, ``busy`` reads 1 until the handshake ends after ``core_rst_n`` has risen again: the core drops its request
+once it is out of reset and has seen the APB side's acknowledge, which takes up to four core cycles after the
+release at the minimum reset length, the APB side sees that in cycle E, and ``busy`` reads 0 from cycle E + 1
+unless something else holds it. The core clock must run until then, or ``busy`` stays 1.
 
-An ``arm`` is judged in its setup cycle and completes in the access cycle after it, with the outcomes below. An
-abort sets ``RESULT`` to valid, ``detected`` 0, ``wake`` equal to ``default_wake``, ``dormancy`` 0, ``candidate`` 0
-and ``error`` 1, ``CANDIDATE_CYCLES`` to 0 and ``ERRORS`` [7], and keeps ``FREQUENCY_OUT``. L1 gets nothing for it.
+An accepted ``arm`` stays open until its occasion has ended, that is until L1 has taken the result and the result
+has reached ``RESULT``. A core reset that the APB side sees while an ``arm`` is open sets ``ERRORS`` [7]. If no
+result had reached ``RESULT``, it also loads an abort: ``RESULT`` valid, ``detected`` 0, ``wake`` equal to
+``default_wake``, ``dormancy`` 0, ``candidate`` 0 and ``error`` 1, and ``CANDIDATE_CYCLES`` 0, with
+``FREQUENCY_OUT`` kept. A result already in ``RESULT`` is kept, and ``ERRORS`` [7] then says that L1 did not take
+it. ``ERRORS`` [7] is not set after an APB reset, which clears every register and ends the APB side's view of the
+arm, nor by a core reset after the occasion has ended.
+
+L1 usually takes a result a few core cycles before it reaches ``RESULT``. A core reset in that window, up to about
+20 core cycles after the L1 handshake, gives an abort in ``RESULT`` for a result that L1 has taken. Software that
+issues a core reset must therefore read an abort as "no result reached the registers", not as "L1 got nothing".
+
+An ``arm`` is judged in its setup cycle and completes in the access cycle after it, with the outcomes below.
 
 .. list-table::
    :header-rows: 1
 
    * - setup cycle of the ``arm``
      - outcome
-   * - H - 2 or earlier
-     - accepted; the occasion, started or not, ends as an abort at the end of cycle H, readable from H + 1
+   * - H - 2 or earlier, still open at H
+     - accepted; the occasion, started or not, ends at the end of cycle H, and ``ERRORS`` [7] and the abort (or
+       the kept result) read from H + 1
    * - H - 1
      - accepted (no ``apb_pslverr``); the core never sees it, and the abort is loaded at the end of H + 1,
        readable from H + 2
@@ -321,8 +334,8 @@ and ``error`` 1, ``CANDIDATE_CYCLES`` to 0 and ``ERRORS`` [7], and keeps ``FREQU
    * - E + 1 or later
      - judged as usual; an accepted one starts its occasion as soon as the core has seen the handshake end
 
-An accepted ``arm`` whose result has already reached ``RESULT`` when the core reset comes, for example one whose
-result waits for ``l1_ready``, keeps that result and sets no abort. Each reset alone acts as follows.
+Each reset alone acts as follows. Resets together act as the sum, except that an APB reset leaves ``RESULT``
+and ``ERRORS`` at 0 whatever a core reset would have loaded.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +344,10 @@ result waits for ``l1_ready``, keeps that result and sets no abort. Each reset a
      - running occasion
      - registers
    * - core
-     - ends at once; L1 gets nothing, and an ``l1_valid`` still high falls. ``RESULT`` gets the abort unless the
-       occasion's result was already there
-     - configuration, ``ARM_REFUSAL`` and ``FREQUENCY_OUT`` are kept; ``ERRORS`` [7] is set with an abort
+     - ends at once; L1 gets nothing more, and an ``l1_valid`` still high falls. ``RESULT`` gets the abort unless
+       the occasion's result was already there
+     - configuration, ``ARM_REFUSAL`` and ``FREQUENCY_OUT`` are kept; ``ERRORS`` [7] is set while an ``arm`` is
+       open
    * - APB
      - aborts with an error result to L1 (``l1_error`` = 1); ``busy`` reads 1 until L1 has taken it
      - every register resets; ``RESULT`` is not loaded for the aborted occasion
@@ -367,7 +381,7 @@ Registers
      - ``ERRORS``
      - RW1C
      - [0] lane 0 overflow, [1] lane 1 overflow, [2] lane 0 frame error, [3] lane 1 frame error,
-       [4] short symbol, [5] lanes out of step, [6] buffer overrun, [7] core reset abort (release 3.0)
+       [4] short symbol, [5] lanes out of step, [6] buffer overrun, [7] core reset met an open ``arm`` (release 3.0)
    * - 0x010
      - ``CORESET``
      - RW
@@ -484,8 +498,8 @@ Requests that meet
      - refused with ``apb_pslverr`` and not kept: no occasion starts when the handshake completes. A later arm is
        judged on the configuration then held
    * - ``arm`` accepted on its response edge, with a core reset seen on the APB side before its transfer completes
-     - release 3.0: the ``arm`` ends as an abort (Core reset above); ``ARM_REFUSAL`` clears as for any accepted
-       ``arm``. Before 3.0 no occasion started and no result came
+     - release 3.0: the ``arm`` ends as an abort with ``ERRORS`` [7] (Core reset above); ``ARM_REFUSAL`` clears
+       as for any accepted ``arm``. Before 3.0 no occasion started and no result came
    * - release 2.1: an ``arm`` refused, then ``ARM_REFUSAL`` read
      - the read returns ``refused`` with every cause that held when the ``arm`` got its response
    * - release 2.1: two refused ``arm`` writes in a row
@@ -508,8 +522,8 @@ Requests that meet
      - the arriving error is kept
    * - core reset during an occasion
      - the occasion ends with no L1 result; busy stays 1 until the reset handshake completes, and an arm is
-       refused until then. From release 3.0 ``RESULT`` shows an abort with ``ERRORS`` [7] unless the occasion's
-       result was already there
+       refused until then. From release 3.0 ``ERRORS`` [7] is set, and ``RESULT`` shows an abort unless the
+       occasion's result was already there
    * - lane reset during an occasion
      - the reset lane stops delivering, so its partner's FIFO overflows or the lanes come out of step; the
        occasion aborts with an error result and ``ERRORS`` shows that cause
