@@ -446,11 +446,13 @@ low in an APB reset, ``l1_valid`` stays low in a core reset, and a lane in reset
    * - reset
      - effect
    * - ``core_rst_n``
-     - Ends any occasion with no L1 result. The core's FIFO read pointers step through the filled entries and
+     - Ends any occasion with no further L1 result. The core's FIFO read pointers step through the filled entries and
        discard them, and no lane flag is raised. The core raises its clear request and holds it after the reset
-       until the APB side acknowledges. The APB side then drops any pending arm and result acknowledge, loads an
-       abort into ``RESULT`` for an accepted arm whose result had not arrived, and ``STATUS.busy`` reads 1 until
-       the handshake ends. The configuration registers keep their values.
+       until the APB side acknowledges. The APB side then drops any pending arm and result acknowledge, sets
+       ``ERRORS`` [7] for an accepted arm whose occasion had not ended, with an abort in ``RESULT`` if its result had
+       not arrived, and ``STATUS.busy`` reads 1 until the handshake ends. The APB side sees the reset two or three
+       APB cycles after the core's first reset edge, and ``busy`` can read 0 before then if the core was idle; an
+       arm accepted then ends as an abort. The configuration registers keep their values.
    * - ``laneN_rst_n``
      - The write pointer goes to 0 and the lane raises its flush request, which it holds after the reset until
        the core, once running, acknowledges it by loading the read pointer. The lane drops REs meanwhile and then
@@ -511,7 +513,8 @@ wrong DMRS and the candidates fail their CRC. The next arm realigns, since it fl
 Test mode
 =========
 
-All flops are scan flops (``SDFH`` with a QN output, so the chains invert). Eight chains of one domain each are
+All flops of the design are scan flops (``SDFH`` with a QN output, so the chains invert). The spare flops of
+release 3.0 hold no state of the design and stay out of the chains (Spare cells). Eight chains of one domain each are
 stitched after placement: five in the core, one in APB and one per lane, on ``scan_in[7:0]`` and
 ``scan_out[7:0]``. Once the clock trees are built, the core and APB chains are put in the depth-first order of
 their tree, so that most hops join two flops under one leaf buffer or clock gate and see the same clock edge, and
@@ -817,10 +820,9 @@ the workload's cycles. A leaf buffer that feeds 14 of the decoder's gates shows 
 ``start`` to the edge after ``FINISH`` and through its synchronous reset. Its SRAMs stay behind their own gates,
 each of which hangs on the tree below the unit gate, since the decoder reaches its SRAMs only in
 ``OPERATE`` and ``COMBINE``. We expect 1.2 to 1.5 mW from it. The gate must change no port, and most registers
-behind it would keep their value anyway while it is closed. Two registers of the CRC feed, ``steps`` and
-``remainder``, are not reset and step toward ``payload_size + 24`` even while the decoder is idle, so the gate does
-stop them. Every start clears both before anything reads them, which the gate proof shows with one invariant of
-the CRC feed's queue still undecided (proofs/decoder_gate/README.rst).
+behind it keep their value while it is closed. Up to release 2.1 the CRC feed's ``steps`` and ``remainder``
+stepped toward ``payload_size + 24`` while the decoder was idle, and only the gate stopped them. From release 3.0
+they and the rest of the CRC feed take the gate's enable (Release 3.0, CRC feed while idle).
 
 In the frequency loop of the pilot estimator the two 42-bit correlation sums were cleared in every idle cycle,
 so their inferred gate was open 99.97% of the workload (``clockgate$_43``, 2.1 uW, against 0.37 uW for a closed
@@ -1005,16 +1007,24 @@ another:
 A sample of the word, taken while some bits change, then reads each bit either old or new. When all changes of an
 edge go one way, every such sample lies between the two states bitwise, so the OR of the word is 0 only if one of
 the two states is 0. ``busy`` is that OR with the APB side's own flops (arm request, APB clear request, core clear
-acknowledge), which are not synchronized. The bound of a core period on every path into the word's first stage keeps
-changes one core edge apart in their order at the APB side. Other decisions of the APB side read bits of the one
+acknowledge), which are not synchronized. Two changes one core edge apart must also reach the first stage in their
+order and outside one capture window of each other. Every path into the first stage is bounded by half the core
+period (556 ps), so with the core tree's skew limit of 80 ps their arrivals stay at least 475 ps apart, far more than
+a flop's capture window. Other decisions of the APB side read bits of the one
 word, or its own flops, so no two bits synchronized apart are ever combined. The requests from APB to the core cross
 one bit each, and the core's logic reads each of them alone or with its own flops.
 
-The APB side keeps ``awaiting_result`` from an accepted arm until its result is loaded. When it sees the core's clear
-request with that flop set, it loads ``RESULT`` with an abort and sets ``ERRORS`` [7], so every accepted arm ends in
-a result or an abort (interface, Core reset). The change costs one flop and about 20 gates on the APB side and
-removes four synchronizer flops and ``arm_ack``. The control unit bench replaces each synchronizer by a model that
-adds a cycle at random to each bit, so that both outcomes of a real crossing occur.
+The APB side keeps ``awaiting_result`` from an accepted arm until the occasion has ended, that is until ``running``
+falls with the result loaded. When it sees the core's clear request with that flop set, it sets ``ERRORS`` [7] and,
+if no result has been loaded, loads ``RESULT`` with an abort, so every accepted arm ends in a result or an abort
+(interface, Core reset). An APB reset clears these flops with the rest, so an arm accepted before an APB reset
+leaves no trace on the APB side, as any register does. The change costs two flops and about 25 gates on the APB
+side and removes four synchronizer flops and ``arm_ack``.
+
+The control unit bench replaces the synchronizer by a model that samples, at each APB edge, every bit whose change
+arrived within a capture window before that edge as old or new at random, so that both outcomes of a real crossing
+occur while changes further apart keep their order. Release 2.1's five synchronizers, whose bits change on one core
+edge, then show the gap in ``busy``.
 
 CRC feed while idle
 ~~~~~~~~~~~~~~~~~~~
