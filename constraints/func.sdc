@@ -122,9 +122,9 @@ set_false_path -hold -to [concat [first_stages lane0_clk gray] [first_stages lan
 # Handshakes into the APB domain, as above
 set_max_delay $apb_period -to [first_stages apb_clk single] -ignore_clock_latency
 set_false_path -hold -to [first_stages apb_clk single]
-# The core's status word: bounded by the core period, so that two of its changes one core cycle apart reach APB
-# in their order
-set_max_delay $core_period -to [first_stages apb_clk gray] -ignore_clock_latency
+# The core's status word: bounded by half the core period, so that two of its changes one core edge apart reach APB
+# in their order with the core tree's skew and a capture window to spare
+set_max_delay [expr {0.5 * $core_period}] -to [first_stages apb_clk gray] -ignore_clock_latency
 set_false_path -hold -to [first_stages apb_clk gray]
 
 # QUALIFIED CROSSINGS

@@ -323,9 +323,10 @@ module apb_regs
   end
 
   // CORE RESET ABORT
-  // An accepted arm whose result has not reached RESULT when a core reset is seen ends as an abort that
-  // software can read, even when the core never saw the request
+  // An accepted arm stays open until its occasion has ended, that is until running falls with its result in.
+  // A core reset seen before then sets ERRORS[7], and loads an abort into RESULT if no result had arrived.
   logic awaiting_result;
+  logic result_in;
   logic core_abort;
 
   assign core_abort = awaiting_result && core_clear_pending;
@@ -335,8 +336,18 @@ module apb_regs
       awaiting_result <= 1'b0;
     end else if (write_strobe && arm_write) begin
       awaiting_result <= 1'b1;
-    end else if (result_load || core_abort) begin
+    end else if (core_abort || (result_in && !running_sync)) begin
       awaiting_result <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      result_in <= 1'b0;
+    end else if (write_strobe && arm_write) begin
+      result_in <= 1'b0;
+    end else if (result_load) begin
+      result_in <= 1'b1;
     end
   end
 
@@ -361,7 +372,7 @@ module apb_regs
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       result_valid <= 1'b0;
-    end else if (result_load || core_abort) begin
+    end else if (result_load || (core_abort && !result_in)) begin
       result_valid <= 1'b1;
     end else if (result_read) begin
       result_valid <= 1'b0;
@@ -383,7 +394,7 @@ module apb_regs
       result_candidate <= result.candidate;
       result_error <= result.error;
       candidate_cycles <= result.candidate_cycles;
-    end else if (core_abort) begin
+    end else if (core_abort && !result_in) begin
       result_detected <= 1'b0;
       result_wake <= settings.default_wake;
       result_dormancy <= '0;
