@@ -52,7 +52,7 @@ unit-estimator unit-control:
 
 # The test command: lock, design, bench, coverage and mutants by sign-off; the flow through global placement with
 # its equivalence proof, the early sign-off run and the floorplan check; the bench in the four-state simulator, the
-# model, the unit benches and the reset check with its bad input. The three streams run side by side. The flow to GDS, the
+# model, the unit benches, the reset check with its bad input and the decoder gate proof. The three streams run side by side. The flow to GDS, the
 # own checks on the final layout and the scan shift belong to 'make signoff'. Run as 'make -k test' so that every
 # step runs when one fails.
 test:
@@ -61,7 +61,7 @@ test:
 .PHONY: test-signoff test-flow test-benches
 test-signoff: lock bench
 test-flow: place equivalence early check
-test-benches: bench-four-state model units xcheck xcheck-test
+test-benches: bench-four-state model units xcheck xcheck-test proof-decoder-gate
 
 lock:
 	signoff lock
@@ -171,9 +171,8 @@ xcheck-test:
 	bash tests/xcheck/bad_input.sh $(BUILD)/xcheck-test
 
 # DECODER GATE PROOF
-# The registers behind the decoder's unit clock gate against the ungated reading of the decoder, in about five
-# minutes, and the same proof on three bad copies of the RTL, in about ten. The proof is left out of the test command
-# while one of its invariants stays undecided (signoff/pending).
+# Every register behind the decoder's unit clock gate holds while the gate is closed, in about three minutes, which
+# the test command runs. The same proof on four bad copies of the RTL takes about seven minutes and is run on its own.
 .PHONY: proof-decoder-gate proof-decoder-gate-test
 proof-decoder-gate:
 	bash proofs/decoder_gate/run.sh $(BUILD)/proof/decoder_gate

@@ -1,15 +1,6 @@
-[tasks]
-prove
-given_queue
-drift
-
 [options]
-prove: mode prove
-given_queue: mode prove
-prove: depth 3
-given_queue: depth 3
-drift: mode cover
-drift: depth 4
+mode prove
+depth 3
 timeout 1500
 
 [engines]
@@ -18,8 +9,6 @@ smtbmc yices
 [script]
 read_rtlil decoder_checked.il
 cutpoint -blackbox
-given_queue: chformal -assert -assert2assume polar_decoder/u_gate_invariants.queue_filled
-drift: chformal -assert -remove
 prep -top polar_decoder
 
 [files]

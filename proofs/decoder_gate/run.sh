@@ -36,7 +36,7 @@ for tool in yosys sby yosys-smtbmc yices-smt2 python3 timeout; do
   command -v $tool > /dev/null || finish FAIL "$tool is missing"
 done
 mkdir -p "$build"
-rm -rf "$build"/sby_*
+rm -rf "$build"/sby "$build"/sby_*
 
 # UNGATED READING
 cd "$root"
@@ -52,53 +52,24 @@ yosys -q -l "$build/read.log" -p "
   write_rtlil $build/decoder.il
 " > /dev/null 2>&1 || finish FAIL "the RTL could not be read, see $build/read.log"
 python3 "$here/ungate.py" "$build/decoder.il" "$build/decoder_checked.il" --top polar_decoder \
-  --gate wus_clock_gate --reset rst_n --drifting "$here/unchecked.txt" --fresh u_gate_invariants.fresh \
-  > "$build/ungate.txt" 2>&1 || finish FAIL "$(tail -n 1 "$build/ungate.txt")"
+  --gate wus_clock_gate --reset rst_n > "$build/ungate.txt" 2>&1 || finish FAIL "$(tail -n 1 "$build/ungate.txt")"
 cat "$build/ungate.txt"
 
 # PROOF
-# Two tasks of two solvers each and one of a single solver share the four processes.
 cp "$here/decoder_gate.sby" "$build/"
 cd "$build"
-timeout 1800 sby -f -j 4 --prefix sby decoder_gate.sby > sby.out 2>&1
-status=$?
-[ $status -eq 124 ] && finish FAIL "time-out"
+timeout 1800 sby -f --prefix sby decoder_gate.sby > sby.out 2>&1
+[ $? -eq 124 ] && finish FAIL "time-out"
 
-outcome() {
-  sed -n "s/.*\[sby_$1\] DONE (\([A-Z]*\), rc=.*/\1/p" sby.out | tail -n 1
-}
-
-failed() {
-  sed -n "s/.*\[sby_$1\] summary: *failed assertion polar_decoder\.\\\\\{0,1\}\(.*\) at .*/\1/p" sby.out \
-    | sort -u | paste -s -d ' '
-}
-
-verdict() {
-  local task=$1 result
-  result=$(outcome $task)
-  case $result in
-    PASS)
-      grep -q "Temporal induction successful" sby_$task/engine_0/logfile_induction.txt || { echo "no induction in the log"; return 1; }
-      echo "proved, k-induction in $(grep -c "Trying induction in step" sby_$task/engine_0/logfile_induction.txt) steps" ;;
-    FAIL) echo "counterexample from reset at $(failed $task)"; return 1 ;;
-    UNKNOWN) echo "undecided, the induction step fails at $(failed $task)"; return 1 ;;
-    *) echo "${result:-no result}, see sby_$task"; return 1 ;;
-  esac
-}
-
-# LITERAL HOLD OF THE DRIFTING REGISTERS
-covers=sby_drift/engine_0/logfile.txt
-reached=$(sed -n 's/.*Reached cover statement in step \([0-9]*\) at polar_decoder: drift:\([^ ]*\).*/\2 \1/p' $covers 2>/dev/null)
-unreached=$(sed -n 's/.*Unreached cover statement at polar_decoder: drift:\([^ ]*\).*/\1/p' $covers 2>/dev/null | paste -s -d ' ')
-[ -n "$reached$unreached" ] || finish FAIL "no result from the drift covers, see sby_drift"
-echo "hold false for $(echo "$reached" | grep -c .) registers, each changing with the gate closed in a trace from reset:"
-echo "$reached" | while read -r name step; do
-  [ -n "$name" ] && echo "  $name at step $step, $(sed -n "s/^$name .*# *//p" "$here/unchecked.txt")"
-done
-echo "hold not reached in $(sed -n "s/^drift: depth //p" decoder_gate.sby) steps: ${unreached:-none}"
-
-# VERDICTS
-given=$(verdict given_queue)
-echo "every check with u_gate_invariants.queue_filled assumed: $given"
-whole=$(verdict prove) && finish PASS "every check $whole"
-finish FAIL "$whole"
+result=$(sed -n 's/.*\[sby\] DONE (\([A-Z]*\), rc=.*/\1/p' sby.out | tail -n 1)
+failed=$(sed -n 's/.*\[sby\] summary: *failed assertion polar_decoder\.\\\{0,1\}\(.*\) at .*/\1/p' sby.out \
+  | sort -u | paste -s -d ' ')
+case $result in
+  PASS)
+    induction=sby/engine_0/logfile_induction.txt
+    grep -q "Temporal induction successful" $induction || finish FAIL "no induction in the log"
+    finish PASS "every check proved, k-induction in $(grep -c "Trying induction in step" $induction) steps" ;;
+  FAIL) finish FAIL "counterexample from reset at $failed" ;;
+  UNKNOWN) finish FAIL "undecided, the induction step fails at $failed" ;;
+  *) finish FAIL "${result:-no result}, see $build/sby" ;;
+esac
