@@ -6,12 +6,13 @@ export FLOW_HOME ?= /opt/orfs/flow
 # build/ is usually a link to a scratch disk; without it the outputs go to a real folder
 $(shell mkdir -p $$(readlink -m $(BUILD)))
 
-.PHONY: synth floorplan place stitch cts scanhold groute route eco final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
+.PHONY: synth floorplan place spares stitch cts scanhold groute route eco final layout equivalence early check picture layout-picture lock bench model units unit-decoder unit-rate unit-estimator unit-lanes unit-control test ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).def
+spares: $(BUILD)/spares/$(TOP).odb
 stitch: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 scanhold: $(BUILD)/scanhold/$(TOP).odb
@@ -50,17 +51,17 @@ unit-estimator unit-control:
 	mkdir -p $(BUILD)/units/$(@:unit-%=%)
 	BUILD_DIR=$(abspath $(BUILD))/units/$(@:unit-%=%) bash tests/units/$(@:unit-%=%)/run.sh
 
-# The test command: lock, design, bench, coverage and mutants by sign-off; the flow through global placement with
-# its equivalence proof, the early sign-off run and the floorplan check; the bench in the four-state simulator, the
-# model, the unit benches, the reset check with its bad input and the decoder gate proof. The three streams run side by side. The flow to GDS, the
-# own checks on the final layout and the scan shift belong to 'make signoff'. Run as 'make -k test' so that every
-# step runs when one fails.
+# The test command: lock, design, bench, coverage and mutants by sign-off; the flow through placement and the spare
+# cells with the equivalence proof of placement, the early sign-off run, and the floorplan check with its bad inputs;
+# the bench in the four-state simulator, the model, the unit benches, the reset check with its bad input and the
+# decoder gate proof. The three streams run side by side. The flow to GDS, the own checks on the final layout and the
+# scan shift belong to 'make signoff'. Run as 'make -k test' so that every step runs when one fails.
 test:
 	$(MAKE) -k -j 3 -Otarget test-signoff test-flow test-benches
 
 .PHONY: test-signoff test-flow test-benches
 test-signoff: lock bench
-test-flow: place equivalence early check
+test-flow: place spares equivalence early check check-test
 test-benches: bench-four-state model units xcheck xcheck-test proof-decoder-gate
 
 lock:
@@ -103,7 +104,10 @@ $(BUILD)/scan/inputs.sha: $(BUILD)/pdn/$(TOP).odb FORCE
 $(BUILD)/place/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/place.tcl constraints/func.sdc tools/tools.mk tools/checked_stage.tcl)
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
-$(BUILD)/stitch/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+$(BUILD)/spares/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/spares.tcl)
+$(BUILD)/spares/$(TOP).def: $(BUILD)/spares/$(TOP).odb
+$(BUILD)/stitch/inputs.sha: $(BUILD)/spares/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/stitch.tcl constraints/func.sdc)
 $(BUILD)/cts/inputs.sha: $(BUILD)/stitch/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/cts.tcl constraints/func.sdc)
@@ -118,11 +122,11 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl)
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb
-$(BUILD)/check/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+$(BUILD)/check/inputs.sha: $(BUILD)/spares/$(TOP).odb FORCE
 	$(call hash_inputs,$< flow/check_floorplan.tcl)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place stitch cts scanhold groute route eco final check equivalence)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn scan place spares stitch cts scanhold groute route eco final check check-test equivalence)
 
 include tools/tools.mk
 include tools/handoff.mk
@@ -163,6 +167,22 @@ scan-shift:
 scan-shift-test:
 	python3 tests/scan/scan_shift_test.py --netlist $(NETLIST) --placed $(BUILD)/place/$(TOP).v \
 	  --build $(BUILD)/scan-shift/test --sram-models $(wildcard rtl/models/*.sv)
+
+# SPARE CELLS
+# The floorplan check on bad copies of the spares database, each with one fault: a spare removed, an output loaded, an
+# input left open, a flop's scan enable on scan_en, a spare in a lane capture zone, the east cluster removed and a
+# spare not held
+.PHONY: check-test spares-report spares-picture
+check-test: $(BUILD)/spares/$(TOP).odb
+	LAYOUT="$(LAYOUT)" bash tests/spares/bad_input.sh $(BUILD)/check-test $<
+
+# The spares of a layout by cluster, region and cell, for the run records; SPARES_LAYOUT names its DEF
+SPARES_LAYOUT ?= $(BUILD)/spares/$(TOP).def
+spares-report: $(SPARES_LAYOUT)
+	SPARES_LAYOUT=$< SPARES_TEXT=$(<D)/spares.txt openroad -no_init -exit flow/spares_report.tcl
+
+spares-picture: $(BUILD)/spares/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=$(<D)/spares.png PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # RESET CHECK ON A BAD INPUT
 # The four-state reset check must fail on a copy of the RTL with one output's reset removed

@@ -1,5 +1,5 @@
 set top $::env(TOP)
-set design [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/place/$top.odb"}]
+set design [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::env(BUILD_DIR)/spares/$top.odb"}]
 read_db $design
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -14,7 +14,8 @@ proc result {name ok text} {
 proc um {value} { expr {double($value) / $::dbu} }
 
 # UTILIZATION
-# Cells and macros over the core: 52% at the floorplan, and scan flops and placement buffers add up to five points
+# Cells and macros over the core: 52% at the floorplan, and scan flops, placement buffers and spare cells add up to
+# five points
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -171,6 +172,7 @@ set plain {}
 set loose {}
 set scan_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} { lappend plain [$inst getName] }
   if {[regexp {^(SDF|ICG)} $master]} {
@@ -180,6 +182,163 @@ foreach inst [$block getInsts] {
 }
 result "scan flops" [expr {![llength $plain] && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 result "scan enables" [expr {![llength $loose]}] "[llength $loose] not on scan_en[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}]"
+
+# SPARES
+# Clusters for metal-only ECOs, each with the planned mix, four at the control registers with a second flop and the
+# rest spread so that every cell outside the pin channels lies within 40 um of one
+set spare_mix {
+  INVx1_ASAP7_75t_R 3
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 1
+  OA21x2_ASAP7_75t_R 1
+  AO221x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  XOR2x2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+  TIEHIx1_ASAP7_75t_R 1
+}
+set clusters [dict create]
+set standard_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[regexp {^(spare_[0-9]+_[a-z]+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  } else {
+    lappend standard_cells $inst
+  }
+}
+set spare_count [tcl::mathop::+ 0 {*}[lmap {cluster insts} $clusters { llength $insts }]]
+set share [expr {100.0 * $spare_count / ($spare_count + [llength $standard_cells])}]
+result "spare count" [expr {$share >= 0.5 && $share <= 1.0}] [format "%d cells in %d clusters, %.2f%% of the standard cells (0.5 to 1%%)" \
+  $spare_count [dict size $clusters] $share]
+
+set wrong_mix {}
+set regions [dict create]
+dict for {cluster insts} $clusters {
+  set region [lindex [split $cluster _] 2]
+  dict incr regions $region
+  set expected $spare_mix
+  if {$region eq "control"} { dict incr expected SDFHx1_ASAP7_75t_R }
+  set found [dict create]
+  foreach inst $insts { dict incr found [[$inst getMaster] getName] }
+  foreach master [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+    set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+    set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+    if {$want != $have} { lappend wrong_mix "$cluster $have $master, $want planned" }
+  }
+}
+result "spare mix" [expr {![llength $wrong_mix] && [dict size $clusters]}] \
+  [expr {[llength $wrong_mix] ? [join [lrange $wrong_mix 0 4] "; "] : "every cluster as planned"}]
+set region_counts [dict create control 0 decoder 0 estimator 0]
+dict for {region count} $regions { dict set region_counts $region $count }
+result "spare regions" [expr {[dict get $region_counts control] == 4 && [dict get $region_counts decoder] && [dict get $region_counts estimator]}] \
+  [join [lmap {region count} $region_counts { string cat "$region $count" }] ", "]
+
+# Reach, keep-outs and ties
+proc corners {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { lappend channels [corners [$blockage getBBox]] }
+}
+set spare_keep_outs $channels
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] { lappend spare_keep_outs [corners $box] }
+}
+foreach name [lsearch -all -inline -regexp $lane_order {data|frame|clk}] {
+  set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  lappend spare_keep_outs [list [expr {[$pin xMin] - 10 * $dbu}] [expr {[$core yMax] - 10 * $dbu}] [expr {[$pin xMax] + 10 * $dbu}] [$core yMax]]
+}
+proc within {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+set centres {}
+set intruders {}
+dict for {cluster insts} $clusters {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[within [lindex $xs end] [lindex $ys end] $spare_keep_outs]} { lappend intruders [$inst getName] }
+  }
+  lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+result "spare keep-outs" [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
+  "[llength $intruders] in a pin channel, fence or lane capture zone: [lrange $intruders 0 4]" : "none in a pin channel, fence or lane capture zone"}]
+
+set reach 0
+set farthest ""
+if {[llength $centres]} {
+  foreach inst $standard_cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[within $x $y $channels]} continue
+    set nearest [tcl::mathfunc::min {*}[lmap centre $centres { expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])} }]]
+    if {$nearest > $reach} {
+      set reach $nearest
+      set farthest [$inst getName]
+    }
+  }
+}
+result "spare reach" [expr {[llength $centres] && [um $reach] <= 40}] [format "every cell outside the pin channels within %.1f um of a cluster (40 um), farthest %s" [um $reach] $farthest]
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set floating {}
+set loaded {}
+set flop_faults {}
+set touchable {}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    if {![$inst isDoNotTouch]} { lappend touchable [$inst getName] }
+    set master [[$inst getMaster] getName]
+    foreach term [$inst getITerms] {
+      set pin [[$term getMTerm] getName]
+      set net [$term getNet]
+      if {[$term isOutputSignal]} {
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { lappend loaded "[$inst getName]/$pin" }
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          if {![string match TIE* $master] || ![string match ${cluster}_* [[$load getInst] getName]]} { lappend loaded "[$inst getName]/$pin" }
+        }
+        if {[string match TIE* $master] && ![$net isDoNotTouch]} { lappend touchable [$net getName] }
+        continue
+      }
+      if {![$term isInputSignal]} continue
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      set tie [expr {$driver eq "NULL" || ![string match ${cluster}_* [[$driver getInst] getName]] ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {$pin eq "CLK"} {
+        if {$net ne $clock_net} { lappend flop_faults "[$inst getName]/CLK not on core_clk" }
+        continue
+      }
+      if {$pin in {SE SI}} {
+        if {![string match TIELO* $tie]} { lappend flop_faults "[$inst getName]/$pin not tied low" }
+      } elseif {![string match TIE* $tie]} {
+        lappend floating "[$inst getName]/$pin"
+      }
+    }
+  }
+}
+result "spare inputs" [expr {![llength $floating]}] [expr {[llength $floating] ? \
+  "[llength $floating] not on a tie cell of their cluster: [lrange $floating 0 4]" : "every input on a tie cell of its cluster"}]
+result "spare outputs" [expr {![llength $loaded]}] [expr {[llength $loaded] ? \
+  "[llength $loaded] loaded: [lrange $loaded 0 4]" : "no output loaded but the tie cells' own"}]
+result "spare flops" [expr {![llength $flop_faults]}] [expr {[llength $flop_faults] ? \
+  [join [lrange $flop_faults 0 4] "; "] : "clocked by core_clk, scan enable and scan input tied low"}]
+result "spare dont_touch" [expr {![llength $touchable]}] [expr {[llength $touchable] ? \
+  "[llength $touchable] cells or tie nets not held: [lrange $touchable 0 4]" : "every spare and tie net held"}]
 
 puts "FLOORPLAN CHECK [expr {$failures ? "FAIL ($failures)" : "PASS"}] on $design"
 if {$failures} { exit 1 }

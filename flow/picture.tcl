@@ -24,5 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1600 $image
+# PICTURE_HIGHLIGHT names instances to mark, such as spare_* for the spare cells. Selection works only in the main
+# window, so the picture is then taken there, with the window hidden again before the script goes on.
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  set pattern $::env(PICTURE_HIGHLIGHT)
+  gui::show "select -type Inst -name [list $pattern] -highlight 0; save_image -width 1600 [list $image]; gui::hide" false
+} else {
+  save_image -width 1600 $image
+}
 exit

@@ -1,11 +1,11 @@
-set stage_input $::env(BUILD_DIR)/place/$::env(TOP).odb
+set stage_input $::env(BUILD_DIR)/spares/$::env(TOP).odb
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 read_sdc constraints/func.sdc
 
 # DOMAINS
 # Chains 0 to 4 take the core registers in five bands from west to east, chain 5 the APB registers, chains 6 and 7
-# the lanes
+# the lanes. Spare flops stay out of the chains.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -17,7 +17,7 @@ foreach clock {core_clk apb_clk lane0_clk lane1_clk} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     if {[dict exists $seen [$inst getName]]} { error "[$inst getName] is clocked by two domains" }
     dict set seen [$inst getName] $clock
     lappend flops $inst
@@ -25,7 +25,7 @@ foreach clock {core_clk apb_clk lane0_clk lane1_clk} {
   dict set domain_flops $clock $flops
 }
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $seen [$inst getName]] && ![string match spare_* [$inst getName]]} {
     error "[$inst getName] is in no clock domain"
   }
 }

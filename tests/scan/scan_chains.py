@@ -376,9 +376,16 @@ class Chains:
         self.flops = 0
         missing = []
         doubled = []
+        spares = []
         for instance in self.netlist.instances.values():
             kind = self.cell_kind(instance)
             if kind not in ("scan_flop", "plain_flop"):
+                continue
+            # Spare flops hold no state of the design and stay out of the chains
+            if instance.name.startswith("spare_"):
+                spares.append(instance.name)
+                if count.get(instance.name, 0):
+                    self.errors.append(f"{instance.name}: spare flop on a chain")
                 continue
             self.flops += 1
             if kind == "plain_flop":
@@ -387,6 +394,8 @@ class Chains:
                 missing.append(instance.name)
             elif count[instance.name] > 1:
                 doubled.append(instance.name)
+        if spares:
+            self.notes.append(f"{len(spares)} spare flops outside the chains")
         if doubled:
             self.errors.append(f"{len(doubled)} scan flops on two chains or more, for example {', '.join(doubled[:3])}")
         if missing:
