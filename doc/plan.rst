@@ -668,6 +668,208 @@ comparison. On the closing layout (commit ef965c0) it reads up to 13.6 ps at sca
 5.4 ps at data inputs in the shift mode, so the margins alone would not hold there. The ECO on the extracted wires
 repairs what they leave, two cells in that run, and the functional mode had no miss.
 
+
+Spare cells
+===========
+
+Release 3.0's layout carries clusters of spare cells, so that a small logic fix found after tape-out can be made in
+the metal and via layers alone. A spare's inputs are tied, its outputs are open, and the repair steps leave it
+alone. A fix takes a spare's inputs off its tie cell and wires them, and its output, into the logic.
+
+Mix
+---
+
+The two functional ECOs so far show which cells a fix needs. Their counts below are those of their patch
+synthesis, which release 1.1 and release 2.1 placed as new cells.
+
+.. list-table:: Cells of the two functional ECOs, and of one spare cluster
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - release 2.1
+     - cluster
+   * - inverters
+     - 38
+     - 60
+     - 3
+   * - NAND, NOR, AND and OR of two to five inputs
+     - 44
+     - 58
+     - 6
+   * - AND-OR and OR-AND gates
+     - 58
+     - 76
+     - 4
+   * - full adders and majority gates
+     - 11
+     - 8
+     - 0
+   * - XOR and XNOR
+     - 2
+     - 3
+     - 1
+   * - flops
+     - 0
+     - 7
+     - 1 (2 at the control registers)
+   * - total
+     - 153
+     - 212
+     - 15 (16)
+
+Release 1.1 added the arm check in front of one flop, and release 2.1 a second copy of it with its causes and a
+seven-bit register. Each was a whole function of 150 to 200 cells, and no spare set of a sensible size holds one. A metal-only fix
+is smaller: a term added to or taken off a next state, a polarity or a select turned round, a signal forced to a
+constant, or a bit of state added. It needs a few gates and a flop or two, in about the proportions of the table.
+Each cluster therefore holds the kinds that both ECOs used most, with a larger share of two-input NAND and NOR,
+from which any missing function can be built. Adders are left out, because a fix of that size rarely adds
+arithmetic.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - note
+   * - ``INVx1``
+     - 3
+     -
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     -
+   * - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO221x1``
+     - 1 each
+     - the AND-OR gates that both ECOs used most
+   * - ``AOI22x1``
+     - 1
+     - with an inverter, a two-input multiplexer
+   * - ``XOR2x2``
+     - 1
+     -
+   * - ``SDFHx1``
+     - 1 (2)
+     - two in each control cluster
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a fix, output open
+
+A cluster is 17 cells on 6.48 um of row, 1.75 um2, and a control cluster 18 cells on 7.83 um, 2.11 um2. The cells
+are RVT, as most of the logic is.
+
+Placement
+---------
+
+Both ECOs landed beside the APB registers at the south edge, between x = 89 and 115 um and y = 1 and 21 um, where
+the APB registers, the occasion control and the arm check sit. Only registers keep their unit's name in the flat
+netlist, so the arm check is taken as the cone of logic in front of the refusal and error flops of ``u_apb_regs``.
+
+- Four control clusters stand on a square of 12 by 10 um around the median position of the ``u_apb_regs`` and
+  ``u_occasion_control`` registers and the arm check. Together they hold 72 cells with eight flops, one flop more
+  than release 2.1's register took.
+- The core is cut into 12 by 3 tiles of 32.8 x 26.2 um. Every tile that holds at least 300 cells gets a cluster at
+  the mean position of its cells, unless a control cluster lies within half a tile's width. The cluster is named
+  after the unit with the most registers in the tile. The clusters thus spread through the decoder band, the gap
+  between banks A and B and rate recovery, and through the estimator and lanes at the west end.
+- Every standard cell outside the SRAM pin channels lies within 40 um of a cluster's centre, counted along x plus
+  along y. The channels hold only the buffers at the SRAM pins.
+- No spare stands in a macro or its 2 um halo, a pin channel, a placement region or a lane capture zone. The
+  floorplan has no fence for the lanes, so a capture zone is taken as the top 10 um of rows within 10 um of a lane's
+  pins, where its six capture flops and their short clock branch sit (Pins, Clock trees). A cluster that would reach
+  into a keep-out is moved south, since every keep-out reaches the north edge.
+
+The spares stage runs between placement and scan stitching. It puts each cluster's cells in two rows at the planned
+site and legalizes them with every other cell locked, so no placed cell moves.
+
+Connections
+-----------
+
+- Every input of a cluster is tied to the cluster's own tie-low cell. Every output is open.
+- The flop's clock pin joins ``core_clk`` before the clock tree is built, so the tree builder balances it as one of
+  its leaves, and a fix that uses it needs no new clock wire. D, the scan enable and the scan input are tied low.
+- The spare flops hold no state of the design, so scan stitching leaves them out of every chain. A fix that gives
+  one a function can move its scan pins onto a chain in the metal layers too.
+- Every spare and every tie net is dont_touch, so that the repair steps neither buffer, resize nor remove them.
+- A spare is named ``spare_<cluster>_<region>_<cell>_<copy>`` (``spare_14_decoder_nand2x1_1``) and its tie net
+  ``spare_<cluster>_<region>_low``.
+
+Cost
+----
+
+.. list-table:: The spares of the layout of commit 76227f7 (our build of its RTL, spares stage and floorplan check)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters
+     - 30: control 4, decoder 14, estimator 5, rate recovery 4, lanes 2, demodulator 1
+   * - spare cells
+     - 514 (34 flops), 0.84% of 60,948 standard cells
+   * - area
+     - 54.0 um2
+   * - utilization, the floorplan check's measure
+     - 55.28% before the spares, 55.46% after, 0.18 points (the check allows 51.5 to 57%)
+   * - reach
+     - every cell outside the pin channels within 30.5 um of a cluster
+   * - legalization
+     - spares moved at most 2.38 um, no other cell moved
+   * - leakage at TT, 25 C, inputs tied low
+     - 1.76 nW a cluster, 2.01 nW a control cluster, 54 nW in all
+   * - clock load
+     - 34 flops clocked in every core cycle, about 0.75 uW each at TT from their clock-pin capacitance and internal
+       energy, 26 uW in all
+
+Leakage is taken from the state-dependent values of the TT Liberty views, and it is negligible. The clock load is the
+larger cost, about 0.15% of the 18.25 to 18.52 mW expected on the workload (Expected figures).
+
+The spare flops stand alone among registers that mostly sit behind clock gates, so the tree builder gives many of
+them leaves of their own. We ran the flow to the final layout twice from the same placement, with and without the
+spares stage:
+
+.. list-table:: Final layouts of commit 76227f7 from one placement (own checks)
+   :header-rows: 1
+
+   * - figure
+     - without spares
+     - with spares
+   * - core tree buffers and inverters
+     - 1,439
+     - 1,535
+   * - core clock skew at SS (limit 80 ps)
+     - 30.6 ps
+     - 39.9 ps
+   * - standard cells, area
+     - 62,473, 9,683.7 um2
+     - 62,826, 9,749.3 um2
+   * - utilization with taps and macros
+     - 57.0%
+     - 57.3%
+
+Twelve of the 34 spare flops hang on leaf buffers that clock only spare flops. A vectorless power estimate of the two
+final layouts at TT, with wires estimated from placement, puts the whole clock network at 7.91 mW without and 7.93 mW
+with the spares, so the added buffers cost little power. The skew rose by 9 ps in this pair of runs, within the
+limit.
+
+Checks
+------
+
+The floorplan check reads the spares database and holds the spares to this section:
+
+- 0.5 to 1% of the standard cells are spares, and every cluster has the planned mix
+- exactly four clusters at the control registers, and at least one in the decoder and one in the estimator
+- the 40 um reach, and no spare in a pin channel, placement region or lane capture zone
+- every input on a tie cell of its own cluster, and no output loaded
+- every flop on ``core_clk`` with its scan enable and scan input tied low, and every spare and tie net dont_touch
+
+``make check-test`` runs the check on bad copies of the spares database, each with one fault, and requires each
+copy to fail on its own item and the database itself to pass. ``make spares-report`` lists the spares of a DEF by
+cluster, region and cell, with a count of those that a fix has used, for the run records. ``make spares-picture``
+draws the placed layout with the spares marked, and ``PICTURE_HIGHLIGHT`` marks any instances in the other
+pictures.
+
 Power
 =====
 
