@@ -107,25 +107,26 @@ proc first_stages {clock kind} {
   return $found
 }
 
-# Each first stage samples another domain at any time, so only the delay to it is bounded, by its own period
-set_max_delay $core_period -to [first_stages core_clk single] -ignore_clock_latency
-set_false_path -hold -to [first_stages core_clk single]
+# Each first stage samples another domain at any time, so only the delay to it is bounded, by its own period. The
+# bounds start at the other clocks, so that the scan hop into a first stage keeps its own checks.
+set to_core [get_clocks {lane0_clk lane1_clk apb_clk}]
+set to_lanes [get_clocks {core_clk apb_clk}]
+set to_apb [get_clocks {core_clk lane0_clk lane1_clk}]
+set_max_delay $core_period -from $to_core -to [first_stages core_clk single] -ignore_clock_latency
+set_false_path -hold -from $to_core -to [first_stages core_clk single]
 # Gray write pointers, as above; the core period also bounds the skew between their bits
-set_max_delay $core_period -to [first_stages core_clk gray] -ignore_clock_latency
-set_false_path -hold -to [first_stages core_clk gray]
+set_max_delay $core_period -from $to_core -to [first_stages core_clk gray] -ignore_clock_latency
+set_false_path -hold -from $to_core -to [first_stages core_clk gray]
 # Single-bit handshakes into the lanes, as above
-set_max_delay $lane_period -to [concat [first_stages lane0_clk single] [first_stages lane1_clk single]] -ignore_clock_latency
-set_false_path -hold -to [concat [first_stages lane0_clk single] [first_stages lane1_clk single]]
+set_max_delay $lane_period -from $to_lanes -to [concat [first_stages lane0_clk single] [first_stages lane1_clk single]] -ignore_clock_latency
+set_false_path -hold -from $to_lanes -to [concat [first_stages lane0_clk single] [first_stages lane1_clk single]]
 # Gray read pointers: bounded by the faster core period so that their bits arrive within one core cycle of each other
-set_max_delay $core_period -to [concat [first_stages lane0_clk gray] [first_stages lane1_clk gray]] -ignore_clock_latency
-set_false_path -hold -to [concat [first_stages lane0_clk gray] [first_stages lane1_clk gray]]
-# Handshakes into the APB domain, as above
-set_max_delay $apb_period -to [first_stages apb_clk single] -ignore_clock_latency
-set_false_path -hold -to [first_stages apb_clk single]
-# The core's status word: bounded by half the core period, so that two of its changes one core edge apart reach APB
-# in their order with the core tree's skew and a capture window to spare
-set_max_delay [expr {0.5 * $core_period}] -to [first_stages apb_clk gray] -ignore_clock_latency
-set_false_path -hold -to [first_stages apb_clk gray]
+set_max_delay $core_period -from $to_lanes -to [concat [first_stages lane0_clk gray] [first_stages lane1_clk gray]] -ignore_clock_latency
+set_false_path -hold -from $to_lanes -to [concat [first_stages lane0_clk gray] [first_stages lane1_clk gray]]
+# The core's status word, the only crossing into APB: bounded by half the core period, so that two of its changes
+# one core edge apart reach APB in their order with the core tree's skew and a capture window to spare
+set_max_delay [expr {0.5 * $core_period}] -from $to_apb -to [first_stages apb_clk gray] -ignore_clock_latency
+set_false_path -hold -from $to_apb -to [first_stages apb_clk gray]
 
 # QUALIFIED CROSSINGS
 # FIFO words are read through the core's multiplexer only after their Gray pointer has passed a synchronizer
