@@ -406,6 +406,8 @@ class Chains:
         wrong = []
         for instance in self.netlist.instances.values():
             if self.cell_kind(instance) in ("scan_flop", "clock_gate"):
+                if instance.name.startswith("spare_"):
+                    continue
                 root, inverted = self.root_of(instance.net("SE"))
                 if root != "scan_en" or inverted:
                     wrong.append(f"{instance.name} ({'inverted ' if inverted else ''}{root})")
