@@ -885,7 +885,7 @@ module wus_tb;
       "lane_clock":         return 150;
       "lane_errors":        return 250;
       "reset_fifo_gap":     return 250;
-      "reset_sweep_arm":    return 500;
+      "reset_sweep_arm":    return 750;
       "reset_sweep_result": return 500;
       "workload":           return 600;
       default:              return 400;
@@ -1220,6 +1220,23 @@ module wus_tb;
     end
   endtask
 
+  // An accepted arm that a core reset met: RESULT, CANDIDATE_CYCLES, FREQUENCY_OUT and ERRORS show the abort, which
+  // is read once, and ERRORS [7] is cleared again. L1 gets nothing.
+  task automatic expect_abort_body(input bit default_wake, input logic [15:0] frequency, input string what);
+    apb_expect(RESULT_ADDRESS, abort_word(default_wake), '1, {what, ", RESULT holds the abort"});
+    apb_expect(RESULT_ADDRESS, abort_word(default_wake) & ~32'h1, '1, {what, ", RESULT read again"});
+    apb_expect(CANDIDATE_CYCLES_ADDRESS, 32'h0, '1, {what, ", CANDIDATE_CYCLES after the abort"});
+    apb_expect(FREQUENCY_OUT_ADDRESS, 32'(frequency), '1, {what, ", FREQUENCY_OUT kept through the abort"});
+    apb_expect(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, '1, {what, ", ERRORS after the abort"});
+    apb_write(ERRORS_ADDRESS, 32'h7F, 1'b0, {what, ", ERRORS write of the other bits"});
+    apb_expect(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, '1, {what, ", ERRORS [7] kept by a write of 0"});
+    apb_write(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, 1'b0, {what, ", ERRORS [7] cleared"});
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, {what, ", ERRORS after the clear"});
+    check(taken.size() == 0, $sformatf("%s: %0d L1 results from an occasion ended by a core reset", what,
+                                       taken.size()));
+    taken.delete();
+  endtask
+
   // Name the error flags of an occasion that was not expected to abort
   task automatic explain_abort(input taken_t item, input string what);
     logic [31:0] value;
@@ -1345,10 +1362,12 @@ module wus_tb;
   task automatic test_reset_core();
     string       name;
     bit          ok;
-    logic [31:0] scratch;
+    logic [31:0] frequency;
+    taken_t      item;
     name = chosen_case("al8_non_interleaved");
 
     // Mid-traffic, in symbol 1
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, "FREQUENCY_OUT ahead of the core reset in symbol 1");
     start_case(name, ok);
     if (ok) begin
       queue_case_lanes();
@@ -1358,10 +1377,12 @@ module wus_tb;
       lanes_drained();
       expect_no_result(2000, "core reset in symbol 1");
       wait_idle("core reset in symbol 1");
+      expect_abort(case_dci[24], frequency[15:0], "core reset in symbol 1");
       run_case(name, 0);
     end
 
     // While decoding
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, "FREQUENCY_OUT ahead of the core reset while decoding");
     start_case(name, ok);
     if (ok) begin
       queue_case_lanes();
@@ -1371,16 +1392,20 @@ module wus_tb;
       core_reset(40);
       expect_no_result(4000, "core reset while decoding");
       wait_idle("core reset while decoding");
+      expect_abort(case_dci[24], frequency[15:0], "core reset while decoding");
       run_case(name, 0);
     end
 
-    // With a result held at L1
+    // With a result held at L1, which has reached RESULT: the arm is still open, so the reset keeps the result and
+    // sets ERRORS [7]
     program_empty(2, 1'b1);
     ready_mode = READY_LOW;
     apb_write(CTRL_ADDRESS, 32'h1, 1'b0, "ARM with l1_ready low");
     queue_random_lanes(2);
     wait_l1_valid(20000, ok);
     check(ok, "l1_valid before the core reset");
+    wait_status(1, 1'b1, 100, ok);
+    check(ok, "the result held at L1 reached RESULT before the core reset");
     core_wait(50);
     core_reset(40);
     ready_mode = READY_HIGH;
@@ -1388,19 +1413,46 @@ module wus_tb;
     expect_no_result(500, "core reset with the result held");
     wait_idle("core reset with the result held");
     lanes_drained();
-    apb_read(RESULT_ADDRESS, scratch, 1'b0, "RESULT clear");
+    check_result_register(case_result, -1, "core reset with the result held, RESULT kept");
+    apb_expect(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, '1, "ERRORS after a core reset with the result held");
+    apb_write(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, 1'b0, "ERRORS [7] cleared after the result held");
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS cleared after the result held");
     run_empty(2, "after core reset with the result held");
+
+    // The same with RESULT read before the reset, which then loads nothing
+    program_empty(2, 1'b0);
+    ready_mode = READY_LOW;
+    apb_write(CTRL_ADDRESS, 32'h1, 1'b0, "ARM with l1_ready low, RESULT read before the core reset");
+    queue_random_lanes(2);
+    wait_l1_valid(20000, ok);
+    check(ok, "l1_valid before the core reset, RESULT read first");
+    check_result_register(case_result, -1, "result held at L1, read before the core reset");
+    core_reset(MINIMUM_RESET_CYCLES);
+    ready_mode = READY_HIGH;
+    l1_ready = 1'b1;
+    expect_no_result(500, "core reset with the result held and read");
+    wait_idle("core reset with the result held and read");
+    lanes_drained();
+    apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after a core reset with the result held and read");
+    apb_expect(RESULT_ADDRESS,
+               32'({case_result.error, 3'd0, case_result.dormancy, case_result.wake, case_result.detected, 1'b0}), '1,
+               "RESULT after a core reset with the result held and read");
+    apb_expect(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, '1,
+               "ERRORS after a core reset with the result held and read");
+    apb_write(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, 1'b0, "ERRORS [7] cleared after the result held and read");
 
     // After one occasion and after two
     run_empty(2, "one occasion");
     core_reset(MINIMUM_RESET_CYCLES);
     apb_idle(40);
     apb_expect(STATUS_ADDRESS, 32'h0, 32'h3, "STATUS after core reset following one occasion");
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after core reset following one occasion");
     run_empty(2, "after core reset following one occasion");
     run_empty(2, "occasion");
     core_reset(MINIMUM_RESET_CYCLES);
     apb_idle(40);
     apb_expect(STATUS_ADDRESS, 32'h0, 32'h3, "STATUS after core reset following two occasions");
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after core reset following two occasions");
     run_empty(2, "after core reset following two occasions");
     run_case(name, 0);
 
@@ -1408,6 +1460,7 @@ module wus_tb;
     // A read pointer that jumped over them would show only where the lane's synchronizer samples several bits
     // in flight, which zero-delay simulation never does.
     lane1_delay = 6 * FILLED_ENTRIES;
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, "FREQUENCY_OUT ahead of the core reset with a filled lane FIFO");
     start_case(name, ok);
     if (ok) begin
       queue_case_lanes();
@@ -1416,17 +1469,54 @@ module wus_tb;
       lanes_drained();
       expect_no_result(2000, "core reset with a filled lane FIFO");
       wait_idle("core reset with a filled lane FIFO");
-      apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after a core reset with a filled lane FIFO");
-      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after a core reset with a filled lane FIFO");
+      apb_expect(STATUS_ADDRESS, 32'h2, '1, "STATUS after a core reset with a filled lane FIFO, the abort unread");
+      expect_abort(case_dci[24], frequency[15:0], "core reset with a filled lane FIFO");
+      apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after a core reset with a filled lane FIFO, the abort read");
       run_case(name, 0);
 
       // The skew stays in lane 0's FIFO after the occasion, so the idle core meets it too
       core_reset(MINIMUM_RESET_CYCLES);
       wait_idle("core reset of the idle core with a filled lane FIFO");
       apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after a core reset of the idle core with a filled lane FIFO");
+      apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after a core reset of the idle core, no abort");
       run_empty(2, "after a core reset of the idle core with a filled lane FIFO");
     end
     lane1_delay = 0;
+
+    // An APB reset clears an abort and ERRORS [7], and ends the APB side's view of an arm, so that a later core reset
+    // finds nothing to abort
+    program_empty(2, 1'b1);
+    apb_write(CTRL_ADDRESS, 32'h1, 1'b0, "ARM ahead of a core reset and an APB reset");
+    apb_idle(8);
+    core_reset(MINIMUM_RESET_CYCLES);
+    wait_idle("core reset ahead of an APB reset");
+    apb_expect(ERRORS_ADDRESS, 32'h1 << CORE_RESET_ABORT, '1, "ERRORS [7] ahead of the APB reset");
+    apb_reset_alone("APB reset after an abort");
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after an APB reset that followed an abort");
+    apb_expect(RESULT_ADDRESS, 32'h0, '1, "RESULT after an APB reset that followed an abort");
+    program_empty(2, 1'b1);
+    apb_write(CTRL_ADDRESS, 32'h1, 1'b0, "ARM ahead of an APB reset");
+    apb_idle(8);
+    apb_reset_alone("APB reset during an occasion");
+    wait_result(item, ok, 20000, "occasion ended by an APB reset");
+    if (ok) begin
+      check_l1(item, aborted(1'b1), "occasion ended by an APB reset");
+    end
+    wait_idle("occasion ended by an APB reset");
+    core_reset(MINIMUM_RESET_CYCLES);
+    wait_idle("core reset after an APB reset");
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after a core reset that followed an APB reset");
+    apb_expect(RESULT_ADDRESS, 32'h0, '1, "RESULT after a core reset that followed an APB reset");
+  endtask
+
+  task automatic apb_reset_alone(input string what);
+    strict_wait = 1'b0;
+    @(negedge apb_clk);
+    apb_reset(MINIMUM_RESET_CYCLES);
+    apb.returned_at = $realtime;
+    apb_expect(ID_ADDRESS, ID_VALUE, '1, {what, ", ID in the first cycle after APB reset"});
+    strict_wait = 1'b1;
+    wait_idle(what);
   endtask
 
   // LANE CLOCK STOPPED
@@ -1435,12 +1525,14 @@ module wus_tb;
   localparam int STOPPED_CLOCK_CYCLES = 2000;
 
   task automatic test_lane_clock();
-    string name;
-    bit    ok;
+    string       name;
+    bit          ok;
+    logic [31:0] frequency;
     name = chosen_case("al4_non_interleaved");
 
     // Lane 1 clock stopped at ARM, ended by a core reset
     lanes_drained();
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, "FREQUENCY_OUT ahead of the lane 1 clock stop");
     lane1_source.running = 1'b0;
     start_case(name, ok);
     if (ok) begin
@@ -1453,8 +1545,9 @@ module wus_tb;
       core_reset(MINIMUM_RESET_CYCLES);
       wait_idle("core reset with the lane 1 clock stopped");
       expect_no_result(200, "core reset with the lane 1 clock stopped");
+      apb_expect(STATUS_ADDRESS, 32'h2, '1, "STATUS after the core reset, lane 1 clock stopped, the abort unread");
+      expect_abort(case_dci[24], frequency[15:0], "core reset with the lane 1 clock stopped");
       apb_expect(STATUS_ADDRESS, 32'h0, '1, "STATUS after the core reset, lane 1 clock stopped");
-      apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after the core reset, lane 1 clock stopped");
       lane1_source.running = 1'b1;
       run_case(name, 0);
     end
@@ -1670,51 +1763,444 @@ module wus_tb;
   // MINIMUM-LENGTH RESETS ACROSS THE HANDSHAKES
   int sweep_step = 1;
 
-  // The ARM written from the next falling edge but one completes 32.5 ns after the first falling edge
-  localparam int ARM_DONE_PS = 32500;
+  // ARMS IN EVERY APB CYCLE AROUND A RESET
+  // Before each trial the core clock is stopped and started again on an APB falling edge, so that every trial of a
+  // phase meets the same edges. A calibration without an arm reads STATUS in every cycle, in two trials of
+  // alternate cycles, and finds the first cycle H in which busy shows a core reset and the last one, E, in which its
+  // handshake holds busy. The interface's cycle E is that same one: the handshake reads 0 from it, and the
+  // acknowledge flop holds busy for it. Each trial then arms in one cycle and reads STATUS in every second cycle
+  // around it.
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_LANE0 = 2;
+  localparam int SWEEP_RESET_CYCLE = 6;    // APB cycle after the restart in which the reset starts
+  localparam int SWEEP_CYCLES = 40;        // APB cycles from the restart that a plan may reach
+  localparam int SWEEP_PHASES = 8;         // core reset starts, an eighth of an APB period apart
+  localparam int SWEEP_APB_PHASES = 4;     // core clock restarts against an APB reset, a quarter period apart
+  localparam int SWEEP_READ = 0;
+  localparam int SWEEP_ARM = 1;
+  localparam int SWEEP_CORESET = 2;
+  localparam int SWEEP_READ_ERRORS = 3;
+  localparam logic [31:0] SWEEP_CORESET_WORD = 32'h0000_0202;
 
-  task automatic core_reset_across_arm_body(input int offset);
-    int          delay_ps;
-    logic [31:0] unused;
-    logic        refused;
+  longint  apb_cycle = 0;
+  int      sweep_origin = 0;
+  realtime sweep_edge[SWEEP_CYCLES];       // rising edge that starts each cycle
+  int      sweep_fall_cycle;
+  int      sweep_rise_cycle;
+  realtime sweep_fall_time;
+  realtime sweep_rise_time;
+  int      sweep_plan_cycle[$];
+  int      sweep_plan_kind[$];
+  bit      sweep_read[SWEEP_CYCLES];
+  logic    sweep_busy[SWEEP_CYCLES];
+  logic    sweep_valid[SWEEP_CYCLES];
+  logic [31:0] sweep_errors[SWEEP_CYCLES];
+  bit      sweep_errors_read[SWEEP_CYCLES];
+  logic    sweep_calibrated[SWEEP_CYCLES];
+  logic    sweep_arm_error;
+  int      sweep_done_cycle;
+
+  initial begin
+    forever begin
+      @(posedge apb_clk);
+      apb_cycle++;
+      if (apb_cycle >= sweep_origin && apb_cycle - sweep_origin < SWEEP_CYCLES) begin
+        sweep_edge[apb_cycle - sweep_origin] = $realtime;
+      end
+    end
+  end
+
+  task automatic restart_core_clock(input int offset_ps);
+    @(negedge apb_clk);
+    core_running = 1'b0;
+    repeat (2) begin
+      @(negedge apb_clk);
+    end
+    sweep_origin = int'(apb_cycle);
+    #(offset_ps * 1ps);
+    core_running = 1'b1;
+  endtask
+
+  // A transfer started on the falling edge in a cycle has its setup phase in that cycle
+  task automatic wait_sweep_cycle(input int cycle);
+    if ($realtime != apb.returned_at || int'(apb_cycle) - sweep_origin != cycle) begin
+      do begin
+        @(negedge apb_clk);
+      end while (int'(apb_cycle) - sweep_origin < cycle);
+      apb.returned_at = $realtime;
+    end
+    check(int'(apb_cycle) - sweep_origin == cycle, $sformatf("sweep plan: cycle %0d passed before its transfer",
+                                                             cycle));
+  endtask
+
+  // Reads of STATUS in every second cycle from first to last, an arm in cycle arm unless it is negative, and the reads
+  // after the arm from gap cycles after its access, of ERRORS when asked; a CORESET write first in cycle coreset
+  // unless it is negative
+  function automatic void sweep_plan(input int first, input int last, input int arm, input int gap, input int coreset,
+                                     input bit errors_after = 1'b0);
+    int cycle;
+    sweep_plan_cycle.delete();
+    sweep_plan_kind.delete();
+    if (coreset >= 0) begin
+      sweep_plan_cycle.push_back(coreset);
+      sweep_plan_kind.push_back(SWEEP_CORESET);
+    end
+    cycle = first;
+    while (cycle <= last && (arm < 0 || cycle <= arm - 2)) begin
+      sweep_plan_cycle.push_back(cycle);
+      sweep_plan_kind.push_back(SWEEP_READ);
+      cycle += 2;
+    end
+    if (arm >= 0) begin
+      sweep_plan_cycle.push_back(arm);
+      sweep_plan_kind.push_back(SWEEP_ARM);
+      for (cycle = arm + 2 + gap; cycle <= last; cycle += 2) begin
+        sweep_plan_cycle.push_back(cycle);
+        sweep_plan_kind.push_back(errors_after ? SWEEP_READ_ERRORS : SWEEP_READ);
+      end
+    end
+  endfunction
+
+  task automatic sweep_run_plan();
+    logic [31:0] data;
+    logic        error;
     int          status;
-    string       what;
-    what = $sformatf("core reset released %0d cycles after ARM", offset);
-    program_empty(2, 1'($urandom));
+    int          cycle;
+    foreach (sweep_plan_cycle[i]) begin
+      cycle = sweep_plan_cycle[i];
+      wait_sweep_cycle(cycle);
+      case (sweep_plan_kind[i])
+        SWEEP_ARM: begin
+          apb_access(1'b1, CTRL_ADDRESS, 32'h1, data, error, status);
+          sweep_arm_error = status == APB_DONE ? error : 1'bx;
+        end
+        SWEEP_CORESET: begin
+          strict_wait = 1'b0;
+          apb_access(1'b1, CORESET_ADDRESS, SWEEP_CORESET_WORD, data, error, status);
+          strict_wait = 1'b1;
+          check(status == APB_DONE && error === 1'b0, $sformatf("sweep: CORESET write in cycle %0d refused", cycle));
+        end
+        SWEEP_READ_ERRORS: begin
+          apb_access(1'b0, ERRORS_ADDRESS, 32'h0, data, error, status);
+          check(status == APB_DONE && error === 1'b0, $sformatf("sweep: ERRORS read in cycle %0d", cycle));
+          sweep_errors_read[cycle] = 1'b1;
+          sweep_errors[cycle] = data;
+        end
+        default: begin
+          apb_access(1'b0, STATUS_ADDRESS, 32'h0, data, error, status);
+          if (status == APB_DONE && error === 1'b0 && cycle < SWEEP_CYCLES) begin
+            sweep_read[cycle] = 1'b1;
+            sweep_busy[cycle] = data[0];
+            sweep_valid[cycle] = data[1];
+          end else begin
+            fail($sformatf("sweep: STATUS read in cycle %0d did not complete", cycle));
+          end
+        end
+      endcase
+      sweep_done_cycle = int'(apb_cycle) - sweep_origin;
+    end
+  endtask
 
-    // A cause held ahead of the arm, so that an accepted arm must clear it
+  task automatic sweep_reset(input int kind, input int delay_ps);
+    do begin
+      @(negedge apb_clk);
+    end while (int'(apb_cycle) - sweep_origin < SWEEP_RESET_CYCLE);
+    #(delay_ps * 1ps);
+    sweep_fall_cycle = int'(apb_cycle) - sweep_origin;
+    sweep_fall_time = $realtime;
+    case (kind)
+      RESET_CORE: core_reset(MINIMUM_RESET_CYCLES);
+      RESET_APB:  apb_reset(MINIMUM_RESET_CYCLES);
+      default:    lane_reset(kind - RESET_LANE0, MINIMUM_RESET_CYCLES);
+    endcase
+    sweep_rise_cycle = int'(apb_cycle) - sweep_origin;
+    sweep_rise_time = $realtime;
+  endtask
+
+  // An APB reset meets the core at the restart's offset, the other resets at their own delay
+  task automatic sweep_trial(input int kind, input int delay_ps);
+    foreach (sweep_read[i]) begin
+      sweep_read[i] = 1'b0;
+      sweep_errors_read[i] = 1'b0;
+    end
+    sweep_arm_error = 1'bx;
+    restart_core_clock(kind == RESET_APB ? delay_ps : 0);
+    fork
+      sweep_reset(kind, kind == RESET_APB ? 0 : delay_ps);
+      sweep_run_plan();
+    join
+  endtask
+
+  // Busy in every cycle from first on, from two trials without an arm
+  task automatic sweep_calibrate(input int kind, input int delay_ps, input int first, input int coreset,
+                                 input string what);
+    foreach (sweep_calibrated[i]) begin
+      sweep_calibrated[i] = 1'bx;
+    end
+    for (int parity = 0; parity < 2; parity++) begin
+      sweep_plan(first + parity, SWEEP_CYCLES - 1, -1, 0, coreset);
+      sweep_trial(kind, delay_ps);
+      foreach (sweep_read[i]) begin
+        if (sweep_read[i]) begin
+          sweep_calibrated[i] = sweep_busy[i];
+        end
+      end
+      wait_idle({what, ", calibration"});
+      expect_no_result(100, {what, ", calibration"});
+    end
+  endtask
+
+  // The first and the last cycle in which busy reads 1, which must be one unbroken run
+  task automatic sweep_busy_run(input int first, input string what, output int seen, output int ended);
+    seen = -1;
+    ended = -1;
+    for (int c = first; c < SWEEP_CYCLES; c++) begin
+      check(sweep_calibrated[c] !== 1'bx, $sformatf("%s: calibration read no STATUS in cycle %0d", what, c));
+      if (sweep_calibrated[c] === 1'b1) begin
+        if (seen < 0) begin
+          seen = c;
+        end
+        ended = c;
+      end
+    end
+    for (int c = seen + 1; c < ended; c++) begin
+      check(sweep_calibrated[c] === 1'b1, $sformatf("%s: busy reads 0 in cycle %0d between cycles %0d and %0d", what,
+                                                    c, seen, ended));
+    end
+    check(seen >= 0 && ended < SWEEP_CYCLES - 6, $sformatf("%s: busy reads 1 from cycle %0d to %0d of %0d", what,
+                                                           seen, ended, SWEEP_CYCLES));
+  endtask
+
+  // Cycle that holds a time
+  function automatic int sweep_cycle_at(input realtime at);
+    int cycle;
+    cycle = 0;
+    while (cycle + 1 < SWEEP_CYCLES && sweep_edge[cycle + 1] <= at) begin
+      cycle++;
+    end
+    return cycle;
+  endfunction
+
+  // A cause held ahead of an arm, so that an accepted arm must clear it
+  task automatic hold_refusal_cause(input string what);
     apb_write(cand_address(0), candidate_word(4, 0), 1'b0, {what, ", AL 4 past the CORESET"});
     apb_write(CTRL_ADDRESS, 32'h1, 1'b1, {what, ", ARM refused for the candidate"});
     apb_write(cand_address(0), 32'h2, 1'b0, {what, ", candidate disabled"});
     apb_expect(ARM_REFUSAL_ADDRESS, 32'h21, '1, {what, ", ARM_REFUSAL held ahead of the arm"});
-    @(negedge apb_clk);
-    delay_ps = ARM_DONE_PS + (offset - MINIMUM_RESET_CYCLES) * core_period_ps;
-    fork
-      begin
-        repeat (4) begin
-          @(negedge apb_clk);
-        end
-        apb_access(1'b1, CTRL_ADDRESS, 32'h1, unused, refused, status);
-      end
-      begin
-        #(delay_ps * 1ps);
-        core_reset(MINIMUM_RESET_CYCLES);
-      end
-    join
-    check(status == APB_DONE, $sformatf("%s: ARM did not complete", what));
-    apb_expect(ARM_REFUSAL_ADDRESS, refused === 1'b1 ? 32'h05 : 32'h0, '1,
-               $sformatf("%s: ARM_REFUSAL after the arm with pslverr %0d", what, refused));
+  endtask
 
-    // A core reset asserted before the ARM completes may refuse it, and the ARM is then repeated once idle
-    if (offset > MINIMUM_RESET_CYCLES) begin
-      check(refused === 1'b0, $sformatf("%s: ARM ahead of the core reset refused", what));
+  // STATUS as each trial read it
+  task automatic sweep_check_status(input int from, input int seen, input int ended, input int arm, input int outcome,
+                                    input bit running, input int readable, input string what);
+    bit busy;
+    for (int c = from; c < SWEEP_CYCLES; c++) begin
+      if (sweep_read[c]) begin
+        busy = (c >= seen && c <= ended) || (running && c <= ended)
+               || (outcome == ARM_ABORTED && c >= arm + 2 && c <= ended) || (outcome == ARM_JUDGED && c >= arm + 2);
+        check(sweep_busy[c] === busy && sweep_valid[c] === (c >= readable),
+              $sformatf("%s: STATUS in cycle %0d reads busy %b result_valid %b, expected %0d %0d", what, c,
+                        sweep_busy[c], sweep_valid[c], busy, c >= readable));
+      end
     end
-    if (refused === 1'b1) begin
-      $display("[%s] %s: ARM refused, repeated once idle", test_name, what);
-      wait_idle({what, ", refused ARM"});
-      apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {what, ", ARM repeated once idle"});
+  endtask
+
+  // An arm in cycle arm around a core reset whose handshake reads from seen to ended; with running set, an occasion
+  // armed before waits for its lanes
+  task automatic sweep_core_arm(input int delay_ps, input int seen, input int ended, input int arm, input int gap,
+                                input bit running, input bit errors_after = 1'b0);
+    string       what;
+    int          outcome;
+    int          readable;
+    bit          wake;
+    logic [31:0] frequency;
+    logic [31:0] refusal;
+    what = $sformatf("core reset %0d ps into cycle %0d (H %0d, E %0d), arm in cycle %0d%s%s%s", delay_ps,
+                     SWEEP_RESET_CYCLE, seen, ended, arm, gap > 0 ? ", reads a cycle later" : "",
+                     running ? ", occasion running" : "", errors_after ? ", ERRORS read after it" : "");
+    wake = 1'($urandom);
+    program_empty(2, wake);
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, {what, ", FREQUENCY_OUT before"});
+    if (running) begin
+      apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {what, ", ARM of the running occasion"});
+      apb_idle(20);
+      outcome = arm > ended ? ARM_JUDGED : ARM_REFUSED;
+      readable = seen + 1;
+    end else begin
+      hold_refusal_cause(what);
+      outcome = arm_outcome(arm, seen, ended);
+      readable = outcome == ARM_ABORTED ? abort_readable(arm, seen) : SWEEP_CYCLES;
     end
-    recover_and_run(what);
+    sweep_plan(arm % 2 == 0 ? 2 : 1, ended + 4, arm, gap, -1, errors_after);
+    sweep_trial(RESET_CORE, delay_ps);
+    check(sweep_arm_error === (outcome == ARM_REFUSED), $sformatf("%s: pslverr %b, expected %0d", what,
+                                                                  sweep_arm_error, outcome == ARM_REFUSED));
+    sweep_check_status(0, seen, ended, arm, outcome, running, readable, what);
+
+    // ERRORS [7] comes with the abort
+    for (int c = 0; c < SWEEP_CYCLES; c++) begin
+      if (sweep_errors_read[c]) begin
+        check(sweep_errors[c] === (c >= readable ? 32'h1 << CORE_RESET_ABORT : 32'h0),
+              $sformatf("%s: ERRORS in cycle %0d reads %02h, ERRORS [7] expected from cycle %0d", what, c,
+                        sweep_errors[c], readable));
+      end
+    end
+
+    // An arm refused in cycle H may still find the ended occasion, and later ones only the handshake
+    apb_read(ARM_REFUSAL_ADDRESS, refusal, 1'b0, {what, ", ARM_REFUSAL"});
+    if (outcome != ARM_REFUSED) begin
+      check(refusal === 32'h0, $sformatf("%s: ARM_REFUSAL %02h after the accepted arm", what, refusal));
+    end else if (running && arm < seen) begin
+      check(refusal === 32'h03, $sformatf("%s: ARM_REFUSAL %02h, expected 03", what, refusal));
+    end else if (running && arm == seen) begin
+      check(refusal === 32'h05 || refusal === 32'h07, $sformatf("%s: ARM_REFUSAL %02h, expected 05 or 07", what,
+                                                                refusal));
+    end else begin
+      check(refusal === 32'h05, $sformatf("%s: ARM_REFUSAL %02h, expected 05", what, refusal));
+    end
+
+    // The abort, then the occasion of an arm judged after the handshake
+    if (outcome == ARM_JUDGED) begin
+      if (running) begin
+        expect_abort(wake, frequency[15:0], what);
+      end
+      finish_empty(2, what);
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, {what, ", ERRORS after the occasion"});
+    end else begin
+      wait_idle(what);
+      if (outcome == ARM_ABORTED || running) begin
+        expect_abort(wake, frequency[15:0], what);
+      end else begin
+        apb_expect(RESULT_ADDRESS, 32'h0, 32'h1, {what, ", RESULT.valid after the refused arm"});
+        apb_expect(ERRORS_ADDRESS, 32'h0, '1, {what, ", ERRORS after the refused arm"});
+      end
+      expect_no_result(200, {what, ", nothing starts after the handshake"});
+      apb_expect(STATUS_ADDRESS, 32'h0, '1, {what, ", STATUS at the end"});
+    end
+  endtask
+
+  task automatic sweep_core_reset(input int phase);
+    int    delay_ps;
+    int    seen;
+    int    ended;
+    int    fall_edge;
+    int    rise_edge;
+    string what;
+    delay_ps = phase * 5000 / SWEEP_PHASES + 100;
+    what = $sformatf("core reset %0d ps into cycle %0d", delay_ps, SWEEP_RESET_CYCLE);
+    program_empty(2, 1'b0);
+    sweep_calibrate(RESET_CORE, delay_ps, 1, -1, what);
+    sweep_busy_run(1, what, seen, ended);
+    $display("[%s] %s: reset from cycle %0d to %0d, handshake seen in H %0d, ended in E %0d", test_name, what,
+             sweep_fall_cycle, sweep_rise_cycle, seen, ended);
+
+    // The first core edge that resets the core comes two or three core cycles after the reset input falls, and H two
+    // or three APB cycles after that edge. The core drops its request two to four core cycles after the release, and
+    // E comes two or three APB cycles after that.
+    fall_edge = sweep_cycle_at(sweep_fall_time + 2 * core_period_ps * 1ps);
+    rise_edge = sweep_cycle_at(sweep_rise_time + 2 * core_period_ps * 1ps);
+    check(seen >= fall_edge + 2 && seen <= sweep_cycle_at(sweep_fall_time + 3 * core_period_ps * 1ps) + 3,
+          $sformatf("%s: H is cycle %0d, the reset's first core edge in cycle %0d or after", what, seen, fall_edge));
+    check(ended >= rise_edge + 2 && ended <= sweep_cycle_at(sweep_rise_time + 4 * core_period_ps * 1ps) + 3,
+          $sformatf("%s: E is cycle %0d, the core's request dropped in cycle %0d or after", what, ended, rise_edge));
+
+    for (int arm = sweep_fall_cycle - 2; arm <= ended + 2; arm++) begin
+      sweep_core_arm(delay_ps, seen, ended, arm, 0, 1'b0);
+      if (arm == seen - 1) begin
+        sweep_core_arm(delay_ps, seen, ended, arm, 1, 1'b0);
+      end
+    end
+
+    // ERRORS [7] in the cycles around the abort's, from both parities
+    for (int arm = seen - 3; arm < seen; arm++) begin
+      sweep_core_arm(delay_ps, seen, ended, arm, 0, 1'b0, 1'b1);
+    end
+    sweep_core_arm(delay_ps, seen, ended, seen - 1, 1, 1'b0, 1'b1);
+    for (int arm = seen - 2; arm <= ended + 1; arm++) begin
+      sweep_core_arm(delay_ps, seen, ended, arm, 0, 1'b1);
+    end
+  endtask
+
+  // An APB reset resets the configuration, so CORESET is written in the first cycle after it
+  task automatic sweep_apb_reset(input int phase);
+    int    offset_ps;
+    int    release_cycle;
+    int    first;
+    int    seen;
+    int    ended;
+    int    outcome;
+    string what;
+    logic [31:0] refusal;
+    offset_ps = phase * 5000 / SWEEP_APB_PHASES + 100;
+    what = $sformatf("APB reset, core clock started %0d ps after an APB falling edge", offset_ps);
+    release_cycle = SWEEP_RESET_CYCLE + MINIMUM_RESET_CYCLES;
+    sweep_plan(0, -1, -1, 0, release_cycle);
+    sweep_trial(RESET_APB, offset_ps);
+    check(sweep_rise_cycle == release_cycle, $sformatf("%s: released in cycle %0d, expected %0d", what,
+                                                       sweep_rise_cycle, release_cycle));
+    first = sweep_done_cycle;
+    wait_idle({what, ", first write"});
+    sweep_calibrate(RESET_APB, offset_ps, first, release_cycle, what);
+    sweep_busy_run(first, what, seen, ended);
+    check(seen == first, $sformatf("%s: busy reads 0 in cycle %0d, the first after the reset", what, first));
+    $display("[%s] %s: first transfer after the reset returns in cycle %0d, handshake ends in cycle %0d", test_name,
+             what, first, ended);
+
+    // Refused while the handshake holds busy, judged as usual from the next cycle
+    for (int arm = first; arm <= ended + 1; arm++) begin
+      string trial;
+      trial = $sformatf("%s, arm in cycle %0d", what, arm);
+      outcome = arm <= ended ? ARM_REFUSED : ARM_JUDGED;
+      sweep_plan(arm, ended + 4, arm, 0, release_cycle);
+      sweep_trial(RESET_APB, offset_ps);
+      check(sweep_arm_error === (outcome == ARM_REFUSED), $sformatf("%s: pslverr %b, expected %0d", trial,
+                                                                    sweep_arm_error, outcome == ARM_REFUSED));
+      sweep_check_status(first, first, ended, arm, outcome, 1'b0, SWEEP_CYCLES, trial);
+      apb_read(ARM_REFUSAL_ADDRESS, refusal, 1'b0, {trial, ", ARM_REFUSAL"});
+      check(refusal === (outcome == ARM_REFUSED ? 32'h05 : 32'h0), $sformatf("%s: ARM_REFUSAL %02h", trial, refusal));
+      if (outcome == ARM_JUDGED) begin
+        case_result = '{detected: 1'b0, wake: 1'b0, dormancy: 5'd0, error: 1'b0};
+        finish_empty(2, trial);
+      end else begin
+        wait_idle(trial);
+        expect_no_result(200, {trial, ", nothing starts after the handshake"});
+        apb_expect(STATUS_ADDRESS, 32'h0, '1, {trial, ", STATUS at the end"});
+      end
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, {trial, ", ERRORS at the end"});
+    end
+  endtask
+
+  // A lane reset leaves busy and the registers alone, so every arm around it is accepted and its occasion runs
+  task automatic sweep_lane_reset(input int lane);
+    string       what;
+    string       trial;
+    int          fall;
+    int          rise;
+    logic [31:0] refusal;
+    what = $sformatf("lane %0d reset", lane);
+    program_empty(2, 1'b0);
+    sweep_plan(1, SWEEP_CYCLES - 1, -1, 0, -1);
+    sweep_trial(RESET_LANE0 + lane, 0);
+    fall = sweep_fall_cycle;
+    rise = sweep_rise_cycle;
+    for (int c = 1; c < SWEEP_CYCLES; c += 2) begin
+      check(sweep_read[c] && sweep_busy[c] === 1'b0, $sformatf("%s: STATUS.busy %b in cycle %0d", what,
+                                                               sweep_busy[c], c));
+    end
+    $display("[%s] %s from cycle %0d to %0d", test_name, what, fall, rise);
+    for (int arm = fall - 2; arm <= rise + 2; arm++) begin
+      trial = $sformatf("%s, arm in cycle %0d", what, arm);
+      program_empty(2, 1'($urandom));
+      hold_refusal_cause(trial);
+      sweep_plan(arm % 2 == 0 ? 2 : 1, rise + 4, arm, 0, -1);
+      sweep_trial(RESET_LANE0 + lane, 0);
+      check(sweep_arm_error === 1'b0, $sformatf("%s: pslverr %b", trial, sweep_arm_error));
+      sweep_check_status(0, SWEEP_CYCLES, -1, arm, ARM_JUDGED, 1'b0, SWEEP_CYCLES, trial);
+      apb_read(ARM_REFUSAL_ADDRESS, refusal, 1'b0, {trial, ", ARM_REFUSAL"});
+      check(refusal === 32'h0, $sformatf("%s: ARM_REFUSAL %02h after the accepted arm", trial, refusal));
+      finish_empty(2, trial);
+      apb_expect(ERRORS_ADDRESS, 32'h0, '1, {trial, ", ERRORS at the end"});
+    end
   endtask
 
   task automatic apb_reset_across_arm_body(input int offset, input bit stop_core);
@@ -1762,6 +2248,7 @@ module wus_tb;
     bit          ok;
     taken_t      item;
     logic [31:0] value;
+    logic [31:0] errors;
     string       what;
     what = $sformatf("%s reset %0d cycles after the L1 result", core_side ? "core" : "APB", offset);
     program_empty(2, 1'($urandom));
@@ -1781,11 +2268,27 @@ module wus_tb;
     lanes_drained();
     apb_idle(60);
     apb_read(RESULT_ADDRESS, value, 1'b0, {what, " RESULT"});
-    if (value[0] === 1'b1) begin
-      check({value[1], value[2], value[7:3], value[11]} === case_result && value[10:8] === 3'd0,
-            $sformatf("%s: RESULT %08h, expected %s, candidate 0, or nothing", what, value,
-                      result_text(case_result)));
+    apb_read(ERRORS_ADDRESS, errors, 1'b0, {what, " ERRORS"});
+
+    // After a core reset RESULT holds the result, with ERRORS [7] if the occasion had not ended, or the abort if the
+    // result had not arrived. An APB reset leaves neither.
+    if (!core_side) begin
+      check(value === 32'h0 && errors === 32'h0, $sformatf("%s: RESULT %08h and ERRORS %02h, expected both 0", what,
+                                                           value, errors));
+    end else if (value === abort_word(case_result.wake)) begin
+      check(errors === 32'h1 << CORE_RESET_ABORT, $sformatf("%s: ERRORS %02h with the abort in RESULT", what,
+                                                            errors));
+      $display("[%s] %s: abort in RESULT", test_name, what);
+    end else begin
+      check(value[0] === 1'b1 && {value[1], value[2], value[7:3], value[11]} === case_result
+            && value[10:8] === 3'd0 && value[31:12] === '0,
+            $sformatf("%s: RESULT %08h, expected %s, candidate 0, or the abort %08h", what, value,
+                      result_text(case_result), abort_word(case_result.wake)));
+      check(errors === 32'h0 || errors === 32'h1 << CORE_RESET_ABORT,
+            $sformatf("%s: ERRORS %02h with the result in RESULT", what, errors));
+      $display("[%s] %s: result in RESULT, ERRORS %02h", test_name, what, errors);
     end
+    apb_write(ERRORS_ADDRESS, errors, 1'b0, {what, " ERRORS clear"});
     apb_idle(20);
     apb_expect(STATUS_ADDRESS, 32'h0, 32'h3, {what, " STATUS settled"});
     recover_and_run(what);
@@ -1793,9 +2296,14 @@ module wus_tb;
 
   task automatic test_reset_sweep_arm();
     void'($value$plusargs("sweep_step=%d", sweep_step));
-    for (int offset = -12; offset <= 36; offset += sweep_step) begin
-      core_reset_across_arm(offset);
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      sweep_core_reset(phase);
     end
+    for (int phase = 0; phase < SWEEP_APB_PHASES; phase++) begin
+      sweep_apb_reset(phase);
+    end
+    sweep_lane_reset(0);
+    sweep_lane_reset(1);
     for (int offset = 0; offset <= 12; offset += sweep_step) begin
       apb_reset_across_arm(offset, 1'b0);
     end
@@ -1822,6 +2330,7 @@ module wus_tb;
     lanes_drained();
     expect_no_result(1000, "all four resets in mid-traffic");
     apb_expect(STATUS_ADDRESS, 32'h0, 32'h3, "STATUS after all four resets");
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after all four resets");
     recover_and_run("after all four resets");
   endtask
 
@@ -2243,12 +2752,16 @@ module wus_tb;
       wait_idle({what, ", core reset after the arm"});
       core_wait(100);
       taken.delete();
+      apb_read(RESULT_ADDRESS, result, 1'b0, {what, ", RESULT cleared after the taken arm"});
+      apb_write(ERRORS_ADDRESS, 32'hFF, 1'b0, {what, ", ERRORS cleared after the taken arm"});
     end
   endtask
 
-  // An accepted arm starts an occasion, which a core reset ends without a result
+  // An accepted arm starts an occasion, which a core reset ends as an abort with no L1 result
   task automatic accept_and_abort_body(input string what);
     logic [31:0] status;
+    logic [31:0] frequency;
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, {what, ", FREQUENCY_OUT before the arm"});
     apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {what, ", ARM"});
     accepted_arms++;
     apb_read(STATUS_ADDRESS, status, 1'b0, {what, ", STATUS after the arm"});
@@ -2257,9 +2770,7 @@ module wus_tb;
     apb_idle(8);
     core_reset(MINIMUM_RESET_CYCLES);
     wait_idle({what, ", occasion ended by a core reset"});
-    check(taken.size() == 0, $sformatf("%s: %0d L1 results from an occasion ended by a core reset", what,
-                                       taken.size()));
-    taken.delete();
+    expect_abort(shadow_value[DCI_ADDRESS[6:2]][24], frequency[15:0], {what, ", occasion ended by a core reset"});
   endtask
 
   task automatic apb_reset_to_idle(input string what);
@@ -3498,6 +4009,37 @@ module wus_tb;
     end
   end
 
+  // expect abort, one copy run by its own process
+  bit expect_abort_default_wake;
+  logic [15:0] expect_abort_frequency;
+  string expect_abort_what;
+  int expect_abort_issued;
+  int expect_abort_done;
+
+  task automatic expect_abort(input bit default_wake, input logic [15:0] frequency, input string what);
+    int ticket;
+    expect_abort_default_wake = default_wake;
+    expect_abort_frequency = frequency;
+    expect_abort_what = what;
+    expect_abort_issued++;
+    ticket = expect_abort_issued;
+    -> service_request;
+    while (expect_abort_done != ticket) begin
+      @(service_done);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      while (expect_abort_issued == expect_abort_done) begin
+        @(service_request);
+      end
+      expect_abort_body(expect_abort_default_wake, expect_abort_frequency, expect_abort_what);
+      expect_abort_done++;
+      -> service_done;
+    end
+  end
+
   // finish aborted, one copy run by its own process
   bit finish_aborted_default_wake;
   logic [6:0] finish_aborted_required;
@@ -3680,33 +4222,6 @@ module wus_tb;
       end
       queue_error_symbols_body(queue_error_symbols_kind, queue_error_symbols_n_rb);
       queue_error_symbols_done++;
-      -> service_done;
-    end
-  end
-
-  // core reset across arm, one copy run by its own process
-  int core_reset_across_arm_offset;
-  int core_reset_across_arm_issued;
-  int core_reset_across_arm_done;
-
-  task automatic core_reset_across_arm(input int offset);
-    int ticket;
-    core_reset_across_arm_offset = offset;
-    core_reset_across_arm_issued++;
-    ticket = core_reset_across_arm_issued;
-    -> service_request;
-    while (core_reset_across_arm_done != ticket) begin
-      @(service_done);
-    end
-  endtask
-
-  initial begin
-    forever begin
-      while (core_reset_across_arm_issued == core_reset_across_arm_done) begin
-        @(service_request);
-      end
-      core_reset_across_arm_body(core_reset_across_arm_offset);
-      core_reset_across_arm_done++;
       -> service_done;
     end
   end

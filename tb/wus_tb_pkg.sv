@@ -21,7 +21,7 @@ package wus_tb_pkg;
   localparam logic [11:0] RESULT_ADDRESS = 12'h060;
   localparam logic [11:0] CANDIDATE_CYCLES_ADDRESS = 12'h064;
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_5321;
+  localparam logic [31:0] ID_VALUE = 32'h5755_5330;
 
   // ERRORS bits
   localparam int LANE0_OVERFLOW = 0;
@@ -31,6 +31,7 @@ package wus_tb_pkg;
   localparam int SHORT_SYMBOL = 4;
   localparam int OUT_OF_STEP = 5;
   localparam int BUFFER_OVERRUN = 6;
+  localparam int CORE_RESET_ABORT = 7;
 
   // ARM_REFUSAL bits
   localparam int REFUSED = 0;
@@ -40,6 +41,29 @@ package wus_tb_pkg;
   localparam int NO_DCI = 4;
   localparam int OUTSIDE = 5;
   localparam int COLUMNS = 6;
+
+  // RESULT after a core reset abort: valid, wake as default_wake and error, the rest 0
+  function automatic logic [31:0] abort_word(input bit default_wake);
+    return 32'h0000_0801 | (32'(default_wake) << 2);
+  endfunction
+
+  // ARM AROUND A CORE RESET
+  // Outcome of an arm by its setup cycle, with the handshake seen from cycle seen and ended from cycle ended
+  localparam int ARM_ABORTED = 0;
+  localparam int ARM_REFUSED = 1;
+  localparam int ARM_JUDGED = 2;
+
+  function automatic int arm_outcome(input int setup, input int seen, input int ended);
+    if (setup >= seen && setup <= ended) begin
+      return ARM_REFUSED;
+    end
+    return setup > ended ? ARM_JUDGED : ARM_ABORTED;
+  endfunction
+
+  // First cycle in which RESULT shows the abort of an accepted arm
+  function automatic int abort_readable(input int setup, input int seen);
+    return (setup + 2 > seen ? setup + 2 : seen) + 1;
+  endfunction
 
   // APB TRANSFER OUTCOMES
   localparam int APB_DONE = 0;

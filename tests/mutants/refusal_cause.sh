@@ -1,29 +1,22 @@
 #!/bin/bash
 # usage: tests/mutants/refusal_cause.sh BUILD_DIR [MUTANT ...]
-# One-bit mutants of the release 2.1 refusal cause, each run through the patched bench run that holds its tests.
+# One-bit mutants of the refusal cause of release 2.1 and of the core reset abort and status word of release 3.0, each
+# through the control unit bench and then through the bench runs that hold their tests.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "$1")
 shift
-run_args=${RUN_ARGS:-+test=registers,reset_apb,reset_core,arm_check,arm_refusal}
+if [ -n "${RUN_ARGS:-}" ]; then
+  runs=("$RUN_ARGS")
+else
+  runs=("+test=registers,reset_apb,reset_core,arm_check,arm_refusal" "+test=reset_sweep_arm" "+test=reset_sweep_result")
+fi
+unit_seeds=${UNIT_SEEDS:-2}
 rm -rf "$build"
 mkdir -p "$build/source"
 
-# PATCHED SOURCES
+# SOURCES
 cp -r "$root/rtl" "$root/tb" "$root/design.json" "$build/source/"
-# Name order in the C locale, as the make rule sorts them
-patches=$(LC_ALL=C ls "$root"/eco/*.patch 2> /dev/null)
-if [ -z "$patches" ]; then
-  echo "refusal cause probe: FAIL (no patch in $root/eco)"
-  exit 1
-fi
-# -N refuses a patch that looks already applied, where patch would otherwise offer to reverse it
-for patch in $patches; do
-  if ! patch -s -p1 -N -d "$build/source" -i "$patch" > "$build/patch.log" 2>&1; then
-    echo "refusal cause probe: FAIL (${patch#$root/} does not apply, see $build/patch.log)"
-    exit 1
-  fi
-done
 design_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$build/source/design.json")
 bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$build/source/design.json")
 
@@ -80,7 +73,7 @@ mutant clear_strobe_stuck1 $regs '/arm_refusal.causes <= arm_causes;/,/arm_refus
 mutant clear_arm_write_stuck1 $regs '/arm_refusal.causes <= arm_causes;/,/arm_refusal <= .0;/s/if (write_strobe && arm_write)/if (write_strobe \&\& 1'"'"'b1)/'
 
 # Identification and decode
-mutant id_bit5_stuck0 $regs 's/ID_VALUE = 32.h5755_5321;/ID_VALUE = 32'"'"'h5755_5301;/'
+mutant id_bit5_stuck0 $regs 's/ID_VALUE = 32.h5755_5330;/ID_VALUE = 32'"'"'h5755_5310;/'
 mutant mapped_end $regs 's/(word_address <= ADDR_ARM_REFUSAL)/(word_address < ADDR_ARM_REFUSAL)/'
 mutant read_only_stuck0 $regs 's/ || (word_address == ADDR_ARM_REFUSAL);/ || 1'"'"'b0;/'
 
@@ -90,15 +83,76 @@ for bit in 0 1 2 3 4 5 6; do
   mutant read_bit${bit}_stuck0 $regs 's/read_data\[6:0\] = arm_refusal;/read_data[6:0] = arm_refusal \& 7'"'"'h'"$(printf %02X $((0x7F ^ (1 << bit))))"';/'
 done
 
+# Arm held open until its occasion ends
+mutant abort_open_stuck1 $regs 's/assign core_abort = awaiting_result \&\&/assign core_abort = 1'"'"'b1 \&\&/'
+mutant abort_pending_stuck0 $regs 's/assign core_abort = awaiting_result \&\& core_clear_pending;/assign core_abort = awaiting_result \&\& 1'"'"'b0;/'
+mutant open_reset_missing $regs '/if (!apb_rst_n) begin/{n;s/^\( *\)awaiting_result <= 1.b0;/\1awaiting_result <= awaiting_result;/}'
+mutant open_set_stuck0 $regs 's/awaiting_result <= 1.b1;/awaiting_result <= 1'"'"'b0;/'
+mutant open_abort_clear_stuck0 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (1'"'"'b0 || (result_in \&\& !running_sync)) begin/'
+mutant open_result_in_stuck1 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (core_abort || (1'"'"'b1 \&\& !running_sync)) begin/'
+mutant open_running_stuck0 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (core_abort || (result_in \&\& 1'"'"'b0)) begin/'
+mutant open_running_stuck1 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (core_abort || (result_in \&\& 1'"'"'b1)) begin/'
+mutant result_in_reset_missing $regs '/if (!apb_rst_n) begin/{n;s/^\( *\)result_in <= 1.b0;/\1result_in <= result_in;/}'
+mutant result_in_clear_stuck1 $regs '/end else if (write_strobe \&\& arm_write) begin/{n;s/^\( *\)result_in <= 1.b0;/\1result_in <= 1'"'"'b1;/}'
+mutant result_in_set_stuck0 $regs 's/result_in <= 1.b1;/result_in <= 1'"'"'b0;/'
+
+# Abort in RESULT and ERRORS[7]
+mutant valid_abort_stuck0 $regs 's/end else if (result_load || (core_abort \&\& !result_in)) begin/end else if (result_load || (1'"'"'b0 \&\& !result_in)) begin/'
+mutant valid_result_in_stuck1 $regs 's/end else if (result_load || (core_abort \&\& !result_in)) begin/end else if (result_load || (core_abort \&\& 1'"'"'b1)) begin/'
+mutant fields_abort_stuck0 $regs 's/end else if (core_abort \&\& !result_in) begin/end else if (1'"'"'b0 \&\& !result_in) begin/'
+mutant fields_result_in_stuck1 $regs 's/end else if (core_abort \&\& !result_in) begin/end else if (core_abort \&\& 1'"'"'b1) begin/'
+mutant abort_detected_stuck1 $regs '/end else if (core_abort \&\& !result_in) begin/,/^    end$/s/result_detected <= 1.b0;/result_detected <= 1'"'"'b1;/'
+mutant abort_wake_inverted $regs 's/result_wake <= settings.default_wake;/result_wake <= !settings.default_wake;/'
+mutant abort_dormancy_bit0 $regs '/end else if (core_abort \&\& !result_in) begin/,/^    end$/s/result_dormancy <= .0;/result_dormancy <= 5'"'"'d1;/'
+mutant abort_candidate_bit0 $regs '/end else if (core_abort \&\& !result_in) begin/,/^    end$/s/result_candidate <= .0;/result_candidate <= 3'"'"'d1;/'
+mutant abort_error_stuck0 $regs 's/result_error <= 1.b1;/result_error <= 1'"'"'b0;/'
+mutant abort_cycles_bit0 $regs '/end else if (core_abort \&\& !result_in) begin/,/^    end$/s/candidate_cycles <= .0;/candidate_cycles <= 16'"'"'d1;/'
+mutant error7_reset_missing $regs '/if (!apb_rst_n) begin/{n;s/^\( *\)error_core_reset <= 1.b0;/\1error_core_reset <= error_core_reset;/}'
+mutant error7_set_stuck0 $regs 's/error_core_reset <= 1.b1;/error_core_reset <= 1'"'"'b0;/'
+mutant error7_clear_stuck0 $regs 's/end else if (errors_write \&\& apb_pwdata\[7\]) begin/end else if (1'"'"'b0 \&\& apb_pwdata[7]) begin/'
+mutant error7_clear_bit_stuck1 $regs 's/end else if (errors_write \&\& apb_pwdata\[7\]) begin/end else if (errors_write \&\& 1'"'"'b1) begin/'
+mutant error7_read_stuck0 $regs 's/read_data\[7\] = error_core_reset;/read_data[7] = 1'"'"'b0;/'
+
+# Arm request and busy
+mutant arm_req_clear_stuck0 $regs '/ARM HANDSHAKE/,/REFUSAL CAUSE/s/end else if (core_clear_req_sync) begin/end else if (1'"'"'b0) begin/'
+mutant arm_req_running_stuck0 $regs 's/end else if (running_sync) begin/end else if (1'"'"'b0) begin/'
+mutant busy_arm_req_stuck0 $regs 's/assign occasion_active = arm_req | running_sync;/assign occasion_active = 1'"'"'b0 | running_sync;/'
+mutant busy_running_stuck0 $regs 's/assign occasion_active = arm_req | running_sync;/assign occasion_active = arm_req | 1'"'"'b0;/'
+
+# Status word in the core: reset terms and the gates on the APB clear request
+control=occasion_control.sv
+mutant running_reset_hold $control 's/occasion_running <= occasion_running \& !core_clear_req;/occasion_running <= occasion_running \& 1'"'"'b1;/'
+mutant running_reset_drop $control 's/occasion_running <= occasion_running \& !core_clear_req;/occasion_running <= occasion_running \& 1'"'"'b0;/'
+mutant running_reset_rise $control 's/occasion_running <= occasion_running \& !core_clear_req;/occasion_running <= 1'"'"'b1 \& !core_clear_req;/'
+mutant result_req_reset_hold $control 's/result_req <= result_req \& !core_clear_req;/result_req <= result_req \& 1'"'"'b1;/'
+mutant result_req_reset_drop $control 's/result_req <= result_req \& !core_clear_req;/result_req <= result_req \& 1'"'"'b0;/'
+mutant ack_reset_hold $control 's/apb_clear_ack <= apb_clear_ack \& !core_clear_req;/apb_clear_ack <= apb_clear_ack \& 1'"'"'b1;/'
+mutant ack_reset_drop $control 's/apb_clear_ack <= apb_clear_ack \& !core_clear_req;/apb_clear_ack <= apb_clear_ack \& 1'"'"'b0;/'
+mutant ack_request_stuck0 $control 's/apb_clear_ack <= apb_clear_req_sync \& !result_req;/apb_clear_ack <= 1'"'"'b0 \& !result_req;/'
+mutant ack_result_gate_stuck1 $control 's/apb_clear_ack <= apb_clear_req_sync \& !result_req;/apb_clear_ack <= apb_clear_req_sync \& 1'"'"'b1;/'
+mutant clear_apb_gate_stuck1 $control 's/end else if (core_clear_ack_sync \&\& !apb_clear_req_sync) begin/end else if (core_clear_ack_sync \&\& 1'"'"'b1) begin/'
+mutant clear_apb_gate_stuck0 $control 's/end else if (core_clear_ack_sync \&\& !apb_clear_req_sync) begin/end else if (core_clear_ack_sync \&\& 1'"'"'b0) begin/'
+mutant running_fall_apb_gate_stuck1 $control 's/end else if ((state == IDLE) \&\& !arm_req_sync \&\& !apb_clear_req_sync) begin/end else if ((state == IDLE) \&\& !arm_req_sync \&\& 1'"'"'b1) begin/'
+mutant running_fall_arm_gate_stuck1 $control 's/end else if ((state == IDLE) \&\& !arm_req_sync \&\& !apb_clear_req_sync) begin/end else if ((state == IDLE) \&\& 1'"'"'b1 \&\& !apb_clear_req_sync) begin/'
+
 # KNOWN SURVIVORS
 # Any survivor missing here fails the probe
 declare -A known=(
   [load_refusal_stuck1]="loaded in an accepted arm's setup phase and cleared by its write strobe, so seen only by a master that drops a transfer"
+  [result_in_reset_missing]="read only while awaiting_result is set, which an APB reset clears and only an accepted arm sets, on the edge that clears result_in"
+  [result_req_reset_drop]="the APB side then sees the request low with the clear request, so a result near the reset gives an abort instead of a kept result, both outcomes the interface allows; running holds busy"
+  [ack_reset_hold]="the acknowledge is read on the APB side only through apb_clear_pending, and during the core reset core_clear_pending already holds busy, the refusal's handshake bit and the result load"
+  [ack_reset_drop]="busy may read 0 for a cycle between the end of an APB reset's handshake and cycle H of a core reset, which the interface allows, since an idle core reads as idle until H"
+  [ack_result_gate_stuck1]="the APB side's own clear request holds busy until it sees the acknowledge, and result_seen_low keeps the old request out"
+  [clear_apb_gate_stuck1]="the clear request can then fall as the acknowledge of an APB reset rises, but the APB side's own clear request holds busy and blocks the result load"
+  [running_fall_apb_gate_stuck1]="running then falls during an APB reset's handshake once L1 has taken the aborted result; only ARM_REFUSAL.occasion of an arm refused then changes, and the interface allows it either way"
+  [running_fall_arm_gate_stuck1]="every occasion outlasts the arm request's round trip, so the request is always seen low before the occasion ends"
 )
 
 # BUILD AND RUN
-# The bench builds without optimization, which is several times faster to build, and each mutant's run goes on
-# while the next one builds, so that the probe keeps to four threads
+# The bench builds without optimization, which is several times faster to build. Each mutant goes through the
+# control unit bench first, and the bench runs of one mutant go on while the next one is built, so that the probe
+# keeps to four threads.
 build_bench() {
   local rtl=$1
   local obj=$2
@@ -114,26 +168,40 @@ build_bench() {
     "$rtl"/models/*.sv "${sources[@]}" > "$obj.log" 2>&1
 }
 
-# A run passes only on its last BENCH line
+# The runs in turn until one fails; a run passes only on its last BENCH line
 run_bench() {
   local obj=$1
-  (cd "$root" && timeout 600 "$obj/bench" $run_args +period_ns=1.111) > "$obj.run.log" 2>&1
-  [ "$(grep "^BENCH" "$obj.run.log" | tail -1)" = "BENCH PASS" ]
+  local index=0
+  for args in "${runs[@]}"; do
+    (cd "$root" && timeout 600 "$obj/bench" $args +period_ns=1.111) > "$obj.run$index.log" 2>&1
+    if [ "$(grep "^BENCH" "$obj.run$index.log" | tail -1)" != "BENCH PASS" ]; then
+      return 1
+    fi
+    index=$((index + 1))
+  done
+}
+
+run_unit() {
+  RTL_DIR=$1 BUILD_DIR=$2 SEEDS=$unit_seeds JOBS=3 bash "$root/tests/units/control/run.sh" > "$2.log" 2>&1
 }
 
 for name in "$@"; do
   if [[ ! " ${names[*]} " =~ " $name " ]]; then
-    echo "refusal cause probe: FAIL (no mutant named $name)"
+    echo "mutant probe: FAIL (no mutant named $name)"
     exit 1
   fi
 done
 
+if ! run_unit "$build/source/rtl" "$build/original_unit"; then
+  echo "mutant probe: FAIL (the original fails the control unit bench, see $build/original_unit.log)"
+  exit 1
+fi
 if ! build_bench "$build/source/rtl" "$build/original"; then
-  echo "refusal cause probe: FAIL (the patched original does not build, see $build/original.log)"
+  echo "mutant probe: FAIL (the original does not build, see $build/original.log)"
   exit 1
 fi
 if ! run_bench "$build/original"; then
-  echo "refusal cause probe: FAIL (the patched original fails $run_args, see $build/original.run.log)"
+  echo "mutant probe: FAIL (the original fails a bench run, see $build/original.run*.log)"
   exit 1
 fi
 
@@ -144,7 +212,7 @@ collect() {
     if wait "$run_pid"; then
       verdicts[$running]=survived
     else
-      verdicts[$running]=caught
+      verdicts[$running]="caught by the bench"
     fi
     running=-1
   fi
@@ -163,6 +231,12 @@ for index in "${!names[@]}"; do
   sed -i "${edits[$index]}" "$target"
   if [ "$(diff "$build/source/rtl/${files[$index]}" "$target" | grep -c "^>")" -ne 1 ]; then
     verdicts[$index]=broken
+  elif ! run_unit "$build/$name/rtl" "$build/$name/unit"; then
+    if grep -q "^%Error" "$build/$name/unit/build.log" 2> /dev/null; then
+      verdicts[$index]=broken
+    else
+      verdicts[$index]="caught by the unit bench"
+    fi
   elif ! build_bench "$build/$name/rtl" "$build/$name/obj"; then
     verdicts[$index]=broken
   else
@@ -184,7 +258,7 @@ for index in "${chosen[@]}"; do
   name=${names[$index]}
   verdict=${verdicts[$index]}
   case $verdict in
-    caught) caught=$((caught + 1)) ;;
+    caught*) caught=$((caught + 1)) ;;
     survived)
       survived=$((survived + 1))
       if [ -z "${known[$name]:-}" ]; then
@@ -194,7 +268,7 @@ for index in "${chosen[@]}"; do
     *) broken=$((broken + 1)) ;;
   esac
   line=$(diff "$build/source/rtl/${files[$index]}" "$build/$name/rtl/${files[$index]}" | grep "^>" | sed 's/^> *//')
-  printf "%-9s %-29s %-16s %s\n" "$verdict" "$name" "${files[$index]}" "$line" | tee -a "$build/table.txt"
+  printf "%-25s %-29s %-20s %s\n" "$verdict" "$name" "${files[$index]}" "$line" | tee -a "$build/table.txt"
 done
 
 for index in "${chosen[@]}"; do
@@ -213,6 +287,6 @@ if [ "$total" -eq 0 ] || [ "${#unknown[@]}" -gt 0 ] || [ "$broken" -gt 0 ]; then
 else
   verdict=PASS
 fi
-echo "refusal cause probe: $caught of $total caught, $survived survived ($((survived - ${#unknown[@]})) known," \
+echo "mutant probe: $caught of $total caught, $survived survived ($((survived - ${#unknown[@]})) known," \
   "${#unknown[@]} not known, $broken not made or not built), $verdict"
 [ "$verdict" = PASS ]

@@ -78,6 +78,9 @@ module tb_control;
   config_t     apb_config;
   config_t     cfg;
   logic        arm_req;
+`ifdef ARM_ACK_PORT
+  logic        arm_ack;                  // release 2.1 only
+`endif
   logic        occasion_running;
   logic        result_req;
   logic        result_ack;
@@ -138,6 +141,9 @@ module tb_control;
     .apb_pslverr      (pslverr),
     .apb_config       (apb_config),
     .arm_req          (arm_req),
+`ifdef ARM_ACK_PORT
+    .arm_ack          (arm_ack),
+`endif
     .occasion_running (occasion_running),
     .result_req       (result_req),
     .result           (result),
@@ -153,6 +159,9 @@ module tb_control;
     .rst_n             (core_rst_n),
     .apb_config        (apb_config),
     .arm_req           (arm_req),
+`ifdef ARM_ACK_PORT
+    .arm_ack           (arm_ack),
+`endif
     .occasion_running  (occasion_running),
     .result_req        (result_req),
     .result_ack        (result_ack),
@@ -221,6 +230,11 @@ module tb_control;
   // FAILURE COUNT
   int failures;
   string test_name;
+  logic [31:0] id_value = 32'h5755_5330;    // +id=HEX for a release that reads another
+
+  initial begin
+    void'($value$plusargs("id=%h", id_value));
+  end
 
   bit checking;
 
@@ -514,6 +528,7 @@ module tb_control;
   localparam logic [11:0] FREQUENCY_OUT = 12'h030;
   localparam logic [11:0] DEMOD = 12'h034;
   localparam logic [11:0] FIR_COEF = 12'h038;
+  localparam logic [11:0] ARM_REFUSAL = 12'h03C;
   localparam logic [11:0] CAND = 12'h040;
   localparam logic [11:0] RESULT = 12'h060;
   localparam logic [11:0] CANDIDATE_CYCLES = 12'h064;
@@ -791,12 +806,12 @@ module tb_control;
   // TESTS
   task automatic test_reset_values();
     test_name = "reset_values";
-    read_expect(ID, 32'h5755_5301, 1'b0);
+    read_expect(ID, id_value, 1'b0);
     read_expect(CTRL, 32'h0, 1'b0);
     read_expect(STATUS, 32'h0, 1'b0);
     read_expect(ERRORS, 32'h0, 1'b0);
     for (int a = 'h010; a <= 'h05C; a += 4) begin
-      read_expect(12'(a), 32'h0, a == 'h03C);
+      read_expect(12'(a), 32'h0, 1'b0);
     end
     read_expect(RESULT, 32'h0, 1'b0);
     read_expect(CANDIDATE_CYCLES, 32'h0, 1'b0);
@@ -842,18 +857,18 @@ module tb_control;
     end
 
     // Unmapped, read-only and write-only addresses
-    read_expect(12'h03C, 32'h0, 1'b1);
+    read_expect(ARM_REFUSAL, 32'h0, 1'b0);
     read_expect(12'h068, 32'h0, 1'b1);
     read_expect(12'hFFC, 32'h0, 1'b1);
     write_expect(12'h068, 32'h1, 1'b1);
-    write_expect(12'h03C, 32'h1, 1'b1);
+    write_expect(ARM_REFUSAL, 32'h1, 1'b1);
     write_expect(ID, 32'h0, 1'b1);
     write_expect(STATUS, 32'h3, 1'b1);
     write_expect(RESULT, 32'h1, 1'b1);
     write_expect(FREQUENCY_OUT, 32'h1, 1'b1);
     write_expect(CANDIDATE_CYCLES, 32'h1, 1'b1);
-    read_expect(ID, 32'h5755_5301, 1'b0);
-    read_expect(12'h003, 32'h5755_5301, 1'b0);
+    read_expect(ID, id_value, 1'b0);
+    read_expect(12'h003, id_value, 1'b0);
     write_expect(CTRL, 32'h0, 1'b0);
     read_expect(STATUS, 32'h0, 1'b0);
   endtask
@@ -1238,23 +1253,33 @@ module tb_control;
     end
     run_occasion(1'b1, 0, 6'b000001, 1'b1, 1, 1);
 
-    // In the candidate loop, and with the result held by L1
+    // In the candidate loop the reset leaves an abort; with the result held by L1 it keeps the result. Both set
+    // ERRORS[7], since the arm is still open.
     pass_enabled = 1'b0;
     write_expect(CTRL, 32'h1, 1'b0);
     wait_state_is(3'd3, 100000);
     core_reset_alone(middle);
-    if ((middle.status_after != 32'h0) || (middle.l1_results != 0) || (middle.apb_results != 0)) begin
-      fail("core reset in the candidate loop left busy or produced a result");
+    if ((middle.status_after != 32'h2) || (middle.result_after != 32'h805) || (middle.l1_results != 0)
+        || (middle.apb_results != 0)) begin
+      fail($sformatf("core reset in the candidate loop: status %h, RESULT %h, l1 %0d, apb %0d", middle.status_after,
+                     middle.result_after, middle.l1_results, middle.apb_results));
     end
+    read_expect(ERRORS, 32'h80, 1'b0);
+    write_expect(ERRORS, 32'h80, 1'b0);
+    read_expect(ERRORS, 32'h0, 1'b0);
     l1_ready = 1'b0;
     write_expect(CTRL, 32'h1, 1'b0);
     wait (l1_valid);
     core_cycles(20);
     core_reset_alone(middle);
     l1_ready = 1'b1;
-    if ((middle.status_after != 32'h2) || (middle.l1_results != 0) || (middle.apb_results != 0)) begin
-      fail($sformatf("core reset with L1 stalled: status %h, l1 %0d, apb %0d", middle.status_after, middle.l1_results, middle.apb_results));
+    if ((middle.status_after != 32'h2) || (middle.result_after != 32'h5) || (middle.l1_results != 0)
+        || (middle.apb_results != 0)) begin
+      fail($sformatf("core reset with L1 stalled: status %h, RESULT %h, l1 %0d, apb %0d", middle.status_after,
+                     middle.result_after, middle.l1_results, middle.apb_results));
     end
+    read_expect(ERRORS, 32'h80, 1'b0);
+    write_expect(ERRORS, 32'h80, 1'b0);
     if (l1_valid) begin
       fail("l1_valid survived a core reset");
     end
@@ -1386,6 +1411,9 @@ module tb_control;
       if (l1_takes != takes_before) begin
         fail($sformatf("core reset %0d cycles after ARM gave an L1 result", offset));
       end
+      read_expect(RESULT, 32'h805, 1'b0);
+      read_expect(ERRORS, 32'h80, 1'b0);
+      write_expect(ERRORS, 32'h80, 1'b0);
       run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
     end
     for (int offset = 0; offset < 12; offset++) begin
@@ -1403,9 +1431,10 @@ module tb_control;
       read_expect(RESULT, 32'h0, 1'b0);
       run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
     end
-    // A core reset around the result request may or may not let RESULT load, but what loads is the
-    // occasion's own result (nothing detected, default_wake 1)
+    // A core reset around the result request leaves the occasion's own result (nothing detected, default_wake 1),
+    // with ERRORS[7] while the occasion has not ended, or the abort with ERRORS[7] when no result had arrived
     for (int offset = 0; offset < 20; offset++) begin
+      logic [31:0] errors;
       test_reconfigure();
       pass_enabled = 1'b0;
       write_expect(CTRL, 32'h1, 1'b0);
@@ -1414,9 +1443,12 @@ module tb_control;
       core_reset(16);
       wait_idle(100);
       apb_read(RESULT, data);
-      if (data[0] && (data != 32'h0000_0005)) begin
-        fail($sformatf("core reset %0d cycles after the result: RESULT %h, expected 00000005 or nothing", offset, data));
+      apb_read(ERRORS, errors);
+      if (!((data == 32'h0000_0005) && (errors == 32'h0 || errors == 32'h80)) && !((data == 32'h0000_0805) && (errors == 32'h80))) begin
+        fail($sformatf("core reset %0d cycles after the result: RESULT %h ERRORS %h, expected 00000005 or 00000805 with ERRORS[7]",
+                       offset, data, errors));
       end
+      write_expect(ERRORS, errors, 1'b0);
       run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
     end
     for (int offset = 0; offset < 30; offset++) begin
@@ -1550,7 +1582,7 @@ module tb_control;
     endcase
 
     // An access in the first cycle after the APB reset ends
-    read_expect(ID, 32'h5755_5301, 1'b0);
+    read_expect(ID, id_value, 1'b0);
     if (l1_valid) begin
       fail("l1_valid after reset");
     end
@@ -1561,6 +1593,294 @@ module tb_control;
     read_expect(CANDIDATE_CYCLES, 32'h0, 1'b0);
     test_reconfigure();
     run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+  endtask
+
+  // RANDOM RESETS
+  // Software arms, polls STATUS and reads RESULT at random while core and APB resets come at random moments. An arm
+  // is refused or ends in a result or an abort that RESULT shows, unless an APB reset clears the registers first. No
+  // outcome, occasion or L1 result may appear without an arm, and busy must not fall between an occasion and the
+  // handshake of the core reset that ends it.
+  localparam logic [31:0] RANDOM_RESULT = 32'h0000_0005;   // nothing detected, default_wake 1
+  localparam logic [31:0] RANDOM_ABORT = 32'h0000_0805;
+  localparam realtime ABORT_MARGIN = 100ns;                 // a core reset this long before an accept may abort it
+
+  int      random_steps = 3000;
+  bit      resets_on;
+  bit      random_checking;
+  bit      needs_config;
+  int      open_arms;          // accepted arms whose outcome has not been read
+  realtime accepted_at;
+  realtime core_reset_at = -1s;
+  bit      core_reset_since_clear;
+  bit      errors7_seen;       // ERRORS[7] read while the open arm was open
+  int      starts_before;
+  int      takes_before;
+  int      accepted_arms;
+  int      unjudged_arms;      // completed without pslverr near an APB reset
+  int      configured_events;
+  int      refused_arms;
+  int      results_read;
+  int      replaced_outcomes;  // read at once after an arm accepted over them
+  int      aborts_read;
+  int      voided_arms;
+  int      core_resets;
+  int      apb_resets;
+  int      apb_reset_events;
+  int      faults[string];
+
+  function automatic void random_fail(input string kind, input string message);
+    if (!faults.exists(kind)) begin
+      faults[kind] = 0;
+    end
+    faults[kind]++;
+    if (faults[kind] <= 10) begin
+      fail({kind, ": ", message});
+    end else begin
+      failures++;
+    end
+  endfunction
+
+  // An APB reset ends the APB side's view of every arm
+  always @(posedge apb_clk) begin
+    if (random_checking && !apb_rst_n && open_arms > 0) begin
+      voided_arms += open_arms;
+      open_arms = 0;
+    end
+  end
+
+  // Busy from an occasion, or an arm on its way, into the handshake of the core reset that ends it
+  bit core_rst_was_high;
+  bit gap_watch;
+
+  always @(posedge core_clk) begin
+    if (random_checking && core_rst_was_high && !core_rst_n && (occasion_running || arm_req)) begin
+      gap_watch = 1'b1;
+    end
+    core_rst_was_high = core_rst_n;
+  end
+
+  always @(posedge apb_clk) begin
+    if (gap_watch && apb_rst_n) begin
+      if (!u_apb.busy) begin
+        random_fail("busy gap", "STATUS.busy reads 0 between an occasion and the handshake of the core reset that ends it");
+        gap_watch = 1'b0;
+      end else if (u_apb.core_clear_pending) begin
+        gap_watch = 1'b0;
+      end
+    end
+  end
+
+  // Occasions and L1 results only from accepted arms
+  always @(posedge core_clk) begin
+    if (random_checking && occasion_start && occasion_starts - starts_before + 1 > accepted_arms + unjudged_arms) begin
+      random_fail("invented occasion", $sformatf("occasion %0d started after %0d accepted arms",
+                                                 occasion_starts - starts_before + 1, accepted_arms + unjudged_arms));
+    end
+    if (random_checking && l1_valid && l1_ready && l1_takes - takes_before + 1 > occasion_starts - starts_before) begin
+      random_fail("invented L1 result", $sformatf("L1 result %0d after %0d occasions", l1_takes - takes_before + 1,
+                                                  occasion_starts - starts_before));
+    end
+  end
+
+  // Half the resets wait for an occasion, so that most of them meet one
+  task automatic random_resets();
+    while (resets_on) begin
+      if ($urandom_range(0, 1) == 0) begin
+        wait (occasion_running || !resets_on);
+        #($urandom_range(0, 800) * 1ns);
+      end else begin
+        #($urandom_range(50, 2500) * 1ns);
+      end
+      if (!resets_on) begin
+        break;
+      end
+      if ($urandom_range(0, 3) == 0) begin
+        apb_resets++;
+        apb_reset_events++;
+        apb_reset(16 + $urandom_range(0, 4));
+        apb_reset_events++;
+      end else begin
+        core_resets++;
+        core_reset_at = $realtime;
+        core_reset_since_clear = 1'b1;
+        core_reset(16 + $urandom_range(0, 8));
+      end
+    end
+  endtask
+
+  // Writes refused while the occasion that an APB reset aborted is still active are tried again later
+  task automatic random_configure();
+    logic [31:0] data;
+    logic        error;
+    logic        refused;
+    apb_transfer(1'b1, CORESET, 32'h0000_0020, data, error);
+    refused = error;
+    apb_transfer(1'b1, DCI, {7'b0, 1'b1, 5'b0, 3'd1, 8'd20, 8'd60}, data, error);
+    needs_config = refused || error;
+  endtask
+
+  // A transfer is judged only when no APB reset came near it
+  task automatic random_transfer(input logic write, input logic [11:0] address, input logic [31:0] value,
+                                 output logic [31:0] data, output logic error, output bit judged);
+    int events;
+    events = apb_reset_events;
+    apb_transfer(write, address, value, data, error);
+    judged = (events == apb_reset_events) && (apb_reset_events % 2 == 0) && apb_rst_n;
+  endtask
+
+  task automatic random_read_result();
+    logic [31:0] data;
+    logic [31:0] errors;
+    logic        error;
+    bit          judged;
+    random_transfer(1'b0, RESULT, 32'h0, data, error, judged);
+    if (!judged || !data[0]) begin
+      return;
+    end
+    if (open_arms == 0) begin
+      random_fail("invented outcome", $sformatf("RESULT %08h valid with no arm open", data));
+      return;
+    end
+    open_arms = 0;
+    results_read++;
+    if (data == RANDOM_ABORT) begin
+      aborts_read++;
+      if (core_reset_at < accepted_at - ABORT_MARGIN) begin
+        random_fail("invented abort", "RESULT holds an abort and no core reset came near the arm");
+      end
+      random_transfer(1'b0, ERRORS, 32'h0, errors, error, judged);
+      if (judged && !errors[7] && !errors7_seen) begin
+        random_fail("abort without ERRORS[7]", $sformatf("ERRORS %02h after an abort", errors));
+      end
+    end else if (data != RANDOM_RESULT) begin
+      random_fail("wrong outcome", $sformatf("RESULT %08h, expected %08h or the abort %08h", data, RANDOM_RESULT,
+                                             RANDOM_ABORT));
+    end
+  endtask
+
+  task automatic random_poll();
+    logic [31:0] status;
+    logic        error;
+    bit          judged;
+    random_transfer(1'b0, STATUS, 32'h0, status, error, judged);
+    if (judged && !status[0] && !status[1] && open_arms > 0) begin
+      random_fail("lost arm", "busy reads 0 with an arm open and no outcome in RESULT");
+    end
+    if (judged && status[1]) begin
+      random_read_result();
+    end
+  endtask
+
+  // Software arms once it has read the last arm's outcome, and clears ERRORS first, so that ERRORS[7] after the
+  // accept belongs to this arm. Half the time it arms before that: the arm must then be refused, or find the last
+  // outcome in RESULT. That outcome is read at once, before an abort of the new arm could arrive.
+  task automatic random_arm();
+    logic [31:0] data;
+    logic        error;
+    bit          judged;
+    random_poll();
+    if (open_arms > 0 && $urandom_range(0, 1) == 0) begin
+      return;
+    end
+    random_errors();
+    random_transfer(1'b1, CTRL, 32'h1, data, error, judged);
+    if (!judged) begin
+      unjudged_arms += !error;
+      return;
+    end
+    if (error) begin
+      refused_arms++;
+      return;
+    end
+    accepted_arms++;
+    if (open_arms > 0) begin
+      random_transfer(1'b0, RESULT, 32'h0, data, error, judged);
+      if (judged && !data[0]) begin
+        random_fail("lost arm", "an arm accepted while the previous one has no outcome in RESULT");
+      end else if (judged && data != RANDOM_RESULT && data != RANDOM_ABORT) begin
+        random_fail("wrong outcome", $sformatf("RESULT %08h, expected %08h or the abort %08h", data, RANDOM_RESULT,
+                                               RANDOM_ABORT));
+      end
+      replaced_outcomes++;
+    end
+    open_arms = 1;
+    accepted_at = $realtime;
+    errors7_seen = 1'b0;
+  endtask
+
+  logic [31:0] data_unused;
+
+  task automatic random_errors();
+    logic [31:0] errors;
+    logic        error;
+    bit          judged;
+    random_transfer(1'b0, ERRORS, 32'h0, errors, error, judged);
+    if (!judged) begin
+      return;
+    end
+    if (errors[6:0] != 7'h0) begin
+      random_fail("lane error", $sformatf("ERRORS %02h with no lane error", errors));
+    end
+    if (errors[7] && !core_reset_since_clear) begin
+      random_fail("invented ERRORS[7]", "ERRORS[7] with no core reset since it was cleared");
+    end
+    if (errors[7] && open_arms > 0) begin
+      errors7_seen = 1'b1;
+    end
+    core_reset_since_clear = (core_resets > 0) && (core_reset_at > $realtime - ABORT_MARGIN);
+    random_transfer(1'b1, ERRORS, errors, data_unused, error, judged);
+  endtask
+
+  task automatic test_random_resets();
+    test_name = "random_resets";
+    void'($value$plusargs("steps=%d", random_steps));
+    test_reconfigure();
+    starts_before = occasion_starts;
+    takes_before = l1_takes;
+    random_checking = 1'b1;
+    resets_on = 1'b1;
+    fork
+      random_resets();
+      begin
+        for (int step = 0; step < random_steps; step++) begin
+          l1_ready = ($urandom_range(0, 3) != 0);
+          if (needs_config || apb_reset_events != configured_events) begin
+            configured_events = apb_reset_events;
+            random_configure();
+          end
+          case ($urandom_range(0, 9))
+            0, 1, 2, 3: if (!needs_config) random_arm();
+            4, 5, 6:    random_poll();
+            7:          random_read_result();
+            8:          random_errors();
+            default:    apb_idle($urandom_range(1, 60));
+          endcase
+        end
+        resets_on = 1'b0;
+      end
+    join
+
+    // Settle: every arm still open must end in RESULT
+    l1_ready = 1'b1;
+    apb_idle(40);
+    wait_idle(2000);
+    random_poll();
+    if (open_arms > 0) begin
+      random_fail("lost arm", "an arm still open at the end with no outcome in RESULT");
+    end
+    random_checking = 1'b0;
+    $display("random_resets: %0d arms accepted, %0d refused, %0d outcomes read (%0d aborts, %0d after the next arm), %0d ended by APB resets",
+             accepted_arms, refused_arms, results_read, aborts_read, replaced_outcomes, voided_arms);
+    $display("random_resets: %0d core resets, %0d APB resets, %0d occasions, %0d L1 results", core_resets, apb_resets,
+             occasion_starts, l1_takes);
+    $display("random_resets: synchronizer window %0d ps, %0d changes in the window, %0d of them taken an edge late",
+             wus_sync_model::window_ps, wus_sync_model::caught, wus_sync_model::late);
+    foreach (faults[kind]) begin
+      $display("random_resets: %0d failures of kind '%s'", faults[kind], kind);
+    end
+    if (accepted_arms < 20 || aborts_read == 0 || results_read - aborts_read == 0 || voided_arms == 0) begin
+      fail("the random run did not reach every outcome");
+    end
   endtask
 
   // Reset monitor: from the third cycle of a raw reset the outputs must be quiet
@@ -1606,6 +1926,13 @@ module tb_control;
       test_random_start(1);
     end else if (selected == "random2") begin
       test_random_start(2);
+    end else if (selected == "resets") begin
+      fork
+        apb_reset(16);
+        core_reset(16);
+      join
+      checking = 1'b1;
+      test_random_resets();
     end else begin
       fork
         apb_reset(16);
