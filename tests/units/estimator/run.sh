@@ -19,7 +19,7 @@ units=("$root/rtl/wus_pkg.sv" "$root/rtl/gold_sequence.sv" "$root"/rtl/estimator
        "$root/rtl/lib/wus_clock_gate.sv" "$root/rtl/lib/sram_256x64.sv")
 
 # BUILD ON THE RTL
-verilator --binary --timing -j 4 -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY \
+verilator --binary --timing -j 4 -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY \
   --top-module tb_estimator -Mdir "$build/obj" -o tb_estimator \
   "${units[@]}" "$root/rtl/models/fakeram_256x64.sv" "$root/rtl/models/ICGx8DC_ASAP7_75t_L.sv" \
   "$here/tb_estimator.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
