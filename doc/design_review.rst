@@ -9,6 +9,7 @@ the row; where that test does not exist yet, it says so. The arm check of releas
 one more reading of the requirements, the plan and the changed interface gave rows A1 to A9 (Release 1.1 below).
 The clock gating of release 2.0 was read the same way, against the requirements, the plan and the change, and gave
 rows G1 to G6 (Release 2.0 below), and the interface change of release 2.1 gave rows E1 to E9 (Release 2.1 below).
+The crossing and reset changes of release 3.0 gave rows F1 to F9 (Release 3.0 below).
 
 .. list-table::
    :header-rows: 1
@@ -312,15 +313,18 @@ requirements, the plan and the changed interface gave rows E1 to E9, and A7 and 
        the text promised a refusal that cannot be given from a flop.
      - serious
      - the text judges every arm on its response edge, and a row gives the arm that a core reset meets before
-       completion: no occasion, no result, ``busy`` until the handshake ends
-     - bench test reset_sweep_arm in the release 2.1 bench (66 arms around a core reset: a refused one reads 0x05, an accepted one 0)
+       completion: no occasion, no result, ``busy`` until the handshake ends. Release 3.0: the APB side keeps an
+       accepted arm open until its occasion ends, and a core reset seen meanwhile loads an abort into ``RESULT``
+       with ``ERRORS`` [7] (F2)
+     - bench test reset_sweep_arm in the release 2.1 bench (66 arms around a core reset: a refused one reads 0x05, an accepted one 0); from 3.0 its sweep by phase and cycle (F6)
    * - E2
      - ``occasion`` and ``handshake`` come through separate synchronizers from one core edge, so an arm shortly
        after a core reset can read either of them, and ``busy`` can read 0 for one APB cycle.
      - serious
      - the text gives a two-cycle window in which either bit may read either value; the dip in ``busy`` is in the
        released core and APB logic and stays (README, weaknesses), and an arm accepted in it has the outcome of
-       E1
+       E1. Release 3.0: the four status bits cross as one word in one synchronizer, and the core never raises one
+       of them on the edge that lowers another (plan, Release 3.0), so ``busy`` has no gap (F3 bounds the paths)
      - reset_sweep_arm requires ``handshake`` in any refusal near the reset; the two-cycle window itself is not driven (README, weaknesses)
    * - E3
      - After an APB reset during an occasion with L1 holding ``l1_ready`` low, a ``CORESET`` write is refused,
@@ -367,3 +371,85 @@ requirements, the plan and the changed interface gave rows E1 to E9, and A7 and 
      - minor
      - the plan has the release 2.1 ECO, and A7 and A8 name the fix
      - text
+
+Release 3.0
+===========
+
+Release 3.0 sends the core's status to APB as one word, ends an accepted arm that a core reset meets as an abort,
+holds the CRC feed while the decoder is idle and adds spare cells (plan, Release 3.0). A fresh reading of the
+requirements, the plan and the changed interface gave rows F1 to F9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - L1 takes a result, and a core reset comes before the result reaches ``RESULT`` (up to about 20 core cycles
+       later). ``RESULT`` shows an abort with ``ERRORS`` [7], yet L1 has the result.
+     - serious
+     - text: the interface (Core reset) gives the window and says that an abort means that no result reached the
+       registers. Closing it needs the result request to survive the core reset, which stays open (README)
+     - not driven: in bench run reset_sweep_result the result has always reached ``RESULT`` before the core
+       reset takes effect (README, weaknesses)
+   * - F2
+     - L1 holds ``l1_ready`` low with the result already in ``RESULT``, and software recovers with a core reset.
+       L1 never gets the wake, and ``RESULT`` and ``ERRORS`` show a clean occasion.
+     - serious
+     - the APB side keeps the arm open until ``running`` falls with the result in, and a core reset seen
+       meanwhile sets ``ERRORS`` [7] and keeps the result
+     - bench run reset_core (a core reset with the result held at L1 and in ``RESULT``: kept, ``ERRORS`` 0x80,
+       no L1 result)
+   * - F3
+     - The status word's first stages were bounded by one core period with clock latency ignored. The clear
+       request's rise on a slow path and ``running``'s fall one core edge later on a fast one can arrive out of
+       order, and ``busy`` reads 0 for one APB cycle.
+     - serious
+     - half a core period (556 ps) on every path into the word's first stage, from the other clocks only; with 80
+       ps of core skew the two changes arrive at least 475 ps apart in order (plan, Release 3.0)
+     - sign-off slack and exceptions on the bound (met on the layout of b59ab57); the order of the core's changes
+       in the control unit bench
+   * - F4
+     - A bench model that delays each bit of the word by a cycle at random reorders changes one core edge apart,
+       so a correct design fails, and one that delays the whole word never shows a mixed sample.
+     - minor
+     - the control bench samples only the bits whose change arrived within a capture window before the APB edge
+       as old or new at random
+     - the control unit bench (9 of 33 runs fail on release 2.1's RTL, with gaps in ``busy`` in 7 of 8 seeds;
+       33 of 33 pass on 3.0)
+   * - F5
+     - "The core drops its request on its first edge out of reset" is false at the minimum reset length: the
+       acknowledge can arrive up to four core cycles after the release.
+     - minor
+     - the interface gives the bound and says that the core clock must run until the handshake ends
+     - bench run reset_sweep_arm (E against the bound, at eight core-clock phases)
+   * - F6
+     - A core reset of an idle core: ``busy`` reads 0 until the APB side sees the handshake, and an arm accepted
+       then never reaches the core, which the plan's Resets row did not say.
+     - minor
+     - the plan and the interface give the window, and such an arm ends as an abort
+     - bench run reset_sweep_arm (every arm accepted before H ends as an abort at the table's cycle)
+   * - F7
+     - An arm accepted, then an APB reset (with or without a core reset): ``RESULT`` and ``ERRORS`` read 0, against
+       "every accepted arm ends in a result or an abort".
+     - minor
+     - text: unless an APB reset clears the registers first; resets together leave ``RESULT`` and ``ERRORS`` at 0
+     - bench run reset_core (an APB reset clears the abort and ``ERRORS`` [7], and a later core reset finds no
+       open arm)
+   * - F8
+     - The plan's Power section still said that the CRC feed steps while idle, and the gate proof still exempted its
+       six registers.
+     - minor
+     - the Power text follows release 3.0, and the proof checks all 374 flops behind the gate for hold
+     - ``make proof-decoder-gate`` (proved in 192 s) and its four bad copies
+   * - F9
+     - The plan named spare cells without their mix, places, clock or scan, and a draft put spare flops on the core
+       clock outside every chain, against "all flops are scan flops".
+     - minor
+     - plan, Spare cells: the mix, clusters and places, spare flops on a clock leaf and out of the chains with the
+       reason; the Test mode text names the exception
+     - ``make check`` and ``make check-test`` (floorplan check on the spares and its bad inputs); the scan shift
