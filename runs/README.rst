@@ -5,10 +5,10 @@ Runs
 One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
 worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
 figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
-signoff.csv holds the main figures of the last record run of each configuration, as ``--record`` writes them, each
-from the run with ``--only`` of the eight checks that give them: release 2.0's (``wus``) on the release layout of
-commit 526ec44, and release 2.1's (``wus-eco``) on its ECO layout. Sign-off's record check
-fails a later run whose main figures lie more than 2% from it.
+signoff.csv holds the main figures of the last record run, as ``--record`` writes them, from runs with ``--only`` of
+the eight checks that give them: release 3.0's, on the layout of commit a27664b. Release 2.1's configuration
+(``wus-eco``) is retired, and its rows with it; both releases' rows stand in e641afa. Sign-off's record check fails
+a later run whose main figures lie more than 2% from it.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,35 @@ fails a later run whose main figures lie more than 2% from it.
      -
      - undecided in queue_filled (335 s); proved with it assumed, 2-step k-induction
      - release-2.1.rst, proofs/decoder_gate/README.rst
+   * - release 3.0 layout, sign-off with ``--only`` every check but those of the bench (19 passed, goals waiting
+       for the bench figures)
+     - b59ab57 (layout inputs as released)
+     - GDS, sign-off of the layout in both modes, own checks, scan shift
+     - +62.9 (sign-off, SS)
+     - 0
+     - +8.9 (FF)
+     - router 0 violations
+     - clean (46,550 stock markers), LVS clean
+     - 9,772 cell area, 17.96 mW, 514 spares (final DEF sha256 5b5dcf4db7ba)
+     - release-3.0.rst
+   * - release 3.0 record run (bench, size, placement, exceptions, constrained, slack, routing with ``--record``;
+       power again after the disk filled)
+     - a27664b
+     - 8 checks passed, 16 figures written
+     - +62.9 (sign-off, SS)
+     - 0
+     - +8.9 (FF)
+     - router 0 violations
+     - not run
+     - the same layout
+     - release-3.0.rst, signoff.csv
+   * - decoder gate proof, make proof-decoder-gate
+     - f407645
+     - proof on rtl/ of release 3.0
+     -
+     -
+     -
+     -
+     -
+     - proved, 374 hold checks, 2-step k-induction, 192 s
+     - release-3.0.rst, proofs/decoder_gate/README.rst

@@ -5,71 +5,78 @@ takes the CORESET resource elements of two antennas over two forwarded-clock DDR
 the PDCCH DMRS, demodulates, and decodes up to eight PDCCH candidates with a polar list decoder (L = 8, N = 512).
 The handset's wake-up and SCell dormancy bits go to the L1 controller. It is one flat ASAP7 block with a 900 MHz
 core clock, about 57,000 cells and eight SRAM macros, configured over APB. Each SRAM is clocked only in the
-cycles that access it, and the decoder only while it decodes. Release 2.1 names the release in `ID` and keeps the
-causes of a refused arm in `ARM_REFUSAL`, as a functional ECO on the routed layout of release 2.0.
+cycles that access it, and the decoder only while it decodes. Release 3.0 is laid out again from the RTL in the
+outline, pins and lane floorplan of release 2.0: it names the release in `ID`, keeps the causes of a refused arm in
+`ARM_REFUSAL`, ends every accepted arm that a core reset meets as an abort that the registers show, and carries
+spare cells for metal-only ECOs.
 
 ![Routed layout: SRAMs along the north edge, logic along the south edge, lanes at the west end](runs/layout.png)
 
-The picture is the routed layout of release 2.1 (final DEF sha256 8cde344059ad), supply straps left out.
+The picture is the routed layout of release 3.0 (final DEF sha256 5b5dcf4db7ba), supply straps left out;
+[runs/release-3.0.rst](runs/release-3.0.rst) has the placed layout with the spare clusters marked.
 
 ## Targets and results
 
-The figures are those of release 2.1, from its release run: `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of commit e641afa, which ran releases 2.0 and 2.1 side by side ([runs/release-2.1.rst](runs/release-2.1.rst)).
-Sign-off figures come from the sign-off run of signoff/wus_eco.toml in both modes at every corner, the others from
-the own checks on the ECO layout in the same run (final DEF sha256 8cde344059ad). Release 2.0's figures, where they
-differ, are in that record. Later commits change no input of either layout.
+The figures are those of release 3.0's layout (final DEF sha256 5b5dcf4db7ba, built from commit b59ab57, whose
+layout inputs are those of later commits): sign-off runs with `--only` of every check but those of the bench
+(runs/README.rst), the record run of the bench, and the own checks, scan shift and hold report on that layout
+([runs/release-3.0.rst](runs/release-3.0.rst)). The release run of a clean checkout is pending, and until it passes
+release 3.0 is not signed off.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 900 MHz (1111 ps) at SS, 5% OCV | setup +32.2 ps at SS, +280.5 at TT, +334.9 at FF | sign-off slack |
-| lane and APB clocks | 2712 ps, 5000 ps | every lane bit: setup at least +352.0 ps, hold at least +396.4 ps on both edges at every corner | lane report, sign-off slack |
-| hold at every corner | met | +28.8 ps at SS, +17.7 at TT, +9.0 at FF | sign-off slack |
-| shift mode | 100 MHz | setup +4,048 ps, hold +9.0 ps | sign-off slack |
-| wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 (worst case: eight AL 16 candidates, K = 164, none passing) | sign-off goals, the bench's worst run |
-| cycles a candidate | at most 2,100 | 1,912 | sign-off goals |
-| power on the workload | plan: at most 19.5 mW, macros at most 14.4 mW | 18.30 mW, 13.68 of it in the macros (release 1.1: 38.88 and 32.43); 2,910 nJ a workload | sign-off power, goals |
-| cells | about 50,000 planned, 100,000 ceiling | 56,946 synthesized; 62,714 standard cells and 3,915 taps in the routed layout, 264 of them hold cells | sign-off size, placement |
-| ECO size | plan: 212 cells added (at most 240), none removed, moved or resized, about 320 nets rerouted (at most 450) | 212 added, 0 removed, moved or resized, 384 nets rerouted; ports, pins, outline, placement and clock tree frozen but for the 7 new sinks | sign-off frozen, goals |
-| SLVT share | at most 32% of cells | 5.5% | own utilization check |
-| starting utilization | 52% | 52% of the frozen netlist sets the outline; 57.0% routed | floorplan, own utilization check |
-| outline | 5:1 strip, die at most 31,942 um2 | core 393.5 x 78.6 um (30,917 um2), die 395.7 x 80.7 um (31,941 um2) | sign-off placement, goals |
+| core clock | 900 MHz (1111 ps) at SS, 5% OCV | setup +62.9 ps at SS, +303.2 at TT, +359.0 at FF | sign-off slack |
+| lane and APB clocks | 2712 ps, 5000 ps | every lane bit: setup at least +352.4 ps, hold at least +398.4 ps on both edges at every corner | own lane report, sign-off slack |
+| hold at every corner | met | +25.3 ps at SS, +15.6 at TT, +8.9 at FF | sign-off slack |
+| shift mode | 100 MHz | setup +3,974 ps, hold +8.9 ps | sign-off slack |
+| wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 in release 2.1; to be read from the release run | sign-off goals, the bench's worst run |
+| cycles a candidate | at most 2,100 | 1,912 (record run) | sign-off goals |
+| power on the workload | plan: at most 19.5 mW, macros at most 14.4 mW | 17.96 mW, 13.68 of it in the macros | sign-off power, goals |
+| cells | about 50,000 planned, 100,000 ceiling | 57,084 synthesized; 63,171 standard cells in the routed layout, 346 of them hold cells and 514 spares | sign-off size, placement; own hold report and spares report |
+| spare cells | plan: 0.5 to 1% of the cells, four clusters at the control registers, none more than 40 um from any cell | 514 (0.84%) in 30 clusters, 4 at the control registers, 34 flops | own floorplan check, spares report |
+| SLVT share | at most 32% of cells | 11.0% | own utilization check |
+| starting utilization | 52% | 52% of the frozen netlist sets the outline; 57.3% routed | floorplan, own utilization check |
+| outline | 5:1 strip, die at most 31,942 um2 | core 393.5 x 78.6 um (30,917 um2), die 395.7 x 80.7 um (31,941 um2), the outline and pins of release 2.0 | sign-off placement, goals |
 | macro area | at least 7,838 um2 | 7,838 um2 (eight macros) | sign-off goals |
-| core clock skew and insertion | 80 ps, 350 ps | skew 43.9 ps at SS, 30.2 at TT, 23.5 at FF over registers and SRAM pins; insertion at most 255 ps | own clock skew check |
-| SRAM clock arrival | at most 40 ps before the registers | 10 to 30 ps before the registers' mean at SS | own clock skew check |
-| new APB sinks | within the other APB registers' arrivals | the 7 refusal flops +1.0 to +1.7 ps from the APB registers' mean at SS, -0.1 to +1.0 at FF and TT | own clock skew check |
-| lane insertion and spread | 150 ps, 20 ps | insertion 16.9 to 43.4 ps, spread at most 1.2 ps, at every corner | own lane report |
+| core clock skew and insertion | 80 ps, 350 ps | skew 38.2 ps at SS, 29.1 at TT, 24.4 at FF over registers and SRAM pins; insertion at most 246.7 ps | own clock skew check |
+| SRAM clock arrival | at most 40 ps before the registers | at most 22.3 ps before the registers' mean at SS | own clock skew check |
+| lane insertion and spread | 150 ps, 20 ps | insertion 17.0 to 41.9 ps, spread at most 1.3 ps, at every corner | own lane report |
 | static IR drop | 3% a rail at 1.5 mW a macro | 0.37% (2.62 mV), fed at the block's pins (estimate) | sign-off ir |
-| DRC and LVS | clean | no violation (47,144 markers of the 15 rules that stock blocks break, not judged), LVS clean, router 0 violations | sign-off drc, lvs, routing |
-| release 2.1 registers | `ID` and `ARM_REFUSAL` as doc/interface.rst gives them | the patched bench's 12 runs pass (18 of 18), with every cause, its clearing and each reset; the A9 case decodes | sign-off bench on signoff/wus_eco.toml |
-| gate-level bench | every run from four starts on both netlists | 24 of 24 | sign-off gatesim |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 96.0% lines, 93.2% branches; 27 of 30 and 16 of 20 caught; 39 of 40 mutants of the new logic caught, the survivor shown only by a master that breaks APB | sign-off coverage, mutants; tests/mutants/refusal_cause.sh |
-| scan | eight chains, each shifting its pattern | 4 x 1,750, 1,746, 390, 2 x 468 flops (the APB chain holds the 7 new flops); all pass from eight start states | own scan shift simulation |
+| DRC and LVS | clean | no violation (46,550 markers of the 15 rules that stock blocks break, not judged), LVS clean, router 0 violations | sign-off drc, lvs, routing |
+| arms and core resets | an arm is refused with its cause or ends in a result or an abort; `busy` has no gap at a core reset | the bench's reset sweep (8 core-clock phases, every APB cycle around a core reset) and the control unit bench with a synchronizer model pass; on release 2.1's RTL both fail | sign-off bench; tests/units/control |
+| gate-level bench | every run from four starts on both netlists | to be read from the release run (24 of 24 in release 2.1) | sign-off gatesim |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 96.1% lines, 93.3% branches; 26 of 30 and 16 of 20 caught; 74 of 83 mutants of the crossing and refusal logic caught | sign-off coverage, mutants; tests/mutants/refusal_cause.sh |
+| scan | eight chains, each shifting its pattern | 5 x 1,749, 391, 2 x 468 flops (10,072 scan flops); all pass from eight start states; the 34 spare flops outside the chains | own scan shift simulation |
 | reset | no control output unknown after each reset | every reset case passes from unknown and from random start states | own four-state reset check |
+| decoder clock gate | changes nothing but power | every register behind the gate holds while it is closed, proved by k-induction in 192 s | make proof-decoder-gate |
 
 The SRAMs have abstract models with typical views only, so the figures that rest on them are estimates: the setup
 and hold slack at the SRAM pins, which the worst slacks above include, and the power and IR drop.
 
 ## What is closed and what is open
 
-Release 2.1, commit e641afa, and release 2.0 are signed off in both modes at every corner in one release run, with
-every own check passed on both layouts and the ECO layout's hand-off views read back. Release 2.1 changes only the
-APB registers (doc/interface.rst, Releases and Refusal cause), with 212 cells placed beside the APB logic of the
-2.0 layout, whose ports, pins, pin order, outline, placement and clock tree it keeps (doc/plan.rst, Release 2.1
-ECO). Its RTL and bench changes are patches in eco/, and rtl/, tb/ and the case folders stay those of 2.0.
-Open:
+Release 3.0's layout passes every sign-off check of the layout in both modes at every corner, and the bench,
+coverage and mutant checks pass on its RTL; the whole release run of a clean checkout is pending, so release 3.0 is
+not yet signed off. It fixes the two faults that release
+2.1's review left open (doc/design_review.rst, E1 and E2): `busy` has no gap at a core reset, since the core's
+status crosses to APB as one word, and an arm accepted in the window before the APB side sees a core reset ends as
+an abort in `RESULT` with `ERRORS` [7] (doc/interface.rst, Core reset). The decoder gate's proof is decided, and
+signoff/pending is empty. Open:
 
-- The decoder gate's proof is undecided in one invariant, `queue_filled`, and is listed in signoff/pending. The
-  literal hold property is false for two CRC-feed registers, which drift while the decoder is idle and are cleared
-  by every start; with `queue_filled` assumed, the proof shows that no port sees them
-  (proofs/decoder_gate/README.rst).
-- `STATUS.busy` can read 0 for one APB cycle when a core reset meets a running occasion, and an arm in that cycle
-  starts nothing (doc/design_review.rst, E2).
+- A core reset in the few core cycles after L1 has taken a result, before the result reaches `RESULT`, shows an
+  abort for it (doc/design_review.rst, F1); the interface says so, and no bench run drives that window. Closing it
+  needs the result request to survive a core reset.
+- The gap-free `busy` rests on the half-period bound on the status word's paths, which sign-off's slack check
+  holds, and on the order of the core's status changes, which the control unit bench checks; no proof covers the
+  crossing itself.
+- Nine of the 83 mutants of the crossing and refusal logic survive the probe (tests/mutants/README.rst), and one
+  new survivor of sign-off's draw, `decoder_crc_feed.sv:34`, pushes past the end of the interleaver scan where
+  nothing pops (runs/release-3.0.rst).
 - Four smaller power savings were left, each with its figure (doc/plan.rst, Power).
-- The core tree is the tree builder's, not the planned trunk (doc/plan.rst, Clock trees).
+- The core tree is the tree builder's, not the planned trunk (doc/plan.rst, Clock trees). Twelve of the 34 spare
+  flops hang on leaf buffers of their own.
 - The decoder, estimator and rate recovery are above their planned sizes (doc/plan.rst, Size).
-- Seven mutants survive sign-off's draw, the same as in releases 1.0 to 2.0 (runs/mutants.rst), and one of the new
-  logic's 40 survives the probe (runs/release-2.1.rst).
+- The seven survivors of releases 1.0 to 2.1 still survive sign-off's draw (runs/mutants.rst).
 - Five coverage points are unreachable, 103 rank ROM entries unread (runs/releases.rst).
 - A lane flush after a refused arm cannot be seen at the ports, so no test shows its absence (runs/release-1.1.rst).
 - The hold margins alone do not cover the layout; the ECO stage on extracted wires does (doc/plan.rst, Timing
@@ -83,22 +90,25 @@ Open:
   clean checkout, every own check passed, and `make handoff` read back every view with the pin table unchanged
   ([runs/release-2.0.rst](runs/release-2.0.rst)). Its candidate f566874 passed the same way but is not released,
   since the router's pin placer had moved 90 south-edge pins.
-- Release 2.1 is commit e641afa: SIGNOFF PASS with `--release` for both 2.0 and 2.1 on one clean checkout, every
-  own check passed on both layouts, and `make handoff-eco` read back every view of the ECO layout with its pin and
-  lane tables equal to 2.0's ([runs/release-2.1.rst](runs/release-2.1.rst)).
+- Release 2.1 is commit e641afa, an ECO on the routed layout of 2.0: SIGNOFF PASS with `--release` for both 2.0 and
+  2.1 on one clean checkout, every own check passed on both layouts, and `make handoff-eco` read back every view of
+  the ECO layout with its pin and lane tables equal to 2.0's ([runs/release-2.1.rst](runs/release-2.1.rst)). It is
+  rebuilt by `make signoff` and `make handoff-eco` on a checkout of e641afa, whose ECO build later commits retire.
+- Release 3.0: pending its release run ([runs/release-3.0.rst](runs/release-3.0.rst)).
 
 ## Use
 
 Sign-off is the machine's `signoff` command. Synthesis, layout, simulation and equivalence use the tools in
 [tools/README.rst](tools/README.rst), and open tools do the rest ([doc/usage.rst](doc/usage.rst)). A new checkout
-goes through `make layout`, `make -k test`, `make signoff`, `make handoff` and `make handoff-eco`.
+goes through `make layout`, `make -k test`, `make signoff` and `make handoff`.
 
 | command | what it does |
 |---|---|
-| `make -k test` | the test command that CI runs, in four streams |
-| `make layout` | synthesis to GDS in build/final, about five minutes |
-| `make signoff` | the ECO of release 2.1, then sign-off and the own checks on both layouts side by side |
-| `make handoff`, `make handoff-eco` | the hand-off views of release 2.0 and of release 2.1, each read back |
-| `make proof-decoder-gate` | the decoder gate's proof, outside the test command while it is undecided |
+| `make -k test` | the test command that CI runs, in three streams |
+| `make layout` | synthesis to GDS in build/final, spare cells included, about five minutes |
+| `make signoff` | sign-off of the final layout in both modes at 14 threads, then the own checks, scan shift and reset check |
+| `make handoff` | the hand-off views, each read back |
+| `make proof-decoder-gate` | the decoder gate's proof, about three minutes, also run by the test command |
+| `make spares-report`, `make spares-picture` | the spare cells of a layout by cluster, region and cell, and the placed layout with them marked |
 
 [doc/usage.rst](doc/usage.rst) has every command, build/ and the repository's folders.
