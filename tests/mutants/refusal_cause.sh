@@ -140,13 +140,7 @@ mutant running_fall_arm_gate_stuck1 $control 's/end else if ((state == IDLE) \&\
 declare -A known=(
   [load_refusal_stuck1]="loaded in an accepted arm's setup phase and cleared by its write strobe, so seen only by a master that drops a transfer"
   [result_in_reset_missing]="read only while awaiting_result is set, which an APB reset clears and only an accepted arm sets, on the edge that clears result_in"
-  [result_req_reset_drop]="the APB side then sees the request low with the clear request, so a result near the reset gives an abort instead of a kept result, both outcomes the interface allows; running holds busy"
-  [ack_reset_hold]="the acknowledge is read on the APB side only through apb_clear_pending, and during the core reset core_clear_pending already holds busy, the refusal's handshake bit and the result load"
-  [ack_reset_drop]="busy may read 0 for a cycle between the end of an APB reset's handshake and cycle H of a core reset, which the interface allows, since an idle core reads as idle until H"
-  [ack_result_gate_stuck1]="the APB side's own clear request holds busy until it sees the acknowledge, and result_seen_low keeps the old request out"
-  [clear_apb_gate_stuck1]="the clear request can then fall as the acknowledge of an APB reset rises, but the APB side's own clear request holds busy and blocks the result load"
-  [running_fall_apb_gate_stuck1]="running then falls during an APB reset's handshake once L1 has taken the aborted result; only ARM_REFUSAL.occasion of an arm refused then changes, and the interface allows it either way"
-  [running_fall_arm_gate_stuck1]="every occasion outlasts the arm request's round trip, so the request is always seen low before the occasion ends"
+  [running_fall_arm_gate_stuck1]="the arm request falls on the APB side no later than the result acknowledge rises, and running can fall only two core edges after the core sees that acknowledge"
 )
 
 # BUILD AND RUN

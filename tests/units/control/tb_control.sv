@@ -1555,6 +1555,51 @@ module tb_control;
     run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
   endtask
 
+  // A core reset during the handshake of an APB reset: once the core has raised the acknowledge, and long enough to
+  // outlast the APB reset, so that the APB side acknowledges the core's clear request while its own is still up
+  task automatic test_status_word();
+    test_name = "status_word";
+    for (int offset = 0; offset < 12; offset++) begin
+      test_reconfigure();
+      if (offset % 2 == 1) begin
+        pass_enabled = 1'b0;
+        write_expect(CTRL, 32'h1, 1'b0);
+        core_cycles(4 * offset);
+      end
+      fork
+        apb_reset(16);
+        begin
+          wait (apb_clear_ack);
+          core_cycles(offset);
+          core_reset(16);
+        end
+      join
+      wait_idle(200);
+      test_reconfigure();
+      read_expect(RESULT, 32'h0, 1'b0);
+      read_expect(ERRORS, 32'h0, 1'b0);
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      test_reconfigure();
+      if (offset % 2 == 1) begin
+        pass_enabled = 1'b0;
+        write_expect(CTRL, 32'h1, 1'b0);
+      end
+      fork
+        apb_reset(16);
+        begin
+          apb_idle(2);
+          core_reset(60 + 6 * offset);
+        end
+      join
+      wait_idle(200);
+      test_reconfigure();
+      read_expect(RESULT, 32'h0, 1'b0);
+      read_expect(ERRORS, 32'h0, 1'b0);
+    end
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+  endtask
+
   // (e) Both resets at their minimum length from a random start state, together or one at a time
   task automatic test_random_start(input int order);
     test_name = $sformatf("random_start_%0d", order);
@@ -1682,22 +1727,45 @@ module tb_control;
     end
   end
 
-  // Half the resets wait for an occasion, so that most of them meet one
+  // A core reset that starts during an APB reset and may outlast its handshake
+  task automatic random_core_reset_in_apb_reset();
+    #($urandom_range(0, 100) * 1ns);
+    core_resets++;
+    core_reset_at = $realtime;
+    core_reset_since_clear = 1'b1;
+    core_reset(16 + $urandom_range(0, 100));
+  endtask
+
+  // Half the resets wait for an occasion or a result request, so that most of them meet one
   task automatic random_resets();
     while (resets_on) begin
-      if ($urandom_range(0, 1) == 0) begin
-        wait (occasion_running || !resets_on);
-        #($urandom_range(0, 800) * 1ns);
-      end else begin
-        #($urandom_range(50, 2500) * 1ns);
-      end
+      case ($urandom_range(0, 3))
+        0: begin
+          wait (occasion_running || !resets_on);
+          #($urandom_range(0, 800) * 1ns);
+        end
+        1: begin
+          wait (result_req || !resets_on);
+          #($urandom_range(0, 6) * 1ns);
+        end
+        default: begin
+          #($urandom_range(50, 2500) * 1ns);
+        end
+      endcase
       if (!resets_on) begin
         break;
       end
       if ($urandom_range(0, 3) == 0) begin
         apb_resets++;
         apb_reset_events++;
-        apb_reset(16 + $urandom_range(0, 4));
+        if ($urandom_range(0, 1) == 0) begin
+          apb_reset(16 + $urandom_range(0, 4));
+        end else begin
+          fork
+            apb_reset(16 + $urandom_range(0, 4));
+            random_core_reset_in_apb_reset();
+          join
+        end
         apb_reset_events++;
       end else begin
         core_resets++;
@@ -1906,6 +1974,104 @@ module tb_control;
     end
   end
 
+  // STATUS WORD CHECKS
+  // Each core edge is judged on the word just before it and 1 ps after it, because some tests force these flops
+  // while the core clock is stopped. What the core has seen of the APB requests is taken from the bench's
+  // synchronizer model.
+`ifndef ARM_ACK_PORT
+  logic [3:0] status_word;
+
+  assign status_word = {occasion_running, result_req, apb_clear_ack, core_clear_req};
+
+  // Situations that the rules are about. The directed run and the reset runs must meet each one but the last, which
+  // no run has met, since the core sees the arm request low before an occasion can end.
+  string status_situations[8] = '{
+    "core reset meets result_req",
+    "core reset meets running",
+    "core reset meets apb_clear_ack",
+    "core reset drops apb_clear_ack",
+    "APB clear request meets result_req",
+    "APB clear request holds core_clear_req",
+    "APB clear request holds running",
+    "arm request holds running"
+  };
+  int status_cover[8];
+
+  always @(posedge core_clk) begin
+    logic [3:0] old_word;
+    logic [3:0] new_word;
+    logic [3:0] rose;
+    logic [3:0] fell;
+    logic       in_reset;
+    logic       arm_seen;
+    logic       apb_clear_seen;
+    logic       core_ack_seen;
+    logic       idle;
+
+    old_word = status_word;
+    in_reset = !core_rst_n;
+    arm_seen = u_occ.u_arm_req_sync.q;
+    apb_clear_seen = u_occ.u_apb_clear_req_sync.q;
+    core_ack_seen = u_occ.u_core_clear_ack_sync.q;
+    idle = (u_occ.state == 3'd0);
+    #1;
+    new_word = status_word;
+    rose = new_word & ~old_word;
+    fell = old_word & ~new_word;
+
+    if (checking) begin
+      // Rules
+      if ((|rose) && (|fell)) begin
+        fail($sformatf("status word rose %04b and fell %04b on one core edge (running, result_req, apb_clear_ack, core_clear_req)",
+                       rose, fell));
+      end
+      if (fell[0] && rose[1]) begin
+        fail("core_clear_req fell on the edge that raised apb_clear_ack");
+      end
+      if (in_reset && !old_word[0] && (new_word != {old_word[3:1], 1'b1})) begin
+        fail($sformatf("first core reset edge took the status word from %04b to %04b", old_word, new_word));
+      end
+      if (in_reset && old_word[0] && (new_word != 4'b0001)) begin
+        fail($sformatf("core reset edge after the clear request took the status word from %04b to %04b", old_word, new_word));
+      end
+      if (!in_reset && fell[0] && apb_clear_seen) begin
+        fail("core_clear_req fell while the core saw the APB clear request");
+      end
+      if (!in_reset && fell[3] && apb_clear_seen) begin
+        fail("running fell while the core saw the APB clear request");
+      end
+      if (!in_reset && fell[3] && arm_seen) begin
+        fail("running fell before the core had seen the arm request low");
+      end
+      if (rose[1] && (in_reset || old_word[2])) begin
+        fail($sformatf("apb_clear_ack rose with result_req %0b before the edge, core reset %0b", old_word[2], in_reset));
+      end
+
+      // Coverage
+      status_cover[0] <= status_cover[0] + int'(in_reset && !old_word[0] && old_word[2]);
+      status_cover[1] <= status_cover[1] + int'(in_reset && !old_word[0] && old_word[3]);
+      status_cover[2] <= status_cover[2] + int'(in_reset && !old_word[0] && old_word[1]);
+      status_cover[3] <= status_cover[3] + int'(in_reset && old_word[0] && old_word[1]);
+      status_cover[4] <= status_cover[4] + int'(!in_reset && apb_clear_seen && old_word[2]);
+      status_cover[5] <= status_cover[5] + int'(!in_reset && apb_clear_seen && core_ack_seen && old_word[0]);
+      status_cover[6] <= status_cover[6] + int'(!in_reset && apb_clear_seen && !arm_seen && idle && old_word[3]);
+      status_cover[7] <= status_cover[7] + int'(!in_reset && arm_seen && idle && old_word[3]);
+    end
+  end
+
+  function automatic void report_status_word(input bit required);
+    for (int i = 0; i < 8; i++) begin
+      $display("status word: %0d edges with %s", status_cover[i], status_situations[i]);
+      if (required && i < 7 && status_cover[i] == 0) begin
+        fail($sformatf("no edge with %s", status_situations[i]));
+      end
+    end
+  endfunction
+`else
+  function automatic void report_status_word(input bit required);
+  endfunction
+`endif
+
   // MAIN
   initial begin
     string selected;
@@ -1952,7 +2118,9 @@ module tb_control;
       test_reset_offsets();
       test_result_poll();
       test_power_up_order();
+      test_status_word();
     end
+    report_status_word(selected == "all" || selected == "resets");
     if (failures == 0) begin
       $display("PASS %s", selected);
       $finish;
