@@ -411,8 +411,8 @@ requirements, the plan and the changed interface gave rows F1 to F9.
      - serious
      - half a core period (556 ps) on every path into the word's first stage, from the other clocks only; with 80
        ps of core skew the two changes arrive at least 475 ps apart in order (plan, Release 3.0)
-     - sign-off slack and exceptions on the bound (met on the layout of b59ab57); the order of the core's changes
-       in the control unit bench
+     - sign-off slack and exceptions on the bound (met on the layout of b59ab57); the order of the core's changes,
+       checked on every core edge by the control unit bench (six mutants that break it are caught)
    * - F4
      - A bench model that delays each bit of the word by a cycle at random reorders changes one core edge apart,
        so a correct design fails, and one that delays the whole word never shows a mixed sample.

@@ -175,8 +175,13 @@ reset; it locates H and E from ``STATUS`` alone, since the bench does not reach 
 against the interface's bounds. The control unit bench gained the synchronizer model and a resets run.
 
 The mutant probe of the refusal and crossing logic (tests/mutants/refusal_cause.sh) now runs on rtl/ and holds 83
-one-bit mutants, 43 of them in release 3.0's logic. 74 are caught (37 by the control unit bench, 37 by the top-level bench) and 9 survive, each listed
-with its reason in tests/mutants/README.rst.
+one-bit mutants, 43 of them in release 3.0's logic. The first full run caught 74. Six of the nine survivors changed the order of the core's status bits
+without a difference at the interface, so the control unit bench now checks the plan's rules for the status word on
+every core edge, with a directed run and a reset mix that reach each case. The full probe then caught 80 of 83 (45
+by the unit bench, 35 by the top-level bench, about 70 minutes on three cores). The three survivors are listed in
+tests/mutants/README.rst: an accepted arm's refusal load, seen only by a master that drops a transfer; the reset of
+``result_in``, which is equivalent; and the arm gate on ``running``'s fall, which the protocol makes redundant by an
+argument, not a proof.
 
 Sign-off's mutant draw follows the RTL, which changed, so it holds other mutants than release 2.1's. It leaves eight
 survivors: the seven of earlier releases and ``rtl/decoder_crc_feed.sv:34``, which makes the CRC feed push after
@@ -196,5 +201,6 @@ Open
 - F1: a core reset in the few core cycles after L1 has taken a result but before it reaches ``RESULT`` shows an
   abort in ``RESULT``; the interface says so, and no bench run drives that window.
 - The gap-free ``busy`` rests on the half-period bound, which sign-off's slack check holds, and on the core never
-  raising one bit of the word while lowering another, which the unit bench asserts; no proof covers the crossing.
-- Nine mutants of the probe and one new survivor of sign-off's draw (Tests above).
+  raising one bit of the word while lowering another, which the unit bench checks on every core edge; no proof
+  covers the crossing.
+- Three mutants of the probe and one new survivor of sign-off's draw (Tests above).

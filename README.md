@@ -45,7 +45,7 @@ release 3.0 is not signed off.
 | DRC and LVS | clean | no violation (46,550 markers of the 15 rules that stock blocks break, not judged), LVS clean, router 0 violations | sign-off drc, lvs, routing |
 | arms and core resets | an arm is refused with its cause or ends in a result or an abort; `busy` has no gap at a core reset | the bench's reset sweep (8 core-clock phases, every APB cycle around a core reset) and the control unit bench with a synchronizer model pass; on release 2.1's RTL both fail | sign-off bench; tests/units/control |
 | gate-level bench | every run from four starts on both netlists | to be read from the release run (24 of 24 in release 2.1) | sign-off gatesim |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 96.1% lines, 93.3% branches; 26 of 30 and 16 of 20 caught; 74 of 83 mutants of the crossing and refusal logic caught | sign-off coverage, mutants; tests/mutants/refusal_cause.sh |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 96.1% lines, 93.3% branches; 26 of 30 and 16 of 20 caught; 80 of 83 mutants of the crossing and refusal logic caught | sign-off coverage, mutants; tests/mutants/refusal_cause.sh |
 | scan | eight chains, each shifting its pattern | 5 x 1,749, 391, 2 x 468 flops (10,072 scan flops); all pass from eight start states; the 34 spare flops outside the chains | own scan shift simulation |
 | reset | no control output unknown after each reset | every reset case passes from unknown and from random start states | own four-state reset check |
 | decoder clock gate | changes nothing but power | every register behind the gate holds while it is closed, proved by k-induction in 192 s | make proof-decoder-gate |
@@ -67,11 +67,11 @@ signoff/pending is empty. Open:
   abort for it (doc/design_review.rst, F1); the interface says so, and no bench run drives that window. Closing it
   needs the result request to survive a core reset.
 - The gap-free `busy` rests on the half-period bound on the status word's paths, which sign-off's slack check
-  holds, and on the order of the core's status changes, which the control unit bench checks; no proof covers the
-  crossing itself.
-- Nine of the 83 mutants of the crossing and refusal logic survive the probe (tests/mutants/README.rst), and one
-  new survivor of sign-off's draw, `decoder_crc_feed.sv:34`, pushes past the end of the interleaver scan where
-  nothing pops (runs/release-3.0.rst).
+  holds, and on the order of the core's status changes, which the control unit bench checks on every core edge; no
+  proof covers the crossing itself.
+- Three of the 83 mutants of the crossing and refusal logic survive the probe, one of them equivalent and one shown
+  harmless only by an argument (tests/mutants/README.rst), and one new survivor of sign-off's draw,
+  `decoder_crc_feed.sv:34`, pushes past the end of the interleaver scan where nothing pops (runs/release-3.0.rst).
 - Four smaller power savings were left, each with its figure (doc/plan.rst, Power).
 - The core tree is the tree builder's, not the planned trunk (doc/plan.rst, Clock trees). Twelve of the 34 spare
   flops hang on leaf buffers of their own.
