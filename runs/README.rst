@@ -298,3 +298,14 @@ a later run whose main figures lie more than 2% from it.
      -
      - proved, 374 hold checks, 2-step k-induction, 192 s
      - release-3.0.rst, proofs/decoder_gate/README.rst
+   * - release 3.0, make signoff SIGNOFF_ARGS=--release and make handoff on a clean checkout
+     - 40a8d98
+     - GDS, whole sign-off run with nothing open (29 passed, record 18 of 18), own checks, scan shift, reset check,
+       every view read back
+     - +62.9 (sign-off, SS)
+     - 0
+     - +8.9 (FF)
+     - router 0 violations
+     - clean (46,550 stock markers), LVS clean
+     - the layout of b59ab57 (final DEF 5b5dcf4db7ba); released as 3.0
+     - release-3.0.rst

@@ -7,10 +7,9 @@ Release 3.0 is laid out again from the RTL, in the outline, pins and lane floorp
 core reset, ends every accepted arm that a core reset meets as an abort that the registers show, holds the decoder's
 CRC feed while the unit gate is closed, and carries 514 spare cells for metal-only ECOs (interface, APB and Core
 reset; plan, Release 3.0 and Spare cells). Release 2.1's figures below come from its release run of e641afa
-(runs/release-2.1.rst). Release 3.0's come from its layout, built from commit b59ab57 (final DEF sha256 5b5dcf4db7ba; later
-commits change no layout input): a sign-off run with ``--only`` of every check of the layout (19 passed), the record
-run of the bench, placement, size, exceptions, constrained, slack, routing and power, and the own checks, scan shift,
-hold report and spares report on that layout.
+(runs/release-2.1.rst). Release 3.0's come from its release run of commit 40a8d98 (Release run below), which rebuilt the
+layout of b59ab57 (final DEF sha256 5b5dcf4db7ba) and gave the same figures as the earlier sign-off runs with
+``--only`` on it; the hold report and the spares report were run on that layout.
 
 The change
 ==========
@@ -192,8 +191,32 @@ it, and the gate proof does not cover it since it changes no hold.
 Release run
 ===========
 
-The release run of a clean checkout with an empty build folder is pending; until it passes, release 3.0 is not
-signed off.
+On a clean checkout of commit 40a8d98 with an empty build folder, ``make signoff SIGNOFF_ARGS=--release`` took 87
+minutes (a CI dry run shared the machine for 38 of them) and rebuilt the layout with the same final DEF (sha256
+5b5dcf4db7ba)::
+
+   PASS  routing      5 of 5 items passed, 2724 s
+   PASS  drc          3 of 3 items passed, 3646 s
+   PASS  gatesim      24 of 24 items passed, 4363 s
+   PASS  mutants      2 of 2 items passed, 4240 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS wus: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure in the table above is this run's (setup +62.9 ps at SS, hold +8.9 ps at FF, 17.96 mW and 2,854 nJ a
+workload, 0.37% IR drop, no DRC violation with 46,550 stock markers, LVS clean). The bench gave a worst wake latency
+of 16,057 core cycles and 1,912 cycles a candidate, coverage was 96.1% of lines and 93.3% of branches, and the
+mutants 26 of 30 and 16 of 20. In the same run the utilization check (57.3%, SLVT 11.0%), the clock skew check, the
+lane report, the scan shift (eight chains, 5,263 cycles) and the four-state reset check (16 starts) passed.
+
+``make handoff`` then built every view in 2 minutes 36 seconds and read each back (``GDS READ BACK PASS``, ``MODEL
+COMPARE PASS: 606 figures, 0 hiding more than 1 ps``, ``PIN ORDER PASS``, 123 of 123 signal pins at their fixed
+points). The pin table it wrote differs from doc/pins.rst only in the DEF hash of its heading, and the lane table
+from the lane report moved by at most a picosecond a figure; both are written again from this layout.
+
+A CI dry run of .ci/run on a fresh clone of ab42de7 with an empty HOME gave CI PASS in 37 minutes 36 seconds while
+the release run used 14 threads. An earlier dry run of a6d9141, in 12 minutes 45 seconds beside the record run's power check, had every
+step pass but the estimator unit bench, which stopped on a lint warning for the package's ``DECODER_PES``; 0864f3a
+mends it.
 
 Open
 ====

@@ -139,3 +139,15 @@ and ``make handoff`` and ``make handoff-eco`` write their hand-off views. The co
 gate's proof and its make rules, the mutant probe of the new logic, the routed picture of 2.1, and documents and
 records. None changes an input of either layout or a sign-off configuration. signoff/pending gains one row, under
 the project's own key for the proof.
+
+Release 3.0
+===========
+
+Release 3.0 is laid out again from the RTL in release 2.0's outline, pins and lane floorplan. It takes release 2.1's
+patches into rtl/ and tb/, sends the core's status to APB as one word, ends every accepted arm that a core reset meets
+in a result or an abort that the registers show, holds the decoder's CRC feed while its gate is closed, and carries
+514 spare cells (runs/release-3.0.rst). It is commit 40a8d98, signed off with ``--release`` on a clean checkout, with
+every own check passed and every hand-off view read back. Release 2.1's ECO build is retired: a checkout of e641afa
+rebuilds 2.1 with ``make signoff`` and ``make handoff-eco``. The commits after 40a8d98 add the unit bench's checks of
+the status word, the pin and lane tables written from the released layout, and records; none changes an input of the
+layout or the sign-off configuration, and signoff/pending is empty.

@@ -17,11 +17,11 @@ The picture is the routed layout of release 3.0 (final DEF sha256 5b5dcf4db7ba),
 
 ## Targets and results
 
-The figures are those of release 3.0's layout (final DEF sha256 5b5dcf4db7ba, built from commit b59ab57, whose
-layout inputs are those of later commits): sign-off runs with `--only` of every check but those of the bench
-(runs/README.rst), the record run of the bench, and the own checks, scan shift and hold report on that layout
-([runs/release-3.0.rst](runs/release-3.0.rst)). The release run of a clean checkout is pending, and until it passes
-release 3.0 is not signed off.
+The figures are those of release 3.0, from its release run: `make signoff SIGNOFF_ARGS=--release` on a clean checkout
+of commit 40a8d98 with an empty build folder, which rebuilt the layout (final DEF sha256 5b5dcf4db7ba), signed it off
+and ran the own checks on it ([runs/release-3.0.rst](runs/release-3.0.rst)). The hold-cell count comes from `make
+hold-report` and the spares from `make spares-report` on the same layout. Later commits change no input of the layout
+or the sign-off configuration.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -29,9 +29,9 @@ release 3.0 is not signed off.
 | lane and APB clocks | 2712 ps, 5000 ps | every lane bit: setup at least +352.4 ps, hold at least +398.4 ps on both edges at every corner | own lane report, sign-off slack |
 | hold at every corner | met | +25.3 ps at SS, +15.6 at TT, +8.9 at FF | sign-off slack |
 | shift mode | 100 MHz | setup +3,974 ps, hold +8.9 ps | sign-off slack |
-| wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 in release 2.1; to be read from the release run | sign-off goals, the bench's worst run |
-| cycles a candidate | at most 2,100 | 1,912 (record run) | sign-off goals |
-| power on the workload | plan: at most 19.5 mW, macros at most 14.4 mW | 17.96 mW, 13.68 of it in the macros | sign-off power, goals |
+| wake latency at `DECODER_PES` = 4 | at most 17,500 core cycles | 16,057 (worst case: eight AL 16 candidates, K = 164, none passing) | sign-off goals, the bench's worst run |
+| cycles a candidate | at most 2,100 | 1,912 | sign-off goals |
+| power on the workload | plan: at most 19.5 mW, macros at most 14.4 mW | 17.96 mW, 13.68 of it in the macros; 2,854 nJ a workload | sign-off power, goals |
 | cells | about 50,000 planned, 100,000 ceiling | 57,084 synthesized; 63,171 standard cells in the routed layout, 346 of them hold cells and 514 spares | sign-off size, placement; own hold report and spares report |
 | spare cells | plan: 0.5 to 1% of the cells, four clusters at the control registers, none more than 40 um from any cell | 514 (0.84%) in 30 clusters, 4 at the control registers, 34 flops | own floorplan check, spares report |
 | SLVT share | at most 32% of cells | 11.0% | own utilization check |
@@ -44,8 +44,8 @@ release 3.0 is not signed off.
 | static IR drop | 3% a rail at 1.5 mW a macro | 0.37% (2.62 mV), fed at the block's pins (estimate) | sign-off ir |
 | DRC and LVS | clean | no violation (46,550 markers of the 15 rules that stock blocks break, not judged), LVS clean, router 0 violations | sign-off drc, lvs, routing |
 | arms and core resets | an arm is refused with its cause or ends in a result or an abort; `busy` has no gap at a core reset | the bench's reset sweep (8 core-clock phases, every APB cycle around a core reset) and the control unit bench with a synchronizer model pass; on release 2.1's RTL both fail | sign-off bench; tests/units/control |
-| gate-level bench | every run from four starts on both netlists | to be read from the release run (24 of 24 in release 2.1) | sign-off gatesim |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 96.1% lines, 93.3% branches; 26 of 30 and 16 of 20 caught; 80 of 83 mutants of the crossing and refusal logic caught | sign-off coverage, mutants; tests/mutants/refusal_cause.sh |
+| gate-level bench | every run from four starts on both netlists | 24 of 24 | sign-off gatesim |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 96.1% lines, 93.3% branches; 26 of 30 and 16 of 20 caught; 80 of 83 mutants of the crossing and refusal logic caught | sign-off coverage, mutants; tests/mutants/refusal_cause.sh on ab42de7 |
 | scan | eight chains, each shifting its pattern | 5 x 1,749, 391, 2 x 468 flops (10,072 scan flops); all pass from eight start states; the 34 spare flops outside the chains | own scan shift simulation |
 | reset | no control output unknown after each reset | every reset case passes from unknown and from random start states | own four-state reset check |
 | decoder clock gate | changes nothing but power | every register behind the gate holds while it is closed, proved by k-induction in 192 s | make proof-decoder-gate |
@@ -55,9 +55,9 @@ and hold slack at the SRAM pins, which the worst slacks above include, and the p
 
 ## What is closed and what is open
 
-Release 3.0's layout passes every sign-off check of the layout in both modes at every corner, and the bench,
-coverage and mutant checks pass on its RTL; the whole release run of a clean checkout is pending, so release 3.0 is
-not yet signed off. It fixes the two faults that release
+Release 3.0 is commit 40a8d98: SIGNOFF PASS with `--release` and nothing open (29 passed, record 18 of 18) on a clean
+checkout, in both modes at every corner, with every own check, the scan shift and the four-state reset check passed,
+and `make handoff` read back every view with the pin order of doc/pins.rst. It fixes the two faults that release
 2.1's review left open (doc/design_review.rst, E1 and E2): `busy` has no gap at a core reset, since the core's
 status crosses to APB as one word, and an arm accepted in the window before the APB side sees a core reset ends as
 an abort in `RESULT` with `ERRORS` [7] (doc/interface.rst, Core reset). The decoder gate's proof is decided, and
@@ -94,7 +94,9 @@ signoff/pending is empty. Open:
   2.1 on one clean checkout, every own check passed on both layouts, and `make handoff-eco` read back every view of
   the ECO layout with its pin and lane tables equal to 2.0's ([runs/release-2.1.rst](runs/release-2.1.rst)). It is
   rebuilt by `make signoff` and `make handoff-eco` on a checkout of e641afa, whose ECO build later commits retire.
-- Release 3.0: pending its release run ([runs/release-3.0.rst](runs/release-3.0.rst)).
+- Release 3.0 is commit 40a8d98: SIGNOFF PASS with `--release` and nothing open (29 passed, record 18 of 18) on a
+  clean checkout in 87 minutes, every own check passed, and `make handoff` read back every view, with every pin at
+  its point in doc/pins.rst and the lane floorplan of 2.0 ([runs/release-3.0.rst](runs/release-3.0.rst)).
 
 ## Use
 
