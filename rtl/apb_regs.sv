@@ -22,10 +22,11 @@ module apb_regs
   output logic        apb_clear_req,
   input  logic        apb_clear_ack,
   input  logic        core_clear_req,
-  output logic        core_clear_ack
+  output logic        core_clear_ack,
+  input  logic        result_taken          // L1 has taken the occasion's result
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_5330;
+  localparam logic [31:0] ID_VALUE = 32'h5755_5331;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
@@ -53,13 +54,14 @@ module apb_regs
   logic result_req_sync;
   logic apb_clear_ack_sync;
   logic core_clear_req_sync;
+  logic result_taken_sync;
 
   wus_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_core_status_sync (
     .clk (apb_clk),
-    .d   ({occasion_running, result_req, apb_clear_ack, core_clear_req}),
-    .q   ({running_sync, result_req_sync, apb_clear_ack_sync, core_clear_req_sync})
+    .d   ({occasion_running, result_req, apb_clear_ack, core_clear_req, result_taken}),
+    .q   ({running_sync, result_req_sync, apb_clear_ack_sync, core_clear_req_sync, result_taken_sync})
   );
 
   // CLEAR HANDSHAKES
@@ -323,20 +325,24 @@ module apb_regs
   end
 
   // CORE RESET ABORT
-  // An accepted arm stays open until its occasion has ended, that is until running falls with its result in.
-  // A core reset seen before then sets ERRORS[7], and loads an abort into RESULT if no result had arrived.
+  // An accepted arm stays open until its occasion has ended, that is until L1 has taken the result and the result
+  // is in RESULT. The core raises result_taken before running falls and holds it through its reset until our
+  // acknowledge, so the sample that first shows a core reset also shows whether L1 had taken the result. A core
+  // reset seen while the arm is open sets ERRORS[7], and loads an abort into RESULT if no result had arrived.
   logic awaiting_result;
   logic result_in;
+  logic occasion_over;
   logic core_abort;
 
-  assign core_abort = awaiting_result && core_clear_pending;
+  assign occasion_over = result_in && result_taken_sync;
+  assign core_abort = awaiting_result && core_clear_pending && !occasion_over;
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       awaiting_result <= 1'b0;
     end else if (write_strobe && arm_write) begin
       awaiting_result <= 1'b1;
-    end else if (core_abort || (result_in && !running_sync)) begin
+    end else if (core_abort || occasion_over) begin
       awaiting_result <= 1'b0;
     end
   end

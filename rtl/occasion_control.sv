@@ -7,7 +7,8 @@ module occasion_control
 
   input  config_t     apb_config,
   input  logic        arm_req,
-  output logic        occasion_running,     // with result_req, apb_clear_ack and core_clear_req, one status word
+  output logic        occasion_running,     // with result_req, apb_clear_ack, core_clear_req and result_taken,
+                                            // one status word
   output logic        result_req,
   input  logic        result_ack,
   output result_t     result,
@@ -15,6 +16,7 @@ module occasion_control
   output logic        apb_clear_ack,
   output logic        core_clear_req,
   input  logic        core_clear_ack,
+  output logic        result_taken,
 
   output config_t     cfg,
 
@@ -57,6 +59,7 @@ module occasion_control
   output logic [5:0]  result_field,
   output logic        result_error,
   input  logic        l1_valid,
+  input  logic        l1_ready,
   input  logic        l1_detected,
   input  logic        l1_wake,
   input  logic [4:0]  l1_dormancy,
@@ -75,6 +78,9 @@ module occasion_control
   state_t state;
   logic   send_to_apb;              // no APB reset since the arm
   logic   result_pending;           // result not yet offered to APB
+  logic   l1_took;                  // L1 has taken this occasion's result
+  logic   l1_take;                  // L1 takes it on this edge
+  logic   take_unshown;             // L1's take not yet in result_taken
 
   // CROSSINGS FROM APB
   logic arm_req_sync;
@@ -111,10 +117,10 @@ module occasion_control
   logic core_clear_pending;
 
   // STATUS WORD
-  // APB reads occasion_running, result_req, apb_clear_ack and core_clear_req through one synchronizer. An edge
-  // may raise some of them or lower some, never both, so that APB sees no gap between two busy states: in our
-  // reset core_clear_req rises first and the others fall one edge later, and an APB reset takes result_req
-  // down one edge before its acknowledge rises.
+  // APB reads occasion_running, result_req, apb_clear_ack, core_clear_req and result_taken through one
+  // synchronizer. An edge may raise some of them or lower some, never both, so that APB sees no gap between two
+  // busy states: in our reset core_clear_req rises first and the others fall one edge later, and an APB reset
+  // takes result_req down one edge before its acknowledge rises. result_taken follows the others (L1'S TAKE).
 
   // An APB reset is answered in the cycle after the one that clears our handshake flops, so the acknowledge
   // never runs ahead of them
@@ -130,10 +136,11 @@ module occasion_control
 
   // Our own reset holds core_clear_req until APB has cleared its side, and arm requests stay
   // ignored until APB's acknowledge has fallen again. It waits while an APB reset is being answered,
-  // so that it never falls on the edge that raises apb_clear_ack.
+  // so that it never falls on the edge that raises apb_clear_ack. A take of L1's that result_taken does not
+  // show yet goes first, one edge ahead of the request, so that APB never sees the request without it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_clear_req <= 1'b1;
+      core_clear_req <= core_clear_req | !take_unshown;
     end else if (core_clear_ack_sync && !apb_clear_req_sync) begin
       core_clear_req <= 1'b0;
     end
@@ -409,13 +416,18 @@ module occasion_control
   end
 
   // Running is also the arm's acknowledge: it rises with the accept and falls, once the occasion has
-  // ended, only after the request has been seen low, so that APB cannot miss it
+  // ended, only after the request has been seen low, so that APB cannot miss it, and only after result_taken,
+  // so that APB sees L1's take first
+  logic running_fall;
+
+  assign running_fall = (state == IDLE) && !arm_req_sync && !apb_clear_req_sync && (result_taken || !l1_took);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occasion_running <= occasion_running & !core_clear_req;
     end else if (accept) begin
       occasion_running <= 1'b1;
-    end else if ((state == IDLE) && !arm_req_sync && !apb_clear_req_sync) begin
+    end else if (running_fall) begin
       occasion_running <= 1'b0;
     end
   end
@@ -497,6 +509,45 @@ module occasion_control
       end else if (result_req && result_ack_sync) begin
         result_req <= 1'b0;
       end
+    end
+  end
+
+  // L1'S TAKE
+  // result_taken tells APB that L1 has taken this occasion's result, so that APB ends the occasion as soon as the
+  // result is in RESULT. It rises on the edge of L1's transfer, or on the next one on which no other bit of the
+  // word falls, and falls after the next accept on an edge on which none rises. Our reset raises it on its first
+  // edge for a take not yet shown, and holds it until APB has acknowledged the reset.
+  logic status_rises;           // out of reset, another bit of the word rises on this edge
+  logic status_falls;           // out of reset, another bit of the word falls on this edge
+
+  assign l1_take = (state == DELIVER) && l1_valid && l1_ready;
+  assign take_unshown = (l1_took || l1_take) && !result_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_took <= 1'b0;
+    end else if (accept) begin
+      l1_took <= 1'b0;
+    end else if (l1_take) begin
+      l1_took <= 1'b1;
+    end
+  end
+
+  assign status_rises = (accept && !occasion_running)
+                        || (offer && !result_req && !apb_clear_req_sync)
+                        || (apb_clear_req_sync && !result_req && !apb_clear_ack);
+  assign status_falls = (occasion_running && running_fall && !accept)
+                        || (result_req && (apb_clear_req_sync || result_ack_sync))
+                        || (apb_clear_ack && !(apb_clear_req_sync && !result_req))
+                        || (core_clear_req && core_clear_ack_sync && !apb_clear_req_sync);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_taken <= (result_taken | (!core_clear_req & (l1_took | l1_take))) & !(core_clear_req & core_clear_ack_sync);
+    end else if ((l1_took || l1_take) && !status_falls) begin
+      result_taken <= 1'b1;
+    end else if (!l1_took && !l1_take && !status_rises && !(core_clear_req && !core_clear_ack_sync)) begin
+      result_taken <= 1'b0;
     end
   end
 

@@ -316,6 +316,7 @@ module wus_top #(
   logic        apb_clear_ack;
   logic        core_clear_req;
   logic        core_clear_ack;
+  logic        result_taken;
   logic        result_load;
   logic        result_pass;
   logic [5:0]  result_field;
@@ -334,6 +335,7 @@ module wus_top #(
     .apb_clear_ack     (apb_clear_ack),
     .core_clear_req    (core_clear_req),
     .core_clear_ack    (core_clear_ack),
+    .result_taken      (result_taken),
     .cfg               (cfg),
     .lane_flush        (lane_flush),
     .lane0_flushing    (lane0_flushing),
@@ -369,6 +371,7 @@ module wus_top #(
     .result_field      (result_field),
     .result_error      (result_error),
     .l1_valid          (l1_valid),
+    .l1_ready          (l1_ready),
     .l1_detected       (l1_detected),
     .l1_wake           (l1_wake),
     .l1_dormancy       (l1_dormancy),
@@ -411,7 +414,8 @@ module wus_top #(
     .apb_clear_req    (apb_clear_req),
     .apb_clear_ack    (apb_clear_ack),
     .core_clear_req   (core_clear_req),
-    .core_clear_ack   (core_clear_ack)
+    .core_clear_ack   (core_clear_ack),
+    .result_taken     (result_taken)
   );
 
   // Scan chains are stitched in layout

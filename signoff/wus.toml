@@ -70,8 +70,8 @@ reason = "arm and result handshakes and the clear request after an APB reset, fr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_occasion_control.occasion_running", "u_occasion_control.result_req", "u_occasion_control.apb_clear_ack", "u_occasion_control.core_clear_req"]
-reason = "the core's status word into APB, through one four-bit synchronizer: no edge raises one bit and lowers another (bench: the control unit run with random synchronizer delays)"
+from = ["u_occasion_control.occasion_running", "u_occasion_control.result_req", "u_occasion_control.apb_clear_ack", "u_occasion_control.core_clear_req", "u_occasion_control.result_taken"]
+reason = "the core's status word into APB, through one five-bit synchronizer: no edge raises one bit and lowers another (bench: the control unit run with random synchronizer delays)"
 
 [[crossing]]
 scheme = "qualified"

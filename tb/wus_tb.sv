@@ -887,6 +887,7 @@ module wus_tb;
       "reset_fifo_gap":     return 250;
       "reset_sweep_arm":    return 750;
       "reset_sweep_result": return 500;
+      "reset_after_take":   return 2000;
       "workload":           return 600;
       default:              return 400;
     endcase
@@ -2270,8 +2271,8 @@ module wus_tb;
     apb_read(RESULT_ADDRESS, value, 1'b0, {what, " RESULT"});
     apb_read(ERRORS_ADDRESS, errors, 1'b0, {what, " ERRORS"});
 
-    // After a core reset RESULT holds the result, with ERRORS [7] if the occasion had not ended, or the abort if the
-    // result had not arrived. An APB reset leaves neither.
+    // L1 has taken the result, so after a core reset RESULT holds it with no ERRORS, or the abort with ERRORS [7] if
+    // the result had not arrived. An APB reset leaves neither.
     if (!core_side) begin
       check(value === 32'h0 && errors === 32'h0, $sformatf("%s: RESULT %08h and ERRORS %02h, expected both 0", what,
                                                            value, errors));
@@ -2284,8 +2285,7 @@ module wus_tb;
             && value[10:8] === 3'd0 && value[31:12] === '0,
             $sformatf("%s: RESULT %08h, expected %s, candidate 0, or the abort %08h", what, value,
                       result_text(case_result), abort_word(case_result.wake)));
-      check(errors === 32'h0 || errors === 32'h1 << CORE_RESET_ABORT,
-            $sformatf("%s: ERRORS %02h with the result in RESULT", what, errors));
+      check(errors === 32'h0, $sformatf("%s: ERRORS %02h with the result that L1 took in RESULT", what, errors));
       $display("[%s] %s: result in RESULT, ERRORS %02h", test_name, what, errors);
     end
     apb_write(ERRORS_ADDRESS, errors, 1'b0, {what, " ERRORS clear"});
@@ -2332,6 +2332,209 @@ module wus_tb;
     apb_expect(STATUS_ADDRESS, 32'h0, 32'h3, "STATUS after all four resets");
     apb_expect(ERRORS_ADDRESS, 32'h0, '1, "ERRORS after all four resets");
     recover_and_run("after all four resets");
+  endtask
+
+  // CORE RESET AFTER THE L1 HANDSHAKE
+  // Each trial runs the smallest empty occasion. The handshake's core edge lands at a random time in the APB period,
+  // since the lanes cross into the core, so the delay of the core reset is chosen once that edge is seen: one not
+  // yet tried for the quarter of the APB period that holds the edge. With l1_ready low the delay counts from the
+  // rise of l1_valid.
+  localparam int TAKE_BINS = 4;            // parts of the APB period, from its rising edge
+  localparam int TAKE_RESTARTS = 4;        // core clock restarts before the arm, a quarter of an APB period apart
+  localparam int TAKE_LAST_DELAY = 24;     // core cycles from the handshake to the latest reset start
+  localparam int TAKE_HELD_LAST_DELAY = 12; // the same from l1_valid, with l1_ready low
+  localparam int TAKE_NONE = -1;
+  localparam int TAKE_RESULT = 0;
+  localparam int TAKE_ABORT = 1;
+  localparam int TAKE_WRONG = 2;
+
+  string take_names[3] = '{"result", "abort", "wrong"};
+  int    take_outcome[2][TAKE_BINS][TAKE_LAST_DELAY + 1];
+  int    take_count[2][3];                 // trials by l1_ready low and outcome
+
+  // Time from the last APB rising edge
+  function automatic int apb_phase_of(input longint time_ps);
+    longint phase_ps;
+    phase_ps = (time_ps - apb_phase_ps - 2500) % 5000;
+    if (phase_ps < 0) begin
+      phase_ps += 5000;
+    end
+    return int'(phase_ps);
+  endfunction
+
+  function automatic string take_mark(input int outcome);
+    case (outcome)
+      TAKE_RESULT: return " R";
+      TAKE_ABORT:  return " A";
+      TAKE_WRONG:  return " X";
+      default:     return " -";
+    endcase
+  endfunction
+
+  function automatic int take_last(input bit held);
+    return held ? TAKE_HELD_LAST_DELAY : TAKE_LAST_DELAY;
+  endfunction
+
+  function automatic int take_untried(input bit held);
+    int count;
+    count = 0;
+    for (int bin = 0; bin < TAKE_BINS; bin++) begin
+      for (int delay = 0; delay <= take_last(held); delay++) begin
+        count += take_outcome[held][bin][delay] == TAKE_NONE;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic take_trial(input int trial, input bit held);
+    string       what;
+    bit          ok;
+    bit          wake;
+    int          offset_ps;
+    int          phase_ps;
+    int          bin;
+    int          delay;
+    int          outcome;
+    taken_t      item;
+    longint      edge_cycle;
+    longint      edge_ps;
+    logic [31:0] frequency;
+    logic [31:0] value;
+    logic [31:0] errors;
+    logic [31:0] cycles;
+    logic [31:0] result_word;
+    offset_ps = (trial % TAKE_RESTARTS) * 5000 / TAKE_RESTARTS + 100;
+    what = $sformatf("trial %0d with l1_ready %s, core clock restarted %0d ps after an APB falling edge", trial,
+                     held ? string'("low") : string'("high"), offset_ps);
+    wake = 1'($urandom);
+    program_empty(2, wake);
+    result_word = 32'({case_result.error, 3'd0, case_result.dormancy, case_result.wake, case_result.detected, 1'b1});
+
+    // Occasion
+    restart_core_clock(offset_ps);
+    apb_read(FREQUENCY_OUT_ADDRESS, frequency, 1'b0, {what, ", FREQUENCY_OUT before"});
+    ready_mode = held ? READY_LOW : READY_HIGH;
+    apb_write(CTRL_ADDRESS, 32'h1, 1'b0, {what, ", ARM"});
+    queue_random_lanes(2);
+    if (held) begin
+      edge_cycle = -1;
+      for (int i = 0; i < 20000 && edge_cycle < 0; i++) begin
+        @(negedge core_clk);
+        if (l1_valid === 1'b1) begin
+          edge_cycle = core_cycle;
+        end
+      end
+      ok = edge_cycle >= 0;
+      check(ok, $sformatf("%s: no l1_valid within 20000 core cycles", what));
+    end else begin
+      wait_result(item, ok, 20000, what);
+      edge_cycle = item.take_cycle;
+      if (ok) begin
+        check_l1(item, case_result, what);
+      end
+    end
+    if (!ok) begin
+      ready_mode = READY_HIGH;
+      lanes_drained();
+      wait_idle(what);
+      taken.delete();
+      return;
+    end
+
+    // The clock has run unstopped since the restart, so the edge's time follows from this falling edge. A part of the
+    // period with every delay tried takes the delays again in turn.
+    edge_ps = longint'($realtime / 1ps) - core_high_ps - (core_cycle - edge_cycle) * core_period_ps;
+    phase_ps = apb_phase_of(edge_ps);
+    bin = phase_ps * TAKE_BINS / 5000;
+    delay = trial % (take_last(held) + 1);
+    for (int d = take_last(held); d >= 0; d--) begin
+      if (take_outcome[held][bin][d] == TAKE_NONE) begin
+        delay = d;
+      end
+    end
+    what = $sformatf("core reset %0d core cycles after %s %0d ps after an APB rising edge (%s)", delay,
+                     held ? string'("l1_valid rose") : string'("the L1 handshake"), phase_ps, what);
+    while (core_cycle < edge_cycle + delay) begin
+      @(negedge core_clk);
+    end
+    check(core_cycle == edge_cycle + delay, $sformatf("%s: reached only in core cycle %0d, %0d after the edge",
+                                                      what, core_cycle, core_cycle - edge_cycle));
+
+    // Reset, then its handshake ends
+    core_reset(MINIMUM_RESET_CYCLES);
+    ready_mode = READY_HIGH;
+    lanes_drained();
+    apb_idle(20);
+    wait_idle(what);
+    expect_no_result(100, {what, ", no second L1 result"});
+
+    // The occasion's result without ERRORS, or the abort with ERRORS [7]. With l1_ready low ERRORS [7] comes with both.
+    apb_read(RESULT_ADDRESS, value, 1'b0, {what, ", RESULT"});
+    apb_read(ERRORS_ADDRESS, errors, 1'b0, {what, ", ERRORS"});
+    apb_read(CANDIDATE_CYCLES_ADDRESS, cycles, 1'b0, {what, ", CANDIDATE_CYCLES"});
+    check(cycles === 32'h0, $sformatf("%s: CANDIDATE_CYCLES %08h, expected 0", what, cycles));
+    if (value === result_word && errors === (held ? 32'h1 << CORE_RESET_ABORT : 32'h0)) begin
+      outcome = TAKE_RESULT;
+    end else if (value === abort_word(wake) && errors === 32'h1 << CORE_RESET_ABORT) begin
+      outcome = TAKE_ABORT;
+      apb_expect(FREQUENCY_OUT_ADDRESS, frequency, '1, {what, ", FREQUENCY_OUT kept through the abort"});
+    end else begin
+      outcome = TAKE_WRONG;
+      fail($sformatf("%s: RESULT %08h and ERRORS %02h, expected the result %08h with ERRORS %02h or the abort %08h %s",
+                     what, value, errors, result_word, held ? 32'h1 << CORE_RESET_ABORT : 32'h0, abort_word(wake),
+                     "with ERRORS 80"));
+    end
+    $display("[%s] %s: %s, RESULT %08h, ERRORS %02h", test_name, what, take_names[outcome], value, errors);
+    take_count[held][outcome]++;
+    if (take_outcome[held][bin][delay] == TAKE_NONE || outcome == TAKE_WRONG) begin
+      take_outcome[held][bin][delay] = outcome;
+    end
+
+    // Clean start for the next trial
+    apb_write(ERRORS_ADDRESS, errors, 1'b0, {what, ", ERRORS clear"});
+    apb_read(RESULT_ADDRESS, value, 1'b0, {what, ", RESULT clear"});
+    apb_expect(ERRORS_ADDRESS, 32'h0, '1, {what, ", ERRORS after the clear"});
+    apb_expect(STATUS_ADDRESS, 32'h0, '1, {what, ", STATUS at the end"});
+  endtask
+
+  task automatic test_reset_after_take();
+    int    trial;
+    int    limit;
+    string line;
+    foreach (take_outcome[held, bin, delay]) begin
+      take_outcome[held][bin][delay] = TAKE_NONE;
+    end
+
+    // L1 takes the result at once, then with l1_ready low it is held
+    trial = 0;
+    for (int held = 0; held < 2; held++) begin
+      limit = trial + 4 * TAKE_BINS * (take_last(1'(held)) + 1);
+      while (take_untried(1'(held)) > 0 && trial < limit) begin
+        take_trial(trial, 1'(held));
+        trial++;
+      end
+      check(take_untried(1'(held)) == 0, $sformatf("l1_ready %s: %0d delays and parts of the APB period untried",
+                                                   held ? string'("low") : string'("high"), take_untried(1'(held))));
+    end
+
+    // Outcomes by delay, a column for each quarter of the APB period: R result, A abort, X neither
+    for (int held = 0; held < 2; held++) begin
+      for (int delay = 0; delay <= take_last(1'(held)); delay++) begin
+        line = "";
+        for (int bin = 0; bin < TAKE_BINS; bin++) begin
+          line = {line, take_mark(take_outcome[held][bin][delay])};
+        end
+        $display("[%s] l1_ready %s, delay %2d:%s", test_name, held ? string'("low ") : string'("high"), delay, line);
+      end
+      $display("[%s] l1_ready %s: %0d trials kept the result, %0d ended in the abort, %0d wrong", test_name,
+               held ? string'("low") : string'("high"), take_count[held][TAKE_RESULT], take_count[held][TAKE_ABORT],
+               take_count[held][TAKE_WRONG]);
+    end
+
+    // A sweep that saw only one outcome missed the window
+    check(take_count[0][TAKE_RESULT] > 0 && take_count[0][TAKE_ABORT] > 0,
+          $sformatf("l1_ready high: %0d results kept and %0d aborts, expected both", take_count[0][TAKE_RESULT],
+                    take_count[0][TAKE_ABORT]));
   endtask
 
   // MINIMUM-LENGTH RESETS ACROSS THE LANE FIFO TRANSFERS
@@ -4372,6 +4575,7 @@ module wus_tb;
         "reset_apb":          test_reset_apb();
         "reset_sweep_arm":    test_reset_sweep_arm();
         "reset_sweep_result": test_reset_sweep_result();
+        "reset_after_take":   test_reset_after_take();
         "reset_fifo":         test_reset_fifo();
         "reset_fifo_gap":     test_reset_fifo_gap();
         "lane_clock":         test_lane_clock();

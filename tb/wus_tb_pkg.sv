@@ -21,7 +21,7 @@ package wus_tb_pkg;
   localparam logic [11:0] RESULT_ADDRESS = 12'h060;
   localparam logic [11:0] CANDIDATE_CYCLES_ADDRESS = 12'h064;
 
-  localparam logic [31:0] ID_VALUE = 32'h5755_5330;
+  localparam logic [31:0] ID_VALUE = 32'h5755_5331;
 
   // ERRORS bits
   localparam int LANE0_OVERFLOW = 0;

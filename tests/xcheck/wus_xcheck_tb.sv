@@ -3,7 +3,7 @@ module wus_xcheck_tb;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 16;
   localparam int REPORT_LIMIT = 20;
-  logic [31:0] id_value = 32'h5755_5330;    // +id=HEX for a release that reads another
+  logic [31:0] id_value = 32'h5755_5331;    // +id=HEX for a release that reads another
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
