@@ -50,12 +50,14 @@ xcheck:
 	tools/xcheck.sh $(BUILD)/xcheck
 
 # BENCH IN THE FOUR-STATE SIMULATOR
-# Every run of design.json's bench, from its file list, three at a time; a run passes only on its BENCH PASS line
+# Every run of design.json's bench and the directed runs (BENCH_DIRECTED_RUNS), from its file list, three at a time; a
+# run passes only on its BENCH PASS line
 .PHONY: bench-four-state
 bench-four-state:
 	@mkdir -p $(BUILD)/bench-four-state
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(["--timescale 1ps/1ps"] + d["files"] + ["rtl/models/fakeram_256x64.sv", "rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram7_64x256.sv", "rtl/models/ICGx8DC_ASAP7_75t_L.sv"] + d["bench"]["files"]))' > $(BUILD)/bench-four-state/files.f
-	@python3 -c 'import json; print("\n".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@{ python3 -c 'import json; print("\n".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))'; \
+	  for run in $(BENCH_DIRECTED_RUNS); do echo $$run; done; } \
 	  | xargs -P 3 -I RUN sh -c 'poppy sim -f $(BUILD)/bench-four-state/files.f --top wus_tb --seed 1 +test=RUN +period_ns=1.111 > $(BUILD)/bench-four-state/RUN.log 2>&1; \
 	    if tail -20 $(BUILD)/bench-four-state/RUN.log | grep -q "^BENCH PASS"; then echo "pass RUN"; else echo "FAIL RUN"; exit 1; fi'
 
