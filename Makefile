@@ -64,6 +64,11 @@ test-signoff: lock bench
 test-flow: place spares equivalence early check check-test
 test-benches: bench-four-state model units xcheck xcheck-test proof-decoder-gate
 
+# Bench runs outside design.json's list, run in the four-state simulator only. reset_after_take sweeps a core reset
+# over the 25 core cycles after the L1 handshake in each quarter of the APB period, about 300 occasions, which sign-off's
+# gate-level runs of every bench run would take an estimated 70 minutes to repeat (2.5 times reset_sweep_arm).
+BENCH_DIRECTED_RUNS = reset_after_take
+
 lock:
 	signoff lock
 
@@ -154,6 +159,13 @@ lane-table: $(CHECKS_REPORT)/lane_report.txt
 	@test $< -nt $(CHECKS_DEF) || { echo "$< is older than $(CHECKS_DEF): run make own-checks first"; exit 1; }
 	checks/lane_table $< --def $(CHECKS_DEF) --table $(LANE_TABLE)
 
+# INTEGRATION TABLES
+# Clock insertion and scan chains of the final layout for the integration notes, after make own-checks and scan-shift
+.PHONY: handoff-tables
+handoff-tables:
+	checks/handoff_tables --clock-report $(CHECKS_REPORT)/clock_skew.txt --scan-report $(SCAN_SHIFT_BUILD)/report.txt \
+	  --def $(CHECKS_DEF) --netlist $(BUILD)/final/$(TOP).v --clock-table doc/clocks.rst --scan-table doc/scan_chains.rst
+
 # SCAN SHIFT
 # A shift through every scan chain of a gate-level netlist, and the same check on bad netlists made at test time
 .PHONY: scan-shift scan-shift-test
@@ -162,7 +174,12 @@ scan-shift-test: NETLIST ?= $(BUILD)/stitch/$(TOP).v
 
 SCAN_SHIFT_BUILD ?= $(BUILD)/scan-shift
 scan-shift:
-	python3 tests/scan/scan_shift.py $(NETLIST) --build $(SCAN_SHIFT_BUILD)/run --sram-models $(wildcard rtl/models/*.sv)
+	@mkdir -p $(SCAN_SHIFT_BUILD)
+	@status=0; \
+	python3 tests/scan/scan_shift.py $(NETLIST) --build $(SCAN_SHIFT_BUILD)/run --sram-models $(wildcard rtl/models/*.sv) \
+	  > $(SCAN_SHIFT_BUILD)/report.txt 2>&1 || status=1; \
+	cat $(SCAN_SHIFT_BUILD)/report.txt; \
+	exit $$status
 
 scan-shift-test:
 	python3 tests/scan/scan_shift_test.py --netlist $(NETLIST) --placed $(BUILD)/place/$(TOP).v \

@@ -113,6 +113,26 @@ else
   echo "FAIL lane-table-short: no line matching 'LANE TABLE FAIL' (see $scratch/lane-table-short.out)" > "$scratch/lane-table-short.result"
 fi
 
+# HANDOFF TABLES
+# A clock skew report cut off after the slow corner, and a scan shift in which chain 5 failed
+handoff_case() {
+  local name=$1 pattern=$2
+  shift 2
+  checks/handoff_tables "$@" --def tests/cases/checks/slvt_heavy.def --netlist tests/cases/checks/slvt_heavy.def \
+    --clock-table "$scratch/$name-clocks.rst" --scan-table "$scratch/$name-scan.rst" > "$scratch/$name.out" 2>&1
+  if [ $? -eq 0 ]; then
+    echo "FAIL $name: exited 0 (see $scratch/$name.out)" > "$scratch/$name.result"
+  elif grep -q "^HANDOFF TABLES FAIL" "$scratch/$name.out" && grep -q "$pattern" "$scratch/$name.out"; then
+    echo "pass $name: $(grep -m 1 "$pattern" "$scratch/$name.out")" > "$scratch/$name.result"
+  else
+    echo "FAIL $name: no line matching '$pattern' (see $scratch/$name.out)" > "$scratch/$name.result"
+  fi
+}
+handoff_case handoff-clock-short "^error: typical core_clk insertion missing" \
+  --clock-report tests/cases/checks/clock_skew_slow_only.txt --scan-report tests/cases/checks/scan_shift_chain5_failed.txt
+handoff_case handoff-chain-failed "^error: chain 5 did not pass the shift" \
+  --clock-report tests/cases/checks/clock_skew_slow_only.txt --scan-report tests/cases/checks/scan_shift_chain5_failed.txt
+
 # SUMMARY
 cat "$scratch"/*.result
 if grep -q "^FAIL" "$scratch"/*.result; then
