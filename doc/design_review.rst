@@ -389,21 +389,23 @@ requirements, the plan and the changed interface gave rows F1 to F9.
      - fix
      - covered by
    * - F1
-     - L1 takes a result, and a core reset comes before the result reaches ``RESULT`` (up to about 20 core cycles
-       later). ``RESULT`` shows an abort with ``ERRORS`` [7], yet L1 has the result.
+     - L1 takes a result, and a core reset is seen before the result reaches ``RESULT`` (``core_rst_n`` falling up
+       to 7 core cycles after the L1 handshake). ``RESULT`` shows an abort with ``ERRORS`` [7], yet L1 has the
+       result.
      - serious
      - text: the interface (Core reset) gives the window and says that an abort means that no result reached the
        registers. Closing it needs the result request to survive the core reset, which stays open (README)
-     - not driven: in bench run reset_sweep_result the result has always reached ``RESULT`` before the core
-       reset takes effect (README, weaknesses)
+     - bench run reset_after_take, which sweeps the core reset over the 25 core cycles after the handshake in each
+       quarter of the APB period and sees the abort at 0 and 1 core cycles
    * - F2
      - L1 holds ``l1_ready`` low with the result already in ``RESULT``, and software recovers with a core reset.
        L1 never gets the wake, and ``RESULT`` and ``ERRORS`` show a clean occasion.
      - serious
-     - the APB side keeps the arm open until ``running`` falls with the result in, and a core reset seen
-       meanwhile sets ``ERRORS`` [7] and keeps the result
+     - the APB side keeps the arm open until L1 has taken the result, which the core shows in the status word,
+       and the result is in ``RESULT`` (plan, Release 3.1). A core reset seen meanwhile sets ``ERRORS`` [7] and
+       keeps the result
      - bench run reset_core (a core reset with the result held at L1 and in ``RESULT``: kept, ``ERRORS`` 0x80,
-       no L1 result)
+       no L1 result) and bench run reset_after_take
    * - F3
      - The status word's first stages were bounded by one core period with clock latency ignored. The clear
        request's rise on a slow path and ``running``'s fall one core edge later on a fast one can arrive out of

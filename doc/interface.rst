@@ -115,7 +115,7 @@ Ports
      - out
      - 1
      - ``core_clk``
-     - the occasion was aborted by a lane or buffer error
+     - the occasion was aborted by a lane or buffer error or by an APB reset
    * - ``scan_en``
      - in
      - 1
@@ -147,10 +147,15 @@ on each edge, and an RE is twelve pairs beginning on a rising edge, most signifi
    data:   I[11:10]  I[9:8]    I[7:6]   ...  I[1:0]     Q[11:10] .. Q[1:0]
    frame:  1 on all twelve edges of a symbol's first RE, else 0
 
-REs follow each other without gaps within a symbol. The first RE of symbol 0 comes after the arm's flush. The
-front end may send anything between symbols with the frame low, and the block ignores it. The two lanes carry the
-same subcarriers of the two antennas and may be skewed to each other by any amount up to the FIFO's depth
-(16 REs).
+REs follow each other without gaps within a symbol. The first RE of symbol 0 comes after the arm's flush: it may
+start on any lane clock edge at least 42 ns after the ``arm`` transfer completes, with both lane clocks running. In
+an occasion that waits on a stopped lane clock, it may start 11 lane cycles after the first edge of the restarted
+clock. An RE that starts earlier can be lost on that lane, and the occasion then aborts. The front end may send
+anything between symbols with the frame low, and the block ignores it. A frame that is high on a rising edge alone
+is no symbol start and is ignored, and one that rises on a falling edge is a frame error. Symbol starts after the
+occasion's third symbol are ignored, but a lane error while the candidates are decoded still aborts the occasion.
+The two lanes carry the same subcarriers of the two antennas and may be skewed to each other by any amount up to the
+FIFO's depth (16 REs).
 
 APB
 ===
@@ -161,15 +166,20 @@ and the transfer waits. A write takes effect when its access cycle completes. An
 gets ``apb_pslverr``.
 
 An occasion is active from the cycle after an ``arm`` write completes until L1 has taken the result and the
-result has reached ``RESULT``. While it is active, a write to any configuration register (0x010 to 0x05C) gets
-``apb_pslverr`` and changes nothing. ``STATUS.busy`` is 1 while an occasion is active and also while a reset
-handshake with the core is pending: after an APB reset until the running core has acknowledged it, and after a
-core reset until the APB side has acknowledged it. From release 3.0 it never reads 0 between the two, so it stays 1
-without a gap from an occasion into the handshake of a core reset that ends it. An ``arm`` while busy gets
-``apb_pslverr``. Configuration
-writes are accepted during a pending reset handshake, so software can configure the block during sleep after an
-APB reset. A write with a field out of range gets ``apb_pslverr`` and changes nothing. A write to a read-only
-register gets ``apb_pslverr``.
+result has reached ``RESULT``. The result reaches ``RESULT`` at most 4 APB cycles (19 core cycles) after the L1
+handshake, and earlier if L1 takes it late. While an occasion is active, a write to any configuration register
+(0x010 to 0x05C) gets ``apb_pslverr`` and changes nothing. ``STATUS.busy`` is 1 while an occasion is active and also
+while a reset handshake with the core is pending: after an APB reset until the running core has acknowledged it,
+and after a core reset until the APB side has acknowledged it. From release 3.0 it never reads 0 between the two, so
+it stays 1 without a gap from an occasion into the handshake of a core reset that ends it. An ``arm`` while busy
+gets ``apb_pslverr``. Configuration writes are accepted during a pending reset handshake, so software can configure
+the block during sleep after an APB reset. A write with a field out of range gets ``apb_pslverr`` and changes
+nothing. A write to a read-only register gets ``apb_pslverr``.
+
+``busy`` and the refusal of configuration writes last until the core has closed the occasion, a little longer than
+the occasion. They end together, at most 4 APB cycles after the result has reached ``RESULT`` and at most 8 APB
+cycles (37 core cycles) after the L1 handshake. With the core clock running, the handshake of an APB reset ends at
+most 7 APB cycles after ``apb_rst_n`` rises.
 
 Release 1.1 refuses an ``arm`` whose configuration the core cannot run. The check uses the register values held
 when the ``arm`` write completes, so every field is judged against the others as they stand then. A ``CORESET``
@@ -233,6 +243,10 @@ for any of 1.0, 1.1 and 2.0.
      - 0x5755_5330
      - as 2.1, and an accepted ``arm`` that a core reset meets ends as an abort in ``RESULT`` with ``ERRORS`` [7];
        ``STATUS.busy`` has no gap between an occasion and a core reset's handshake
+   * - 3.1
+     - 0x5755_5331
+     - as 3.0, and a core reset after L1 has taken the result and the result has reached ``RESULT`` sets no
+       ``ERRORS`` [7]
 
 Releases 1.0, 1.1 and 2.0 read the same ``ID``, and no register tells them apart without arming. Software that
 reads 0x5755_5301 must therefore assume release 1.0: it checks every held field against the arm rules above before
@@ -263,7 +277,7 @@ APB reset. Reads change nothing, and core and lane resets leave it as it is.
    * - 1
      - ``occasion``
      - an occasion active: an ``arm`` not yet acknowledged by the core, or the core still running the occasion,
-       which lasts until L1 has taken its result
+       which it closes after L1 has taken its result (``busy`` above)
    * - 2
      - ``handshake``
      - a reset handshake with the core pending, after an APB reset or a core reset
@@ -288,19 +302,20 @@ therefore sets bits of both kinds, and one
 with ``n_rb`` = 0 and an enabled candidate sets ``no_coreset`` and ``outside`` together. An ``arm`` in
 the first transfer after an APB reset, or one that waited through the reset in its access phase, finds the handshake
 pending and the reset values, so it sets ``refused``, ``handshake`` and ``no_coreset``, with ``occasion`` as well
-while the core still runs the occasion that the reset aborted. With the core clock running, the handshake ends a
-few APB cycles after the reset, and a later ``arm`` sets only ``refused`` and ``no_coreset``.
+while the core still runs the occasion that the reset aborted. With the core clock running, the handshake ends at
+most 7 APB cycles after the reset's release, and a later ``arm`` sets only ``refused`` and ``no_coreset``.
 
 Core reset
 ----------
 
 The APB side sees a core reset through the same synchronizer as the rest of the core's status, in the first APB
-cycle in which the handshake reads 1 (cycle H below). That is two or three APB cycles after the first core edge
-that resets the core's registers, which itself comes two or three core cycles after ``core_rst_n`` falls. Until H
-an idle core still reads as idle, and an ``arm`` accepted then never reaches the core but ends as an abort (below).
-From H, ``busy`` reads 1 until the handshake ends after ``core_rst_n`` has risen again: the core drops its request
-once it is out of reset and has seen the APB side's acknowledge, which takes up to four core cycles after the
-release at the minimum reset length, the APB side sees that in cycle E, and ``busy`` reads 0 from cycle E + 1
+cycle in which the handshake reads 1 (cycle H below). That is two or three APB cycles after the first core edge that
+resets the core's registers, which itself comes two or three core cycles after ``core_rst_n`` falls. When L1 takes a
+result on that edge or one core cycle before it, the core shows the take first, and H can come one core cycle later.
+Until H an idle core still reads as idle, and an ``arm`` accepted then never reaches the core but ends as an abort
+(below). From H, ``busy`` reads 1 until the handshake ends after ``core_rst_n`` has risen again: the core drops its
+request once it is out of reset and has seen the APB side's acknowledge, which takes up to four core cycles after
+the release at the minimum reset length, the APB side sees that in cycle E, and ``busy`` reads 0 from cycle E + 1
 unless something else holds it. The core clock must run until then, or ``busy`` stays 1.
 
 An accepted ``arm`` stays open until its occasion has ended, that is until L1 has taken the result and the result
@@ -309,10 +324,13 @@ result had reached ``RESULT``, it also loads an abort: ``RESULT`` valid, ``detec
 ``default_wake``, ``dormancy`` 0, ``candidate`` 0 and ``error`` 1, and ``CANDIDATE_CYCLES`` 0, with
 ``FREQUENCY_OUT`` kept. A result already in ``RESULT`` is kept, and ``ERRORS`` [7] then says that L1 did not take
 it. ``ERRORS`` [7] is not set after an APB reset, which clears every register and ends the APB side's view of the
-arm, nor by a core reset after the occasion has ended.
+arm, nor by a core reset after the occasion has ended. The APB side learns of L1's take from the core, through the
+same synchronizer as the handshake, and no earlier than the reset. Every transfer counts, one on the first core
+edge of the reset included.
 
-L1 usually takes a result a few core cycles before it reaches ``RESULT``. A core reset in that window, up to about
-20 core cycles after the L1 handshake, gives an abort in ``RESULT`` for a result that L1 has taken. Software that
+L1 usually takes a result a few core cycles before it reaches ``RESULT``, which it does at most 4 APB cycles after
+the L1 handshake. A core reset whose ``core_rst_n`` falls up to 7 core cycles after the handshake can be seen before
+then, and gives an abort in ``RESULT`` with ``ERRORS`` [7] for a result that L1 has taken. Software that
 issues a core reset must therefore read an abort as "no result reached the registers", not as "L1 got nothing".
 
 An ``arm`` is judged in its setup cycle and completes in the access cycle after it, with the outcomes below.
@@ -349,10 +367,15 @@ and ``ERRORS`` at 0 whatever a core reset would have loaded.
      - configuration, ``ARM_REFUSAL`` and ``FREQUENCY_OUT`` are kept; ``ERRORS`` [7] is set while an ``arm`` is
        open
    * - APB
-     - aborts with an error result to L1 (``l1_error`` = 1); ``busy`` reads 1 until L1 has taken it
+     - aborts with an error result to L1: ``l1_detected`` 0, ``l1_wake`` equal to the ``default_wake`` that the
+       core copied at the arm (0 if the reset reached the configuration first), ``l1_dormancy`` 0 and
+       ``l1_error`` 1. A result already offered on L1 stays, and no error result follows. ``busy`` reads 1 until
+       L1 has taken the result
      - every register resets; ``RESULT`` is not loaded for the aborted occasion
    * - lane 0 or 1
-     - the lane stops delivering, and the occasion aborts with an error result and its ``ERRORS`` cause
+     - the lane stops delivering. If it loses REs of the occasion's three symbols, the occasion aborts with an
+       error result and its ``ERRORS`` cause. If it loses none, because the reset ends before symbol 0 reaches the
+       lane or comes after the last RE of symbol 2, the occasion may finish normally or abort with that cause
      - kept, apart from the ``ERRORS`` cause and ``RESULT``
 
 Registers
@@ -368,20 +391,23 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5755_5330 in release 3.0, 0x5755_5321 in 2.1, 0x5755_5301 before (Releases above)
+     - 0x5755_5331 in release 3.1, 0x5755_5330 in 3.0, 0x5755_5321 in 2.1, 0x5755_5301 before (Releases above)
    * - 0x004
      - ``CTRL``
      - WO
-     - [0] ``arm``: write 1 to start an occasion (refused while busy or with a configuration that cannot run)
+     - [0] ``arm``: write 1 to start an occasion (refused while busy or with a configuration that cannot run);
+       a read returns 0 without ``apb_pslverr``
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``busy``, [1] ``result_valid``
+     - [0] ``busy``, [1] ``result_valid``, the valid bit of ``RESULT``, so a read of ``RESULT`` clears both
    * - 0x00C
      - ``ERRORS``
      - RW1C
      - [0] lane 0 overflow, [1] lane 1 overflow, [2] lane 0 frame error, [3] lane 1 frame error,
-       [4] short symbol, [5] lanes out of step, [6] buffer overrun, [7] core reset met an open ``arm`` (release 3.0)
+       [4] short symbol, [5] lanes out of step, [6] buffer overrun, [7] core reset met an open ``arm`` (release 3.0).
+       Bits 0 to 6 give the cause of an aborted occasion only. Lane errors while no occasion runs are not shown,
+       and the next arm's flush clears them
    * - 0x010
      - ``CORESET``
      - RW
@@ -418,7 +444,7 @@ Registers
    * - 0x030
      - ``FREQUENCY_OUT``
      - RO
-     - [15:0] the frequency loop's estimate after the last occasion
+     - [15:0] the frequency loop's estimate after the last occasion that was not aborted; an abort keeps it
    * - 0x034
      - ``DEMOD``
      - RW
@@ -427,7 +453,8 @@ Registers
      - ``FIR_COEF``
      - RW
      - a write moves ``fir_coef[t+1]`` to ``fir_coef[t]`` for t = 0 to 3 and puts [11:0] in ``fir_coef[4]``;
-       a read returns ``fir_coef[4]``
+       a read returns ``fir_coef[4]`` in [11:0] with [31:12] at 0. Each coefficient is two's complement, -2048 to
+       2047
    * - 0x03C
      - ``ARM_REFUSAL``
      - RO
@@ -525,8 +552,9 @@ Requests that meet
        refused until then. From release 3.0 ``ERRORS`` [7] is set, and ``RESULT`` shows an abort unless the
        occasion's result was already there
    * - lane reset during an occasion
-     - the reset lane stops delivering, so its partner's FIFO overflows or the lanes come out of step; the
-       occasion aborts with an error result and ``ERRORS`` shows that cause
+     - the reset lane stops delivering. If it loses REs of the three symbols, its partner's FIFO overflows or the
+       lanes come out of step, and the occasion aborts with an error result and ``ERRORS`` shows that cause. If it
+       loses none, the occasion may finish normally or abort with that cause
    * - lane reset, core clock stopped
      - the lane drops REs until the core runs again and completes the flush
    * - ``arm`` with a lane clock stopped, or a lane clock that stops during an occasion
@@ -537,7 +565,8 @@ Requests that meet
        their clocks running. If the lane clock starts again before the core reset, the flush completes then and
        the occasion goes on with the symbols that follow
    * - APB reset during an occasion
-     - the registers reset and the occasion aborts: L1 gets an error result (``l1_error`` = 1), ``RESULT`` is not
-       loaded and no ``ERRORS`` bit is set; the APB side never takes a result that the core offered before or
-       during the reset. Until L1 has taken the error result the occasion is still active, so configuration writes
+     - the registers reset and the occasion aborts: L1 gets an error result (``l1_error`` = 1, reset table
+       above), ``RESULT`` is not loaded and no ``ERRORS`` bit is set. A result already offered on L1 stays, and no
+       error result follows. The APB side never takes a result that the core offered before or during the reset.
+       Until L1 has taken the result the occasion is still active, so configuration writes
        and arms are refused until then

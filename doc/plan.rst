@@ -421,13 +421,13 @@ estimates live in APB registers, because the core clock is stopped during sleep.
      - arm request, acknowledged by ``running``. The configuration is held still while the request is up, since
        writes are refused while busy, and crosses as qualified data.
    * - core status to APB
-     - one four-bit word through one synchronizer: ``running``, the result request, the acknowledge of an APB
-       reset and the core's clear request (Release 3.0 below)
+     - one five-bit word through one synchronizer: ``running``, the result request, the acknowledge of an APB
+       reset, the core's clear request and L1's take of the result (Releases 3.0 and 3.1 below)
    * - core result to APB
      - request in the status word and acknowledge, with the result held still
    * - APB requests to core
      - arm request, result acknowledge, APB clear request and the acknowledge of a core reset, each through a
-       synchronizer of its own; the core reads each alone
+       synchronizer of its own. The arm accept combines three of them (APB and core crossing below)
    * - reset clearing
      - each side's reset raises a clear request held until the other side, running, acknowledges that it
        has cleared its own handshake flops
@@ -456,14 +456,18 @@ low in an APB reset, ``l1_valid`` stays low in a core reset, and a lane in reset
    * - ``laneN_rst_n``
      - The write pointer goes to 0 and the lane raises its flush request, which it holds after the reset until
        the core, once running, acknowledges it by loading the read pointer. The lane drops REs meanwhile and then
-       waits for a symbol start. In an occasion the partner lane's REs are no longer paired, so its FIFO
-       overflows or the lanes come out of step, and the occasion aborts with that error.
+       waits for a symbol start. An occasion in which the reset lane lost REs of its three symbols aborts, since
+       the partner lane's REs are no longer paired and its FIFO overflows or the lanes come out of step. One in
+       which it lost none, because the reset came before symbol 0 or after the last RE of symbol 2, may finish
+       normally or abort with that cause.
    * - ``apb_rst_n``
      - All registers return to their reset values. The APB side raises its clear request and ignores the core's
        result request until the core has cleared its side of the handshake, so an old result is never loaded
        as a new one, even when the core clock was stopped at the time. An occasion in progress aborts, since its
-       arm may have raced the reset, and L1 gets an error result. Configuration writes are accepted at once, and
-       an arm is refused until the core has acknowledged the clear.
+       arm may have raced the reset, and L1 gets an error result. A result already offered on L1 stays, and no
+       error result follows. Configuration writes are accepted at once, unless the core still runs the aborted
+       occasion, which holds them off until L1 has taken its result. An arm is refused until the core has
+       acknowledged the clear.
 
 Resets together behave as the sum of the above. The first cycle after a release is served: an APB transfer
 completes (a configuration write is accepted, an arm is refused until the reset handshake completes), an RE that
@@ -650,9 +654,9 @@ uncertainty this leaves the capture flops a setup and hold window that only a sh
 The L1 ports take 50% of the core period on inputs and 45% on outputs, APB 50% both ways, both against the mean
 clock arrival at the registers. An APB response that went from input to output would need 5,150 ps of a 5,000 ps
 period, so every APB output comes from a flop. Crossings and raw resets are bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``: Gray pointers and the core's status word by the core
-period, so that their bits arrive within one core cycle of each other, and every other crossing by its destination
-period.
+-ignore_clock_latency`` with ``set_false_path -hold``: Gray pointers by the core period, so that their bits arrive
+within one core cycle of each other, the core's status word by half the core period (556 ps, APB and core crossing
+below), and every other crossing by its destination period.
 
 Setup is checked at the slow corner with 5% OCV (10% on the SRAMs, whose views are typical only) and uncertainties of
 35 ps (core), 60 ps (lanes) and 150 ps (APB). Hold is checked at the slow and fast corners with 8 ps.
@@ -1195,16 +1199,18 @@ change on one core edge can resolve one APB cycle apart. In a core reset ``runni
 on the same edge, so ``busy`` could read 0 for one APB cycle, and an arm accepted then was dropped by the clear
 without a trace (design review, E1 and E2).
 
-In release 3.0 the four bits that the APB side reads from the core cross as one word in one synchronizer, and
+In release 3.0 the bits that the APB side reads from the core cross as one word in one synchronizer, and
 ``arm_ack`` is gone: ``running`` acknowledges the arm, since it rises on the accept and, at the end of an occasion,
-falls only once the core has seen the request low. The core never raises one bit of the word on the edge that lowers
-another:
+falls only once the core has seen the request low. Release 3.1 adds a fifth bit, ``result_taken`` (L1's take
+below). The core never raises one bit of the word on the edge that lowers another:
 
-- in its reset the clear request rises on the first edge, and ``running``, the result request and the APB
-  acknowledge fall on the next (their reset term is their value ANDed with the inverted clear request);
+- in its reset the clear request rises on the first edge, or on the second when ``result_taken`` rises on the
+  first, and ``running``, the result request and the APB acknowledge fall on the edge after it (their reset term is
+  their value ANDed with the inverted clear request);
 - after an APB reset the result request falls first and the acknowledge rises one edge later;
 - the clear request falls, and ``running`` falls, only while no APB clear request is seen, so neither meets a
-  rising acknowledge.
+  rising acknowledge;
+- ``result_taken`` moves only on an edge on which no other bit moves the other way.
 
 A sample of the word, taken while some bits change, then reads each bit either old or new. When all changes of an
 edge go one way, every such sample lies between the two states bitwise, so the OR of the word is 0 only if one of
@@ -1212,16 +1218,22 @@ the two states is 0. ``busy`` is that OR with the APB side's own flops (arm requ
 acknowledge), which are not synchronized. Two changes one core edge apart must also reach the first stage in their
 order and outside one capture window of each other. Every path into the first stage is bounded by half the core
 period (556 ps), so with the core tree's skew limit of 80 ps their arrivals stay at least 475 ps apart, far more than
-a flop's capture window. Other decisions of the APB side read bits of the one
-word, or its own flops, so no two bits synchronized apart are ever combined. The requests from APB to the core cross
-one bit each, and the core's logic reads each of them alone or with its own flops.
+a flop's capture window. Other decisions of the APB side read bits of the one word, or its own flops, so the APB
+side never combines two bits synchronized apart.
 
-The APB side keeps ``awaiting_result`` from an accepted arm until the occasion has ended, that is until ``running``
-falls with the result loaded. When it sees the core's clear request with that flop set, it sets ``ERRORS`` [7] and,
-if no result has been loaded, loads ``RESULT`` with an abort, so every accepted arm ends in a result or an abort
-(interface, Core reset). An APB reset clears these flops with the rest, so an arm accepted before an APB reset
-leaves no trace on the APB side, as any register does. The change costs two flops and about 25 gates on the APB
-side and removes four synchronizer flops and ``arm_ack``.
+The requests from APB to the core cross one bit each. The core's arm accept combines three of them: the arm request,
+the APB clear request and the acknowledge of a core reset. A sample that mixes old and new values of these is
+harmless. An APB reset lowers the arm request and raises the clear request on one APB edge. An arm accepted from a
+sample that still shows the request but not yet the clear request meets the clear request on the next core edge, and
+the occasion aborts as any occasion does in an APB reset. At a core reset, the core's own clear request is high from
+early in the reset until the acknowledge has been seen and the APB clear request is low, so the accept is blocked by
+a flop of the core whatever the sample shows.
+
+The APB side keeps ``awaiting_result`` from an accepted arm until the occasion has ended, that is until the result
+is in ``RESULT`` and the word shows ``result_taken``. When it sees the core's clear request with that flop set, it
+sets ``ERRORS`` [7] and, if no result has been loaded, loads ``RESULT`` with an abort, so every accepted arm ends in a
+result or an abort (interface, Core reset). An APB reset clears these flops with the rest, so an arm accepted before
+an APB reset leaves no trace on the APB side, as any register does.
 
 The control unit bench replaces the synchronizer by a model that samples, at each APB edge, every bit whose change
 arrived within a capture window before that edge as old or new at random, so that both outcomes of a real crossing
@@ -1237,3 +1249,31 @@ hides this, and every start clears them, but the proof then needed an invariant 
 the CRC feed takes the unit gate's enable and every one of its registers holds while the enable is low. With the
 gate, the design's behaviour is unchanged, since those edges never reach the registers; the ungated reading now
 holds every register behind the gate, which the proof checks directly.
+
+Release 3.1
+-----------
+
+Release 3.1 is laid out again from the RTL in the outline, pins and lane floorplan of release 2.0. It changes only
+the end of an occasion as the APB side sees it: the status word carries L1's take of the result, so the APB side
+ends the occasion as soon as L1 has taken the result and the result is in ``RESULT``, as the interface defines it.
+
+L1's take
+~~~~~~~~~
+
+The core records L1's transfer of the result (``l1_valid`` and ``l1_ready`` high in the delivery state) and shows it
+as ``result_taken`` in the status word:
+
+- it rises on the edge of the transfer, together with the result request when L1 is ready at once, or on the first
+  later edge on which no other bit of the word falls;
+- ``running`` falls only once ``result_taken`` is high, so the APB side sees the take no later than the fall;
+- in a core reset it holds until the core has seen the APB side's acknowledge, so the sample that first shows the
+  reset also shows whether L1 had taken the result. A take that the bit does not show yet, made on the reset's
+  first edge or one edge before, raises it on that first edge, and the clear request then rises one edge later, so
+  every take reaches the APB side ahead of the reset;
+- it falls after the next accept, on an edge on which no other bit rises.
+
+The APB side ends the occasion when the result is in ``RESULT`` and ``result_taken`` is seen. A core reset seen before
+then sets ``ERRORS`` [7], and loads an abort if no result had arrived. With L1 holding ``l1_ready`` low, the bit stays
+low, so a core reset keeps the result in ``RESULT`` with ``ERRORS`` [7]. The change adds four flops (the take and
+the bit in the core, and a fifth synchronizer stage pair on the APB side) and their next-state logic.
+
