@@ -348,7 +348,7 @@ The payload ``a_0 .. a_(A-1)`` carries the handset's block at ``ue_position``: t
 ``dormancy_width`` SCell dormancy bits. On a pass, ``l1_detected = 1``, ``l1_wake`` is the wake-up bit and
 ``l1_dormancy[i]`` is dormancy bit i for ``i < dormancy_width`` (0 above). When nothing passes, ``l1_detected = 0``,
 ``l1_wake = default_wake`` (the configured behaviour without a detection) and ``l1_dormancy = 0``. An occasion that
-a lane or buffer error aborted gives the same with ``l1_error = 1``.
+a lane or buffer error or an APB reset aborted gives the same with ``l1_error = 1``.
 
 Latency
 =======

@@ -3,8 +3,9 @@ Using the repository
 ======================
 
 The block is built, checked and handed off with make from a checkout of this repository and the installed tools.
-Release 3.0 is built from rtl/ and tb/ as they stand. Earlier releases are rebuilt from their own commits
-(runs/releases.rst), release 2.1 from e641afa with the ECO build of that commit.
+Release 3.1 is built from rtl/ and tb/ as they stand. Earlier releases are rebuilt from their own commits
+(runs/releases.rst), release 2.1 from e641afa with the ECO build of that commit. eco/ keeps the functional ECOs of
+releases 1.1 and 2.1, which run only from their own commits (eco/README.rst).
 
 Required tools
 ==============
@@ -48,7 +49,8 @@ Commands
        and py3gpp where they are missing). It runs three streams side by side: sign-off's lock, design, bench,
        coverage and mutant checks; the flow through global placement and the spares stage with the placed netlist's
        equivalence proof, the early sign-off run, the floorplan check and its bad inputs; the bench in the
-       four-state simulator, the model's cross-checks, the unit benches, the reset check with its bad input and the
+       four-state simulator (with the directed run reset_after_take, which sign-off's runs leave out), the model's
+       cross-checks, the unit benches, the reset check with its bad input and the
        decoder gate's proof. Each step's output appears when it ends. The two sign-off runs write
        build/signoff/bench and build/signoff/early and end in SIGNOFF PARTIAL, their pass, since they leave the
        other checks out.
@@ -77,9 +79,12 @@ Commands
        minutes.
    * - ``make own-checks``, ``make scan-shift``
      - Utilization and SLVT share, core clock skew, the lane report (build/checks), and the scan shift simulation
-       on the final layout, in about 11 and 3 minutes.
+       on the final layout (its report in build/scan-shift/report.txt), in about 11 and 3 minutes.
    * - ``make lane-table``
      - doc/lane_report.rst from the lane report that ``make own-checks`` or ``make signoff`` wrote
+   * - ``make handoff-tables``
+     - doc/clocks.rst and doc/scan_chains.rst, the integration notes' clock insertion and scan chain tables, from the
+       clock skew check and the scan shift that ``make signoff`` wrote (build/scan-shift/report.txt)
    * - ``make own-checks-test``, ``make scan-shift-test``, ``make handoff-test``, ``make xcheck-test``,
        ``make check-test``
      - each check run on bad inputs made at test time; a target passes only when its check fails on every bad input.
