@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: tests/mutants/refusal_cause.sh BUILD_DIR [MUTANT ...]
-# One-bit mutants of the refusal cause of release 2.1 and of the core reset abort and status word of release 3.0, each
-# through the control unit bench and then through the bench runs that hold their tests.
+# One-bit mutants of the refusal cause of release 2.1, of the core reset abort and status word of release 3.0 and of
+# L1's take in release 3.1, each through the control unit bench and then through the bench runs that hold their tests.
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$(realpath -m "$1")
@@ -9,7 +9,8 @@ shift
 if [ -n "${RUN_ARGS:-}" ]; then
   runs=("$RUN_ARGS")
 else
-  runs=("+test=registers,reset_apb,reset_core,arm_check,arm_refusal" "+test=reset_sweep_arm" "+test=reset_sweep_result")
+  runs=("+test=registers,reset_apb,reset_core,arm_check,arm_refusal" "+test=reset_sweep_arm" "+test=reset_sweep_result"
+    "+test=reset_after_take")
 fi
 unit_seeds=${UNIT_SEEDS:-2}
 rm -rf "$build"
@@ -73,7 +74,7 @@ mutant clear_strobe_stuck1 $regs '/arm_refusal.causes <= arm_causes;/,/arm_refus
 mutant clear_arm_write_stuck1 $regs '/arm_refusal.causes <= arm_causes;/,/arm_refusal <= .0;/s/if (write_strobe && arm_write)/if (write_strobe \&\& 1'"'"'b1)/'
 
 # Identification and decode
-mutant id_bit5_stuck0 $regs 's/ID_VALUE = 32.h5755_5330;/ID_VALUE = 32'"'"'h5755_5310;/'
+mutant id_bit5_stuck0 $regs 's/ID_VALUE = 32.h5755_5331;/ID_VALUE = 32'"'"'h5755_5311;/'
 mutant mapped_end $regs 's/(word_address <= ADDR_ARM_REFUSAL)/(word_address < ADDR_ARM_REFUSAL)/'
 mutant read_only_stuck0 $regs 's/ || (word_address == ADDR_ARM_REFUSAL);/ || 1'"'"'b0;/'
 
@@ -85,13 +86,15 @@ done
 
 # Arm held open until its occasion ends
 mutant abort_open_stuck1 $regs 's/assign core_abort = awaiting_result \&\&/assign core_abort = 1'"'"'b1 \&\&/'
-mutant abort_pending_stuck0 $regs 's/assign core_abort = awaiting_result \&\& core_clear_pending;/assign core_abort = awaiting_result \&\& 1'"'"'b0;/'
+mutant abort_pending_stuck0 $regs 's/core_abort = awaiting_result \&\& core_clear_pending \&\&/core_abort = awaiting_result \&\& 1'"'"'b0 \&\&/'
+mutant abort_over_gate_stuck1 $regs 's/core_clear_pending \&\& !occasion_over;/core_clear_pending \&\& 1'"'"'b1;/'
 mutant open_reset_missing $regs '/if (!apb_rst_n) begin/{n;s/^\( *\)awaiting_result <= 1.b0;/\1awaiting_result <= awaiting_result;/}'
 mutant open_set_stuck0 $regs 's/awaiting_result <= 1.b1;/awaiting_result <= 1'"'"'b0;/'
-mutant open_abort_clear_stuck0 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (1'"'"'b0 || (result_in \&\& !running_sync)) begin/'
-mutant open_result_in_stuck1 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (core_abort || (1'"'"'b1 \&\& !running_sync)) begin/'
-mutant open_running_stuck0 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (core_abort || (result_in \&\& 1'"'"'b0)) begin/'
-mutant open_running_stuck1 $regs 's/end else if (core_abort || (result_in \&\& !running_sync)) begin/end else if (core_abort || (result_in \&\& 1'"'"'b1)) begin/'
+mutant open_abort_clear_stuck0 $regs 's/end else if (core_abort || occasion_over) begin/end else if (1'"'"'b0 || occasion_over) begin/'
+mutant open_over_stuck0 $regs 's/end else if (core_abort || occasion_over) begin/end else if (core_abort || 1'"'"'b0) begin/'
+mutant over_result_in_stuck1 $regs 's/assign occasion_over = result_in \&\& result_taken_sync;/assign occasion_over = 1'"'"'b1 \&\& result_taken_sync;/'
+mutant over_taken_stuck0 $regs 's/assign occasion_over = result_in \&\& result_taken_sync;/assign occasion_over = result_in \&\& 1'"'"'b0;/'
+mutant over_taken_stuck1 $regs 's/assign occasion_over = result_in \&\& result_taken_sync;/assign occasion_over = result_in \&\& 1'"'"'b1;/'
 mutant result_in_reset_missing $regs '/if (!apb_rst_n) begin/{n;s/^\( *\)result_in <= 1.b0;/\1result_in <= result_in;/}'
 mutant result_in_clear_stuck1 $regs '/end else if (write_strobe \&\& arm_write) begin/{n;s/^\( *\)result_in <= 1.b0;/\1result_in <= 1'"'"'b1;/}'
 mutant result_in_set_stuck0 $regs 's/result_in <= 1.b1;/result_in <= 1'"'"'b0;/'
@@ -132,8 +135,50 @@ mutant ack_request_stuck0 $control 's/apb_clear_ack <= apb_clear_req_sync \& !re
 mutant ack_result_gate_stuck1 $control 's/apb_clear_ack <= apb_clear_req_sync \& !result_req;/apb_clear_ack <= apb_clear_req_sync \& 1'"'"'b1;/'
 mutant clear_apb_gate_stuck1 $control 's/end else if (core_clear_ack_sync \&\& !apb_clear_req_sync) begin/end else if (core_clear_ack_sync \&\& 1'"'"'b1) begin/'
 mutant clear_apb_gate_stuck0 $control 's/end else if (core_clear_ack_sync \&\& !apb_clear_req_sync) begin/end else if (core_clear_ack_sync \&\& 1'"'"'b0) begin/'
-mutant running_fall_apb_gate_stuck1 $control 's/end else if ((state == IDLE) \&\& !arm_req_sync \&\& !apb_clear_req_sync) begin/end else if ((state == IDLE) \&\& !arm_req_sync \&\& 1'"'"'b1) begin/'
-mutant running_fall_arm_gate_stuck1 $control 's/end else if ((state == IDLE) \&\& !arm_req_sync \&\& !apb_clear_req_sync) begin/end else if ((state == IDLE) \&\& 1'"'"'b1 \&\& !apb_clear_req_sync) begin/'
+mutant running_fall_apb_gate_stuck1 $control 's/(state == IDLE) \&\& !arm_req_sync \&\& !apb_clear_req_sync \&\&/(state == IDLE) \&\& !arm_req_sync \&\& 1'"'"'b1 \&\&/'
+mutant running_fall_arm_gate_stuck1 $control 's/(state == IDLE) \&\& !arm_req_sync \&\& !apb_clear_req_sync \&\&/(state == IDLE) \&\& 1'"'"'b1 \&\& !apb_clear_req_sync \&\&/'
+
+# L1's take in the core: the running gate, the take flag, result_taken and the other bits' edges that hold it
+mutant running_fall_taken_stuck1 $control 's/(result_taken || !l1_took);/(1'"'"'b1 || !l1_took);/'
+mutant running_fall_taken_stuck0 $control 's/(result_taken || !l1_took);/(1'"'"'b0 || !l1_took);/'
+mutant running_fall_no_take_stuck0 $control 's/(result_taken || !l1_took);/(result_taken || 1'"'"'b0);/'
+mutant take_deliver_stuck1 $control 's/assign l1_take = (state == DELIVER) \&\&/assign l1_take = 1'"'"'b1 \&\&/'
+mutant take_ready_stuck1 $control 's/assign l1_take = (state == DELIVER) \&\& l1_valid \&\& l1_ready;/assign l1_take = (state == DELIVER) \&\& l1_valid \&\& 1'"'"'b1;/'
+mutant took_reset_missing $control '/if (!rst_n) begin/{n;s/^\( *\)l1_took <= 1.b0;/\1l1_took <= l1_took;/}'
+mutant took_accept_stuck1 $control '/end else if (accept) begin/{n;s/^\( *\)l1_took <= 1.b0;/\1l1_took <= 1'"'"'b1;/}'
+mutant took_set_stuck0 $control 's/l1_took <= 1.b1;/l1_took <= 1'"'"'b0;/'
+mutant taken_rise_took_stuck0 $control 's/end else if ((l1_took || l1_take) \&\& !status_falls) begin/end else if ((1'"'"'b0 || l1_take) \&\& !status_falls) begin/'
+mutant taken_rise_take_stuck0 $control 's/end else if ((l1_took || l1_take) \&\& !status_falls) begin/end else if ((l1_took || 1'"'"'b0) \&\& !status_falls) begin/'
+mutant taken_rise_falls_gate_stuck1 $control 's/end else if ((l1_took || l1_take) \&\& !status_falls) begin/end else if ((l1_took || l1_take) \&\& 1'"'"'b1) begin/'
+mutant taken_fall_took_stuck1 $control 's/end else if (!l1_took \&\& !l1_take \&\& !status_rises/end else if (1'"'"'b1 \&\& !l1_take \&\& !status_rises/'
+mutant taken_fall_take_stuck1 $control 's/end else if (!l1_took \&\& !l1_take \&\& !status_rises/end else if (!l1_took \&\& 1'"'"'b1 \&\& !status_rises/'
+mutant taken_fall_rises_gate_stuck1 $control 's/\&\& !l1_take \&\& !status_rises \&\& !(core_clear_req/\&\& !l1_take \&\& 1'"'"'b1 \&\& !(core_clear_req/'
+mutant taken_fall_clear_gate_stuck1 $control 's/\&\& !(core_clear_req \&\& !core_clear_ack_sync)) begin/\&\& 1'"'"'b1) begin/'
+mutant taken_fall_ack_gate_stuck1 $control 's/\&\& !(core_clear_req \&\& !core_clear_ack_sync)) begin/\&\& !(core_clear_req \&\& 1'"'"'b1)) begin/'
+mutant rises_accept_stuck0 $control 's/assign status_rises = (accept \&\& !occasion_running)/assign status_rises = (1'"'"'b0 \&\& !occasion_running)/'
+mutant rises_offer_stuck0 $control 's/|| (offer \&\& !result_req \&\& !apb_clear_req_sync)/|| (1'"'"'b0 \&\& !result_req \&\& !apb_clear_req_sync)/'
+mutant rises_ack_stuck0 $control 's/|| (apb_clear_req_sync \&\& !result_req \&\& !apb_clear_ack);/|| (1'"'"'b0 \&\& !result_req \&\& !apb_clear_ack);/'
+mutant falls_running_stuck0 $control 's/assign status_falls = (occasion_running \&\& running_fall \&\& !accept)/assign status_falls = (1'"'"'b0 \&\& running_fall \&\& !accept)/'
+mutant falls_result_req_stuck0 $control 's/|| (result_req \&\& (apb_clear_req_sync || result_ack_sync))/|| (1'"'"'b0 \&\& (apb_clear_req_sync || result_ack_sync))/'
+mutant falls_ack_stuck0 $control 's/|| (apb_clear_ack \&\& !(apb_clear_req_sync \&\& !result_req))/|| (1'"'"'b0 \&\& !(apb_clear_req_sync \&\& !result_req))/'
+mutant falls_clear_stuck0 $control 's/|| (core_clear_req \&\& core_clear_ack_sync \&\& !apb_clear_req_sync);/|| (1'"'"'b0 \&\& core_clear_ack_sync \&\& !apb_clear_req_sync);/'
+
+# Core reset: an unshown take goes into result_taken one edge ahead of the clear request
+mutant clear_reset_stuck1 $control 's/core_clear_req <= core_clear_req | !take_unshown;/core_clear_req <= 1'"'"'b1;/'
+mutant clear_reset_hold_stuck0 $control 's/core_clear_req <= core_clear_req | !take_unshown;/core_clear_req <= 1'"'"'b0 | !take_unshown;/'
+mutant clear_reset_unshown_stuck1 $control 's/core_clear_req <= core_clear_req | !take_unshown;/core_clear_req <= core_clear_req | 1'"'"'b0;/'
+mutant unshown_took_stuck0 $control 's/assign take_unshown = (l1_took || l1_take) \&\& !result_taken;/assign take_unshown = (1'"'"'b0 || l1_take) \&\& !result_taken;/'
+mutant unshown_take_stuck0 $control 's/assign take_unshown = (l1_took || l1_take) \&\& !result_taken;/assign take_unshown = (l1_took || 1'"'"'b0) \&\& !result_taken;/'
+mutant unshown_shown_stuck1 $control 's/assign take_unshown = (l1_took || l1_take) \&\& !result_taken;/assign take_unshown = (l1_took || l1_take) \&\& 1'"'"'b1;/'
+mutant taken_reset_keep_stuck0 $control 's/result_taken <= (result_taken | (!core_clear_req/result_taken <= (1'"'"'b0 | (!core_clear_req/'
+mutant taken_reset_rise $control 's/result_taken <= (result_taken | (!core_clear_req/result_taken <= (1'"'"'b1 | (!core_clear_req/'
+mutant taken_reset_guard_stuck1 $control 's/(result_taken | (!core_clear_req \& (l1_took | l1_take)))/(result_taken | (1'"'"'b1 \& (l1_took | l1_take)))/'
+mutant taken_reset_took_stuck0 $control 's/(result_taken | (!core_clear_req \& (l1_took | l1_take)))/(result_taken | (!core_clear_req \& (1'"'"'b0 | l1_take)))/'
+mutant taken_reset_take_stuck0 $control 's/(result_taken | (!core_clear_req \& (l1_took | l1_take)))/(result_taken | (!core_clear_req \& (l1_took | 1'"'"'b0)))/'
+mutant taken_reset_hold $control 's/ \& !(core_clear_req \& core_clear_ack_sync);/ \& 1'"'"'b1;/'
+mutant taken_reset_drop $control 's/ \& !(core_clear_req \& core_clear_ack_sync);/ \& 1'"'"'b0;/'
+mutant taken_reset_clear_gate_stuck1 $control 's/ \& !(core_clear_req \& core_clear_ack_sync);/ \& !(1'"'"'b1 \& core_clear_ack_sync);/'
+mutant taken_reset_ack_gate_stuck1 $control 's/ \& !(core_clear_req \& core_clear_ack_sync);/ \& !(core_clear_req \& 1'"'"'b1);/'
 
 # KNOWN SURVIVORS
 # Any survivor missing here fails the probe
@@ -141,6 +186,16 @@ declare -A known=(
   [load_refusal_stuck1]="loaded in an accepted arm's setup phase and cleared by its write strobe, so seen only by a master that drops a transfer"
   [result_in_reset_missing]="read only while awaiting_result is set, which an APB reset clears and only an accepted arm sets, on the edge that clears result_in"
   [running_fall_arm_gate_stuck1]="the arm request falls on the APB side no later than the result acknowledge rises, and running can fall only two core edges after the core sees that acknowledge"
+  [running_fall_taken_stuck1]="a fall can hold result_taken off on the edge of L1's transfer only, so it is high from the next edge on, and running falls two edges after the transfer at the earliest"
+  [running_fall_no_take_stuck0]="running is high in IDLE only after DELIVER, which the core leaves only after L1's transfer, so l1_took is set whenever the term could count"
+  [take_deliver_stuck1]="l1_valid rises as the core enters DELIVER and the core leaves DELIVER only after it falls, so no transfer happens in another state"
+  [taken_fall_take_stuck1]="result_taken falls within two edges of an accept and L1's first transfer comes three edges after it at the earliest, so a transfer with l1_took low finds result_taken low"
+  [rises_accept_stuck0]="an accept finds l1_took set unless a core reset came since the last occasion, and then result_taken fell no later than core_clear_req, which the accept waits for"
+  [rises_offer_stuck0]="result_req rises in DELIVER, by when result_taken has fallen for this occasion or l1_took keeps it from falling"
+  [falls_running_stuck0]="running falls with l1_took set only once result_taken is high, and l1_take holds only in DELIVER, so the term never decides a rise"
+  [falls_clear_stuck0]="core_clear_req is high out of reset only between a core reset and its acknowledge, when l1_took and l1_take are both low"
+  [clear_reset_hold_stuck0]="core_clear_req rises only on a core reset edge, which clears l1_took and the state, and no accept comes while it is high, so it never meets an unshown take after the first reset edge from power-up"
+  [taken_reset_guard_stuck1]="the guard counts only with core_clear_req high and a take recorded or made, which never meet after the first reset edge from power-up, since core_clear_req rises only on a reset edge and blocks the accept"
 )
 
 # BUILD AND RUN

@@ -14,6 +14,10 @@ defines=()
 if grep -q "arm_ack" "$RTL_DIR/occasion_control.sv"; then
   defines+=(+define+ARM_ACK_PORT)
 fi
+# From release 3.1 the core tells APB of L1's take in the status word
+if grep -q "result_taken" "$RTL_DIR/occasion_control.sv"; then
+  defines+=(+define+RESULT_TAKEN_PORT)
+fi
 
 # The testbench is compiled without optimization, which builds several times faster and still simulates in seconds
 verilator --binary --timing -j "$JOBS" -Wall -Wno-fatal --x-assign unique --x-initial unique \

@@ -89,6 +89,7 @@ module tb_control;
   logic        apb_clear_ack;
   logic        core_clear_req;
   logic        core_clear_ack;
+  logic        result_taken;
 
   logic        lane_flush;
   logic        lane0_flushing;
@@ -151,6 +152,9 @@ module tb_control;
     .apb_clear_req    (apb_clear_req),
     .apb_clear_ack    (apb_clear_ack),
     .core_clear_req   (core_clear_req),
+`ifdef RESULT_TAKEN_PORT
+    .result_taken     (result_taken),
+`endif
     .core_clear_ack   (core_clear_ack)
   );
 
@@ -170,6 +174,9 @@ module tb_control;
     .apb_clear_ack     (apb_clear_ack),
     .core_clear_req    (core_clear_req),
     .core_clear_ack    (core_clear_ack),
+`ifdef RESULT_TAKEN_PORT
+    .result_taken      (result_taken),
+`endif
     .cfg               (cfg),
     .lane_flush        (lane_flush),
     .lane0_flushing    (lane0_flushing),
@@ -205,6 +212,9 @@ module tb_control;
     .result_field      (result_field),
     .result_error      (result_error),
     .l1_valid          (l1_valid),
+`ifdef RESULT_TAKEN_PORT
+    .l1_ready          (l1_ready),
+`endif
     .l1_detected       (l1_detected),
     .l1_wake           (l1_wake),
     .l1_dormancy       (l1_dormancy),
@@ -230,7 +240,7 @@ module tb_control;
   // FAILURE COUNT
   int failures;
   string test_name;
-  logic [31:0] id_value = 32'h5755_5330;    // +id=HEX for a release that reads another
+  logic [31:0] id_value = 32'h5755_5331;    // +id=HEX for a release that reads another
 
   initial begin
     void'($value$plusargs("id=%h", id_value));
@@ -1202,10 +1212,15 @@ module tb_control;
   task automatic core_reset_alone(output reset_outcome_t outcome);
     int takes_before;
     int loads_before;
-    logic [31:0] status;
     takes_before = l1_takes;
     loads_before = apb_loads;
     core_reset(16);
+    reset_outcome(takes_before, loads_before, outcome);
+  endtask
+
+  // Polls STATUS until busy falls, then reads STATUS and RESULT
+  task automatic reset_outcome(input int takes_before, input int loads_before, output reset_outcome_t outcome);
+    logic [31:0] status;
     outcome.idle_reads = 0;
     forever begin
       apb_read(STATUS, status);
@@ -1306,6 +1321,161 @@ module tb_control;
       fail($sformatf("ARM after a core reset: %0d refusals, %0d L1 results", refusals, l1_takes - takes_before));
     end
     apb_read(RESULT, data);
+  endtask
+
+  // A core reset after L1 has taken the result and APB has loaded it finds the occasion ended, so ERRORS[7] stays
+  // clear. L1 takes the result at once, on the edge that lowers result_req, one edge before the first edge of the
+  // reset or on that edge, so that APB can see result_taken and core_clear_req in one sample. With L1 stalled
+  // through the reset the arm is still open, so ERRORS[7] is set.
+  task automatic test_reset_after_take();
+    reset_outcome_t outcome;
+    logic [31:0] errors;
+    int loads_before;
+    int takes_before;
+    string what;
+    test_name = "reset_after_take";
+    test_reconfigure();
+    pass_enabled = 1'b0;
+    for (int mode = 0; mode < 4; mode++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        case (mode)
+          0: what = $sformatf("core reset %0d cycles after APB's load, L1 took at once", offset);
+          1: what = $sformatf("core reset %0d cycles after L1 took with APB's acknowledge", offset);
+          2: what = $sformatf("core reset %0d cycles after APB's load, L1 stalled", offset);
+          default: what = $sformatf("core reset one cycle after L1 took, %0d cycles after APB's acknowledge", offset);
+        endcase
+        loads_before = apb_loads;
+        takes_before = l1_takes;
+        l1_ready = (mode == 0);
+        write_expect(CTRL, 32'h1, 1'b0);
+        if (mode == 1) begin
+          wait (result_req && u_occ.u_result_ack_sync.q);
+          l1_ready = 1'b1;
+          core_cycles(1);
+        end
+        wait (apb_loads != loads_before);
+        if (mode == 3) begin
+          wait (!result_req);
+        end
+        core_cycles(offset);
+        if (l1_takes - takes_before != int'(mode < 2)) begin
+          fail($sformatf("%s: %0d L1 results before the reset", what, l1_takes - takes_before));
+        end
+
+        // The reset's first edge comes three edges after its start
+        fork
+          core_reset_alone(outcome);
+          if (mode == 3) begin
+            core_cycles(2);
+            l1_ready = 1'b1;
+          end
+        join
+        l1_ready = 1'b1;
+        apb_read(ERRORS, errors);
+        if ((outcome.status_after != 32'h2) || (outcome.result_after != 32'h5)
+            || (outcome.l1_results != int'(mode == 3)) || (outcome.apb_results != 0)
+            || (errors != ((mode == 2) ? 32'h80 : 32'h0))) begin
+          fail($sformatf("%s: status %h, RESULT %h, ERRORS %h, l1 %0d, apb %0d", what, outcome.status_after,
+                         outcome.result_after, errors, outcome.l1_results, outcome.apb_results));
+        end
+        write_expect(ERRORS, errors, 1'b0);
+      end
+    end
+
+    // L1 takes on the first edge of the core reset, which raises result_taken ahead of the clear request, so
+    // ERRORS[7] stays clear
+    loads_before = apb_loads;
+    takes_before = l1_takes;
+    l1_ready = 1'b0;
+    write_expect(CTRL, 32'h1, 1'b0);
+    wait (apb_loads != loads_before);
+    fork
+      core_reset_alone(outcome);
+      begin
+        wait (!core_rst_n);
+        l1_ready = 1'b1;
+      end
+    join
+    apb_read(ERRORS, errors);
+    if ((l1_takes - takes_before != 1) || (outcome.status_after != 32'h2) || (outcome.result_after != 32'h5)
+        || (errors != 32'h0)) begin
+      fail($sformatf("L1 transfer on the first core reset edge: status %h, RESULT %h, ERRORS %h, l1 %0d",
+                     outcome.status_after, outcome.result_after, errors, l1_takes - takes_before));
+    end
+    write_expect(ERRORS, errors, 1'b0);
+
+    // L1 takes on the edge that lowers result_req, which holds result_taken off, and the next edge is the first of
+    // the core reset. The raw reset falls once the acknowledge is in the first synchronizer flop, two edges before
+    // the transfer, and the reset synchronizer's two flops put its first edge one edge after the transfer.
+    for (int trial = 0; trial < 4; trial++) begin
+      loads_before = apb_loads;
+      takes_before = l1_takes;
+      l1_ready = 1'b0;
+      write_expect(CTRL, 32'h1, 1'b0);
+      fork
+        begin
+          wait (result_req && u_occ.u_result_ack_sync.stage1);
+          #50;
+          core_rst_raw = 1'b0;
+        end
+        begin
+          wait (result_req && u_occ.u_result_ack_sync.q);
+          l1_ready = 1'b1;
+        end
+      join
+      core_cycles(16);
+      core_rst_raw = 1'b1;
+      reset_outcome(takes_before, loads_before, outcome);
+      apb_read(ERRORS, errors);
+      if ((outcome.l1_results != 1) || (outcome.apb_results != 1) || (outcome.status_after != 32'h2)
+          || (outcome.result_after != 32'h5) || (errors != 32'h0)) begin
+        fail($sformatf("transfer held off just before a core reset: status %h, RESULT %h, ERRORS %h, l1 %0d, apb %0d",
+                       outcome.status_after, outcome.result_after, errors, outcome.l1_results, outcome.apb_results));
+      end
+      write_expect(ERRORS, errors, 1'b0);
+    end
+
+    // L1 takes on the edge that lowers apb_clear_ack at the end of an APB reset in DELIVER
+    for (int trial = 0; trial < 2; trial++) begin
+      takes_before = l1_takes;
+      l1_ready = 1'b0;
+      write_expect(CTRL, 32'h1, 1'b0);
+      wait (l1_valid);
+      apb_reset(16);
+      wait (apb_clear_ack && !u_occ.u_apb_clear_req_sync.q);
+      l1_ready = 1'b1;
+      wait_idle(200);
+      test_reconfigure();
+      pass_enabled = 1'b0;
+      if (l1_takes - takes_before != 1) begin
+        fail($sformatf("APB reset in DELIVER: %0d L1 results", l1_takes - takes_before));
+      end
+      read_expect(RESULT, 32'h0, 1'b0);
+      read_expect(ERRORS, 32'h0, 1'b0);
+    end
+
+    // A core reset inside an APB reset, with L1's take of the last occasion still shown, ends as the acknowledge
+    // arrives. The core then sees the acknowledge on the edge that raises apb_clear_ack again, so result_taken falls
+    // one edge later.
+    for (int trial = 0; trial < 4; trial++) begin
+      run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
+      fork
+        apb_reset(16);
+        begin
+          apb_idle(2);
+          @(posedge core_clk);
+          #50;
+          core_rst_raw = 1'b0;
+          wait (core_clear_ack);
+          core_rst_raw = 1'b1;
+        end
+      join
+      wait_idle(200);
+      test_reconfigure();
+      read_expect(RESULT, 32'h0, 1'b0);
+      read_expect(ERRORS, 32'h0, 1'b0);
+    end
+    run_occasion(1'b1, 1, 6'b000011, 1'b1, 1, 2);
   endtask
 
   // (d) APB reset while the core sleeps with its result request unanswered
@@ -1979,34 +2149,114 @@ module tb_control;
   // while the core clock is stopped. What the core has seen of the APB requests is taken from the bench's
   // synchronizer model.
 `ifndef ARM_ACK_PORT
-  logic [3:0] status_word;
+`ifdef RESULT_TAKEN_PORT
+  localparam int WORD_BITS = 5;
+  localparam int SITUATIONS = 18;
+  localparam string WORD_NAMES = "running, result_req, apb_clear_ack, core_clear_req, result_taken";
+`else
+  localparam int WORD_BITS = 4;
+  localparam int SITUATIONS = 8;
+  localparam string WORD_NAMES = "running, result_req, apb_clear_ack, core_clear_req";
+`endif
+  localparam int RUNNING_BIT = WORD_BITS - 1;
+  localparam int RESULT_REQ_BIT = WORD_BITS - 2;
+  localparam int CLEAR_ACK_BIT = WORD_BITS - 3;
+  localparam int CLEAR_REQ_BIT = WORD_BITS - 4;
 
+  logic [WORD_BITS-1:0] status_word;
+
+`ifdef RESULT_TAKEN_PORT
+  localparam int TAKEN_BIT = 0;
+
+  assign status_word = {occasion_running, result_req, apb_clear_ack, core_clear_req, result_taken};
+`else
   assign status_word = {occasion_running, result_req, apb_clear_ack, core_clear_req};
+`endif
 
-  // Situations that the rules are about. The directed run and the reset runs must meet each one but the last, which
-  // no run has met, since the core sees the arm request low before an occasion can end.
-  string status_situations[8] = '{
-    "core reset meets result_req",
-    "core reset meets running",
-    "core reset meets apb_clear_ack",
-    "core reset drops apb_clear_ack",
-    "APB clear request meets result_req",
-    "APB clear request holds core_clear_req",
-    "APB clear request holds running",
-    "arm request holds running"
-  };
-  int status_cover[8];
+  // Situations that the rules are about, each with the runs that must meet it: the directed run, and every run of
+  // the random resets. The random resets meet the last five only now and then, so the directed run sets them up.
+  typedef struct {
+    string name;
+    bit    directed;
+    bit    resets;
+  } situation_t;
+
+  situation_t status_situations[SITUATIONS];
+  int         status_cover[SITUATIONS];
+  int         status_breaches[string];
+
+  // A rule that a design breaks on every edge would flood the log, so each rule reports its first ten breaches
+  function automatic void status_fail(input string rule, input string detail);
+    if (!status_breaches.exists(rule)) begin
+      status_breaches[rule] = 0;
+    end
+    status_breaches[rule]++;
+    if (status_breaches[rule] <= 10) begin
+      fail({rule, detail});
+    end else begin
+      failures++;
+    end
+  endfunction
+
+  // No run meets "arm request holds running", since the core sees the arm request low before an occasion can end,
+  // nor "result_taken holds running". A fall can hold result_taken off on the edge of L1's transfer only, so it rises
+  // on the next edge at the latest, while running falls two edges after the transfer at the earliest.
+  initial begin
+    status_situations[0] = '{"core reset meets result_req", 1'b1, 1'b1};
+    status_situations[1] = '{"core reset meets running", 1'b1, 1'b1};
+    status_situations[2] = '{"core reset meets apb_clear_ack", 1'b1, 1'b1};
+    status_situations[3] = '{"core reset drops apb_clear_ack", 1'b1, 1'b1};
+    status_situations[4] = '{"APB clear request meets result_req", 1'b1, 1'b1};
+    status_situations[5] = '{"APB clear request holds core_clear_req", 1'b1, 1'b1};
+    status_situations[6] = '{"APB clear request holds running", 1'b1, 1'b1};
+    status_situations[7] = '{"arm request holds running", 1'b0, 1'b0};
+`ifdef RESULT_TAKEN_PORT
+    status_situations[8] = '{"core reset meets result_taken", 1'b1, 1'b1};
+    status_situations[9] = '{"core reset holds result_taken", 1'b1, 1'b1};
+    status_situations[10] = '{"core reset acknowledge drops result_taken", 1'b1, 1'b1};
+    status_situations[11] = '{"clear request holds result_taken after a core reset", 1'b1, 1'b1};
+    status_situations[12] = '{"result_taken holds running", 1'b0, 1'b0};
+    status_situations[13] = '{"result_taken rise held off by result_req's fall", 1'b1, 1'b0};
+    status_situations[14] = '{"result_taken rise held off by apb_clear_ack's fall", 1'b1, 1'b0};
+    status_situations[15] = '{"result_taken fall held off by a rise", 1'b1, 1'b0};
+    status_situations[16] = '{"L1 transfer on the first core reset edge", 1'b1, 1'b0};
+    status_situations[17] = '{"first core reset edge shows a held-off take", 1'b1, 1'b0};
+`endif
+    foreach (status_cover[i]) begin
+      status_cover[i] = 0;
+    end
+  end
+
+`ifdef RESULT_TAKEN_PORT
+  // L1 has taken this occasion's result: a transfer in DELIVER outside a core reset since the last accept
+  bit l1_took_result;
+
+  initial begin
+    l1_took_result = 1'b0;
+  end
+`endif
 
   always @(posedge core_clk) begin
-    logic [3:0] old_word;
-    logic [3:0] new_word;
-    logic [3:0] rose;
-    logic [3:0] fell;
-    logic       in_reset;
-    logic       arm_seen;
-    logic       apb_clear_seen;
-    logic       core_ack_seen;
-    logic       idle;
+    logic [WORD_BITS-1:0] old_word;
+    logic [WORD_BITS-1:0] new_word;
+    logic [WORD_BITS-1:0] rose;
+    logic [WORD_BITS-1:0] fell;
+    logic [WORD_BITS-1:0] reset_word;      // what a core reset edge leaves
+    logic [WORD_BITS-1:0] reset_bits;      // the bits that reset_word judges
+    logic                 in_reset;
+    logic                 arm_seen;
+    logic                 apb_clear_seen;
+    logic                 core_ack_seen;
+    logic                 idle;
+    bit [SITUATIONS-1:0]  met;
+`ifdef RESULT_TAKEN_PORT
+    logic                 transfer;
+    logic                 take;
+    logic                 took;
+    logic                 accepted;
+    logic                 clear_waits;     // clear request up, acknowledge not yet seen
+    logic                 unshown;         // reset edge with L1's take not yet in result_taken
+`endif
 
     old_word = status_word;
     in_reset = !core_rst_n;
@@ -2014,61 +2264,147 @@ module tb_control;
     apb_clear_seen = u_occ.u_apb_clear_req_sync.q;
     core_ack_seen = u_occ.u_core_clear_ack_sync.q;
     idle = (u_occ.state == 3'd0);
+`ifdef RESULT_TAKEN_PORT
+    transfer = l1_valid && l1_ready;
+    take = !in_reset && transfer && (u_occ.state == 3'd5);
+    took = l1_took_result || take;
+    unshown = in_reset && !old_word[CLEAR_REQ_BIT] && !old_word[TAKEN_BIT]
+              && (l1_took_result || (transfer && (u_occ.state == 3'd5)));
+    accepted = !in_reset && u_occ.accept;
+    clear_waits = old_word[CLEAR_REQ_BIT] && !core_ack_seen;
+`endif
     #1;
     new_word = status_word;
     rose = new_word & ~old_word;
     fell = old_word & ~new_word;
 
+    // Reset edges
+    // Before the clear request a reset edge raises it and holds the rest. With L1's take unshown it raises
+    // result_taken instead, and the clear request follows on the next edge. After the clear request the word drops
+    // to the request alone, and result_taken is judged on its own below.
+    reset_word = old_word[CLEAR_REQ_BIT] ? '0 : old_word;
+    reset_word[CLEAR_REQ_BIT] = 1'b1;
+    reset_bits = '1;
+`ifdef RESULT_TAKEN_PORT
+    if (unshown) begin
+      reset_word = old_word;
+      reset_word[TAKEN_BIT] = 1'b1;
+    end
+    reset_bits[TAKEN_BIT] = !old_word[CLEAR_REQ_BIT];
+`endif
+
     if (checking) begin
       // Rules
       if ((|rose) && (|fell)) begin
-        fail($sformatf("status word rose %04b and fell %04b on one core edge (running, result_req, apb_clear_ack, core_clear_req)",
-                       rose, fell));
+        status_fail("status word rose and fell on one core edge",
+                    $sformatf(": rose %b, fell %b (%s)", rose, fell, WORD_NAMES));
       end
-      if (fell[0] && rose[1]) begin
-        fail("core_clear_req fell on the edge that raised apb_clear_ack");
+      if (fell[CLEAR_REQ_BIT] && rose[CLEAR_ACK_BIT]) begin
+        status_fail("core_clear_req fell on the edge that raised apb_clear_ack", "");
       end
-      if (in_reset && !old_word[0] && (new_word != {old_word[3:1], 1'b1})) begin
-        fail($sformatf("first core reset edge took the status word from %04b to %04b", old_word, new_word));
+      if (in_reset && !old_word[CLEAR_REQ_BIT] && ((new_word ^ reset_word) & reset_bits) != '0) begin
+        status_fail("core reset edge before the clear request took the status word",
+                    $sformatf(" from %b to %b, expected %b", old_word, new_word, reset_word));
       end
-      if (in_reset && old_word[0] && (new_word != 4'b0001)) begin
-        fail($sformatf("core reset edge after the clear request took the status word from %04b to %04b", old_word, new_word));
+      if (in_reset && old_word[CLEAR_REQ_BIT] && ((new_word ^ reset_word) & reset_bits) != '0) begin
+        status_fail("core reset edge after the clear request took the status word",
+                    $sformatf(" from %b to %b", old_word, new_word));
       end
-      if (!in_reset && fell[0] && apb_clear_seen) begin
-        fail("core_clear_req fell while the core saw the APB clear request");
+      if (!in_reset && fell[CLEAR_REQ_BIT] && apb_clear_seen) begin
+        status_fail("core_clear_req fell while the core saw the APB clear request", "");
       end
-      if (!in_reset && fell[3] && apb_clear_seen) begin
-        fail("running fell while the core saw the APB clear request");
+      if (!in_reset && fell[RUNNING_BIT] && apb_clear_seen) begin
+        status_fail("running fell while the core saw the APB clear request", "");
       end
-      if (!in_reset && fell[3] && arm_seen) begin
-        fail("running fell before the core had seen the arm request low");
+      if (!in_reset && fell[RUNNING_BIT] && arm_seen) begin
+        status_fail("running fell before the core had seen the arm request low", "");
       end
-      if (rose[1] && (in_reset || old_word[2])) begin
-        fail($sformatf("apb_clear_ack rose with result_req %0b before the edge, core reset %0b", old_word[2], in_reset));
+      if (rose[CLEAR_ACK_BIT] && (in_reset || old_word[RESULT_REQ_BIT])) begin
+        status_fail("apb_clear_ack rose in a core reset or with result_req",
+                    $sformatf(": result_req %0b before the edge, core reset %0b", old_word[RESULT_REQ_BIT], in_reset));
       end
+`ifdef RESULT_TAKEN_PORT
+      if (in_reset && rose[TAKEN_BIT] && !unshown) begin
+        status_fail("result_taken rose in a core reset with no take to show", "");
+      end
+      if (in_reset && fell[TAKEN_BIT] && !(old_word[CLEAR_REQ_BIT] && core_ack_seen)) begin
+        status_fail("result_taken fell in a core reset before the core saw its acknowledge",
+                    $sformatf(" (core_clear_req %0b)", old_word[CLEAR_REQ_BIT]));
+      end
+      if (in_reset && old_word[CLEAR_REQ_BIT] && core_ack_seen && new_word[TAKEN_BIT]) begin
+        status_fail("result_taken held in a core reset after the core saw its acknowledge", "");
+      end
+      if (!in_reset && fell[TAKEN_BIT] && clear_waits) begin
+        status_fail("result_taken fell while core_clear_req waited for its acknowledge", "");
+      end
+      if (!in_reset && rose[TAKEN_BIT] && !took) begin
+        status_fail("result_taken rose with no L1 transfer in this occasion", "");
+      end
+      if (!in_reset && fell[TAKEN_BIT] && took) begin
+        status_fail("result_taken fell while L1's transfer of this occasion stands", "");
+      end
+      if (!in_reset && took && !old_word[TAKEN_BIT] && !new_word[TAKEN_BIT] && !(|fell)) begin
+        status_fail("result_taken held low after L1's transfer on an edge on which no other bit fell", "");
+      end
+      if (!in_reset && !took && old_word[TAKEN_BIT] && new_word[TAKEN_BIT] && !(|rose) && !clear_waits) begin
+        status_fail("result_taken held with no L1 transfer to show on an edge on which no other bit rose", "");
+      end
+      if (!in_reset && fell[RUNNING_BIT] && took && !old_word[TAKEN_BIT]) begin
+        status_fail("running fell after L1's transfer while result_taken was low", "");
+      end
+`endif
 
       // Coverage
-      status_cover[0] <= status_cover[0] + int'(in_reset && !old_word[0] && old_word[2]);
-      status_cover[1] <= status_cover[1] + int'(in_reset && !old_word[0] && old_word[3]);
-      status_cover[2] <= status_cover[2] + int'(in_reset && !old_word[0] && old_word[1]);
-      status_cover[3] <= status_cover[3] + int'(in_reset && old_word[0] && old_word[1]);
-      status_cover[4] <= status_cover[4] + int'(!in_reset && apb_clear_seen && old_word[2]);
-      status_cover[5] <= status_cover[5] + int'(!in_reset && apb_clear_seen && core_ack_seen && old_word[0]);
-      status_cover[6] <= status_cover[6] + int'(!in_reset && apb_clear_seen && !arm_seen && idle && old_word[3]);
-      status_cover[7] <= status_cover[7] + int'(!in_reset && arm_seen && idle && old_word[3]);
+      met = '0;
+      met[0] = in_reset && !old_word[CLEAR_REQ_BIT] && old_word[RESULT_REQ_BIT];
+      met[1] = in_reset && !old_word[CLEAR_REQ_BIT] && old_word[RUNNING_BIT];
+      met[2] = in_reset && !old_word[CLEAR_REQ_BIT] && old_word[CLEAR_ACK_BIT];
+      met[3] = in_reset && old_word[CLEAR_REQ_BIT] && old_word[CLEAR_ACK_BIT];
+      met[4] = !in_reset && apb_clear_seen && old_word[RESULT_REQ_BIT];
+      met[5] = !in_reset && apb_clear_seen && core_ack_seen && old_word[CLEAR_REQ_BIT];
+      met[6] = !in_reset && apb_clear_seen && !arm_seen && idle && old_word[RUNNING_BIT];
+      met[7] = !in_reset && arm_seen && idle && old_word[RUNNING_BIT];
+`ifdef RESULT_TAKEN_PORT
+      met[8] = in_reset && !old_word[CLEAR_REQ_BIT] && old_word[TAKEN_BIT];
+      met[9] = in_reset && old_word[CLEAR_REQ_BIT] && !core_ack_seen && old_word[TAKEN_BIT];
+      met[10] = in_reset && old_word[CLEAR_REQ_BIT] && core_ack_seen && old_word[TAKEN_BIT];
+      met[11] = !in_reset && clear_waits && old_word[TAKEN_BIT];
+      met[12] = !in_reset && took && !old_word[TAKEN_BIT] && idle && !arm_seen && !apb_clear_seen
+                && old_word[RUNNING_BIT];
+      met[13] = !in_reset && took && !old_word[TAKEN_BIT] && fell[RESULT_REQ_BIT];
+      met[14] = !in_reset && took && !old_word[TAKEN_BIT] && fell[CLEAR_ACK_BIT];
+      met[15] = !in_reset && !took && old_word[TAKEN_BIT] && (|rose) && !clear_waits;
+      met[16] = in_reset && !old_word[CLEAR_REQ_BIT] && transfer;
+      met[17] = unshown && l1_took_result;
+`endif
+      foreach (status_cover[i]) begin
+        status_cover[i] += int'(met[i]);
+      end
     end
+
+`ifdef RESULT_TAKEN_PORT
+    if (in_reset || accepted) begin
+      l1_took_result = 1'b0;
+    end else if (take) begin
+      l1_took_result = 1'b1;
+    end
+`endif
   end
 
-  function automatic void report_status_word(input bit required);
-    for (int i = 0; i < 8; i++) begin
-      $display("status word: %0d edges with %s", status_cover[i], status_situations[i]);
-      if (required && i < 7 && status_cover[i] == 0) begin
-        fail($sformatf("no edge with %s", status_situations[i]));
+  function automatic void report_status_word(input string run);
+    foreach (status_breaches[rule]) begin
+      $display("status word: %0d breaches of '%s'", status_breaches[rule], rule);
+    end
+    for (int i = 0; i < SITUATIONS; i++) begin
+      $display("status word: %0d edges with %s", status_cover[i], status_situations[i].name);
+      if (status_cover[i] == 0 && ((run == "all" && status_situations[i].directed)
+                                   || (run == "resets" && status_situations[i].resets))) begin
+        fail($sformatf("no edge with %s", status_situations[i].name));
       end
     end
   endfunction
 `else
-  function automatic void report_status_word(input bit required);
+  function automatic void report_status_word(input string run);
   endfunction
 `endif
 
@@ -2114,13 +2450,14 @@ module tb_control;
       test_write_after_arm();
       test_l1_stall();
       test_core_reset();
+      test_reset_after_take();
       test_apb_reset_sleep();
       test_reset_offsets();
       test_result_poll();
       test_power_up_order();
       test_status_word();
     end
-    report_status_word(selected == "all" || selected == "resets");
+    report_status_word(selected);
     if (failures == 0) begin
       $display("PASS %s", selected);
       $finish;
