@@ -200,6 +200,7 @@ spares-report: $(SPARES_LAYOUT)
 
 spares-picture: $(BUILD)/spares/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=$(<D)/spares.png PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	convert $(<D)/spares.png -resize 1000x -colors 48 -define png:exclude-chunks=date,time PNG8:runs/spares.png
 
 # RESET CHECK ON A BAD INPUT
 # The four-state reset check must fail on a copy of the RTL with one output's reset removed
