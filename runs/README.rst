@@ -2,13 +2,13 @@
 Runs
 ====
 
-One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the
-worst hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these
-figures only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists.
-signoff.csv holds the main figures of the last record run, as ``--record`` writes them, from runs with ``--only`` of
-the eight checks that give them: release 3.0's, on the layout of commit a27664b. Release 2.1's configuration
-(``wus-eco``) is retired, and its rows with it; both releases' rows stand in e641afa. Sign-off's record check fails
-a later run whose main figures lie more than 2% from it.
+One row a run that decided something, newest last. Slack is at the slow corner with 5% OCV, in ps; hold is the worst
+hold slack. Before the clock stage the clocks are ideal and wires are estimated from placement, so these figures
+only steer the RTL and floorplan. Overflow is the placer's density overflow until global routing exists. signoff.csv
+holds the main figures of the last record run, as ``--record`` writes them, from runs with ``--only`` of the checks
+that give them: release 3.1's, on the layout of commit 7068aa8's RTL, committed as 2b35572. Release 2.1's
+configuration (``wus-eco``) is retired, and its rows with it; both releases' rows stand in e641afa. Sign-off's
+record check fails a later run whose main figures lie more than 2% from it.
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +309,26 @@ a later run whose main figures lie more than 2% from it.
      - clean (46,550 stock markers), LVS clean
      - the layout of b59ab57 (final DEF 5b5dcf4db7ba); released as 3.0
      - release-3.0.rst
+   * - release 3.1 record run (lock, design, bench, size, placement, exceptions, constrained, slack, power, routing
+       with ``--record``)
+     - 7068aa8 (layout inputs as released)
+     - 10 checks passed, 16 figures written
+     - +31.3 (sign-off, SS)
+     - 0
+     - +4.9 (FF, shift)
+     - router 0 violations
+     - not run
+     - 9,821 cell area, 18.00 mW (final DEF sha256 c86e976aa8e7)
+     - release-3.1.rst, signoff.csv
+   * - release 3.1, make signoff SIGNOFF_ARGS=--release and make handoff on a clean checkout
+     - b13ec22
+     - GDS, whole sign-off run with nothing open (29 passed, record 18 of 18), own checks, scan shift, reset check, every view
+       read back
+     - +31.3 (sign-off, SS)
+     - 0
+     - +4.9 (FF, shift)
+     - router 0 violations
+     - clean (44,142 stock markers), LVS clean
+     - the same layout (final DEF c86e976aa8e7); released as 3.1
+     - release-3.1.rst
+

@@ -151,3 +151,17 @@ every own check passed and every hand-off view read back. Release 2.1's ECO buil
 rebuilds 2.1 with ``make signoff`` and ``make handoff-eco``. The commits after 40a8d98 add the unit bench's checks of
 the status word, the pin and lane tables written from the released layout, and records; none changes an input of the
 layout or the sign-off configuration, and signoff/pending is empty.
+
+Release 3.1
+===========
+
+Release 3.1 is laid out again from the RTL in release 2.0's outline, pins and lane floorplan. Its status word carries
+L1's take of the result, so the APB side ends an occasion as soon as L1 has taken the result and the result is in
+``RESULT``, and a core reset after that sets no ``ERRORS`` [7] (runs/release-3.1.rst). The RTL change has its reason
+in a failing test, named in its commit message (7068aa8): bench run reset_after_take, which fails on release 3.0.
+Release 3.1 is commit b13ec22, signed off with ``--release`` on a clean checkout, with every own check passed and
+every hand-off view read back. The functional ECOs of releases 1.1 and 2.1 stand in eco/, outside the build and CI,
+each run from its own commit (eco/README.rst). The commits after b13ec22 add the control unit bench's checks of the
+fifth bit and the probe's mutants, the integration tables and pin and lane tables written from the released layout,
+and records; none changes an input of the layout or the sign-off configuration, and signoff/pending is empty.
+
