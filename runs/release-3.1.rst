@@ -152,7 +152,7 @@ lane-table`` wrote doc/clocks.rst, doc/scan_chains.rst and doc/lane_report.rst e
 pin table differs only in its heading's hash.
 
 A CI dry run of .ci/run on a fresh clone of 9f4f9e1 with an empty HOME gave CI PASS in 11 minutes 36 seconds
-beside the release run.
+beside the release run, and one of 1183640, with these records, CI PASS in 7 minutes 45 seconds on an idle machine.
 
 Open
 ====
