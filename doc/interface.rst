@@ -325,7 +325,7 @@ result had reached ``RESULT``, it also loads an abort: ``RESULT`` valid, ``detec
 ``FREQUENCY_OUT`` kept. A result already in ``RESULT`` is kept, and ``ERRORS`` [7] then says that L1 did not take
 it. ``ERRORS`` [7] is not set after an APB reset, which clears every register and ends the APB side's view of the
 arm, nor by a core reset after the occasion has ended. The APB side learns of L1's take from the core, through the
-same synchronizer as the handshake, and no earlier than the reset. Every transfer counts, one on the first core
+same synchronizer as the handshake, and no later than the reset. Every transfer counts, one on the first core
 edge of the reset included.
 
 L1 usually takes a result a few core cycles before it reaches ``RESULT``, which it does at most 4 APB cycles after
